@@ -10,8 +10,8 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts place-report check-constraints check-floorplan \
-  early placed-odb ci-flow clean
+.PHONY: ci synth floorplan place cts route finish place-report check-constraints check-floorplan \
+  early placed-odb ci-flow scan-shift clock-report topmetal2 signoff clean
 
 # Synthesis, with the cell count and the outline it needs
 synth:
@@ -21,7 +21,7 @@ synth:
 # Floorplan, scan flip-flops, macros and power grid
 # The stock flow tracks none of its settings, so a change to them or to the
 # constraints clears the floorplan and placement before they run again.
-FLOW_SETTINGS := flow/config.mk flow/flow.sdc constraints/pmr_func.sdc flow/scan_swap.tcl \
+FLOW_SETTINGS := flow/config.mk flow/flow.sdc constraints/pmr_func.sdc flow/scan_swap.tcl flow/scan_stitch.tcl \
   flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/detail_place.tcl
 
 floorplan: synth
@@ -39,6 +39,14 @@ place: floorplan
 # Clock trees with timing repair at both corners
 cts: place
 	$(ORFS) cts
+
+# Global routing with antenna repair, detailed routing, fill
+route: cts
+	$(ORFS) route
+
+# Final report, netlist and GDS
+finish: route
+	$(ORFS) finish
 
 # Timing, regions, supplies, congestion and a picture of the placed block
 place-report: place
@@ -69,6 +77,22 @@ ci:
 
 # Synthesis through global placement, as CI runs it
 ci-flow: place-report check-constraints check-floorplan
+
+# The project's own checks on the finished block
+scan-shift: finish
+	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+
+clock-report: finish
+	bash scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb build/clock_report $(CLOCK_SPEF)
+
+topmetal2: finish
+	$(PYTHON_EXE) scripts/check_topmetal2.py --self-test $(FLOW_RESULTS)/6_final.gds
+
+# Whole sign-off: the block from a clean checkout to GDS, signoff's run of
+# every check, then the project's own checks. Each step runs even if one
+# before it failed, and the target fails if any did.
+signoff: finish
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

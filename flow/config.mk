@@ -74,6 +74,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(PMR_ROOT)/flow/detail_place.tcl
 
+# Scan chains
+# Eight chains, stitched by location once the cells have one
+# (scan_stitch.tcl). Bands of 20 um, about five rows, keep each step of a
+# chain short. The reset synchronizers' first stages may not end a chain.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PMR_ROOT)/flow/scan_stitch.tcl
+export PMR_SCAN_CHAINS = 8
+export PMR_SCAN_BAND = 20
+export PMR_SYNC_FIRST_STAGES = u_cfg_reset.stage??0??* u_core_reset.stage??0??*
+
 # Reports
 # Skip the stock metrics, which cost about half a minute a stage.
 export SKIP_REPORT_METRICS = 1
@@ -87,3 +96,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PMR_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# Global routing reserves more of Metal2 and Metal3 for pin access
+# (global_route.tcl). Fill is plain filler: no decoupling cells.
+export PRE_GLOBAL_ROUTE_TCL = $(PMR_ROOT)/flow/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
