@@ -50,11 +50,13 @@ module pmr_scan_shift_tb;
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       string arg;
+      int value;
       arg = $sformatf("len%0d=%%d", c);
-      if (!$value$plusargs(arg, len[c])) begin
+      if (!$value$plusargs(arg, value)) begin
         $display("scan_shift: FAIL: no length given for chain %0d", c);
         $finish;
       end
+      len[c] = value;
       if (len[c] < 1 || len[c] > MAX_LEN) begin
         $display("scan_shift: FAIL: chain %0d length %0d is out of range", c, len[c]);
         $finish;

@@ -70,14 +70,21 @@ if ! iverilog -g2012 -DFUNCTIONAL -s pmr_scan_shift_tb -o "$work/bench.vvp" \
   fail "the bench does not build, see $work/build.log"
 fi
 
+# Run the bench once; prints its last verdict line, or says why there is none
 run() {
   local name=$1
   shift
   timeout "$limit" vvp -n "$work/bench.vvp" "$@" > "$work/$name.log" 2>&1
   local status=$?
-  [ "$status" -ne 124 ] || fail "the $name run timed out after $limit s"
-  [ "$status" -eq 0 ] || fail "vvp exited with status $status in the $name run"
-  grep '^scan_shift: ' "$work/$name.log" | tail -n 1
+  if [ "$status" -eq 124 ]; then
+    echo "scan_shift: FAIL: the $name run timed out after $limit s"
+  elif [ "$status" -ne 0 ]; then
+    echo "scan_shift: FAIL: vvp exited with status $status in the $name run"
+  elif grep -q '^ERROR' "$work/$name.log"; then
+    echo "scan_shift: FAIL: $(grep -m 1 '^ERROR' "$work/$name.log")"
+  else
+    grep '^scan_shift: \(PASS\|FAIL\)' "$work/$name.log" | tail -n 1
+  fi
 }
 
 plusargs=()
@@ -86,21 +93,21 @@ for chain in 0 1 2 3 4 5 6 7; do
 done
 
 start=$SECONDS
-last=$(run shift "${plusargs[@]}" +seed=1) || exit 1
+last=$(run shift "${plusargs[@]}" +seed=1)
 grep '^scan_shift: chain' "$work/shift.log"
 echo "scan_shift: shift run took $((SECONDS - start)) s, log in $work/shift.log"
 case "$last" in
   "scan_shift: PASS"*) ;;
-  "scan_shift: FAIL"*) fail "${last#scan_shift: FAIL: }" ;;
+  "scan_shift: FAIL"*) grep -m 20 '^scan_shift: chain .* cycle' "$work/shift.log"; fail "${last#scan_shift: FAIL: }" ;;
   *) fail "no PASS or FAIL line in $work/shift.log" ;;
 esac
 
 # The same run with chain 0 one flip-flop too long must fail
 wrong=("${plusargs[@]}")
 wrong[0]="+len0=$((lengths[0] + 1))"
-wrong_last=$(run wrong_length "${wrong[@]}" +seed=1) || exit 1
+wrong_last=$(run wrong_length "${wrong[@]}" +seed=1)
 case "$wrong_last" in
-  "scan_shift: FAIL"*) echo "scan_shift: a wrong length for chain 0 fails, as it must" ;;
+  "scan_shift: FAIL: "*wrong*) echo "scan_shift: a wrong length for chain 0 fails, as it must" ;;
   *) fail "a wrong length for chain 0 was not caught: $wrong_last" ;;
 esac
 echo "$last"

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Whole sign-off of the finished block (make signoff)
+#
+# Runs signoff's every check on the routed GDS in both modes at every
+# corner, then the project's own checks on the same build:
+#   - scan shift simulation of the final netlist through every chain
+#   - clock insertion, skew, clock-network slew and utilization per corner
+#     and mode, on signoff's extracted parasitics
+#   - no TopMetal2 or TopVia2 in the GDS
+# Each step runs even if one before it failed; the script fails if any did.
+# A verdict line that signoff did not print counts as a failure.
+set -u
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+results=build/flow/results/ihp-sg13g2/pmr/base
+out=build/signoff/pmr
+mkdir -p build
+passed=0
+failed=0
+summary=()
+
+step() {
+  local name=$1
+  shift
+  echo "signoff.sh: === $name ==="
+  local start=$SECONDS
+  if "$@"; then
+    summary+=("PASS  $name ($((SECONDS - start)) s)")
+    passed=$((passed + 1))
+  else
+    summary+=("FAIL  $name ($((SECONDS - start)) s)")
+    failed=$((failed + 1))
+  fi
+}
+
+# Only SIGNOFF PASS is signed off; OPEN is reported as not passed
+signoff_whole() {
+  signoff run signoff/pmr.toml -j "$cores" --out "$out" > build/signoff-pmr.txt 2>&1
+  local status=$?
+  cat build/signoff-pmr.txt
+  local verdict
+  verdict=$(tail -n 1 build/signoff-pmr.txt)
+  echo "signoff.sh: verdict '$verdict', exit $status"
+  [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
+}
+
+# Parasitics for the clock report: signoff's own extraction where it left
+# one for each corner, else the report estimates and says so
+clock_report() {
+  local spef=""
+  if [ -f "$out/parasitics/slow.spef" ] && [ -f "$out/parasitics/fast.spef" ]; then
+    spef=$out/parasitics
+  fi
+  bash scripts/clock_report.sh "$results/6_final.odb" build/clock_report $spef
+}
+
+step "signoff run (both modes, every corner)" signoff_whole
+step "scan shift of the final netlist" bash tests/scan_shift/run.sh "$results/6_final.v" "$results/scan_chains.txt"
+step "clock insertion, skew, slew and utilization" clock_report
+step "no TopMetal2 in the GDS" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py --self-test "$results/6_final.gds"
+
+echo "signoff.sh: summary"
+for line in "${summary[@]}"; do echo "  $line"; done
+echo "signoff.sh: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
