@@ -80,7 +80,10 @@ ci-flow: place-report check-constraints check-floorplan
 
 # The project's own checks on the finished block
 scan-shift: finish
-	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+	PMR_DB=$(FLOW_RESULTS)/6_final.odb PMR_OUT=build/scan_chains.txt PMR_CHAINS=8 \
+	  PMR_SYNC_FIRST_STAGES='u_cfg_reset.stage??0??* u_core_reset.stage??0??*' \
+	  openroad -no_init -no_splash -exit scripts/scan_chains.tcl
+	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v build/scan_chains.txt
 
 clock-report: finish
 	bash scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb build/clock_report $(CLOCK_SPEF)

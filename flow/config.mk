@@ -102,3 +102,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # (global_route.tcl). Fill is plain filler: no decoupling cells.
 export PRE_GLOBAL_ROUTE_TCL = $(PMR_ROOT)/flow/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Wires estimated at global route read slower than the extracted ones, so
+# repair waits for the routed block (flow/eco.tcl) instead of running here.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -3,7 +3,8 @@
 #
 # Runs signoff's every check on the routed GDS in both modes at every
 # corner, then the project's own checks on the same build:
-#   - scan shift simulation of the final netlist through every chain
+#   - the scan chains traced in the final database, and a shift simulation
+#     of the final netlist through every chain
 #   - clock insertion, skew, clock-network slew and utilization per corner
 #     and mode, on signoff's extracted parasitics
 #   - no TopMetal2 or TopVia2 in the GDS
@@ -55,8 +56,20 @@ clock_report() {
   bash scripts/clock_report.sh "$results/6_final.odb" build/clock_report $spef
 }
 
+# Chains traced in the final database: every scan flip-flop in one chain,
+# balance, lockup latches, ends; the shift simulation takes its lengths
+scan_chains() {
+  PMR_DB=$results/6_final.odb PMR_OUT=build/scan_chains.txt PMR_CHAINS=8 \
+    PMR_SYNC_FIRST_STAGES='u_cfg_reset.stage??0??* u_core_reset.stage??0??*' \
+    openroad -no_init -no_splash -exit scripts/scan_chains.tcl > build/scan_chains.log 2>&1
+  local status=$?
+  grep '^scan_chains:' build/scan_chains.log
+  [ "$status" -eq 0 ] && tail -n 1 build/scan_chains.log | grep -q '^scan_chains: PASS'
+}
+
 step "signoff run (both modes, every corner)" signoff_whole
-step "scan shift of the final netlist" bash tests/scan_shift/run.sh "$results/6_final.v" "$results/scan_chains.txt"
+step "scan chain structure of the final database" scan_chains
+step "scan shift of the final netlist" bash tests/scan_shift/run.sh "$results/6_final.v" build/scan_chains.txt
 step "clock insertion, skew, slew and utilization" clock_report
 step "no TopMetal2 in the GDS" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py --self-test "$results/6_final.gds"
 
