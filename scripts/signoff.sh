@@ -5,6 +5,8 @@
 # corner, then the project's own checks on the same build:
 #   - the scan chains traced in the final database, and a shift simulation
 #     of the final netlist through every chain
+#   - four-state reset simulation of the final netlist in Icarus: no
+#     control output unknown after reset
 #   - clock insertion, skew, clock-network slew and utilization per corner
 #     and mode, on signoff's extracted parasitics
 #   - no TopMetal2 or TopVia2 in the GDS
@@ -70,6 +72,7 @@ scan_chains() {
 step "signoff run (both modes, every corner)" signoff_whole
 step "scan chain structure of the final database" scan_chains
 step "scan shift of the final netlist" bash tests/scan_shift/run.sh "$results/6_final.v" build/scan_chains.txt
+step "four-state reset of the final netlist" bash tests/reset_x/run.sh --netlist "$results/6_final.v"
 step "clock insertion, skew, slew and utilization" clock_report
 step "no TopMetal2 in the GDS" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py --self-test "$results/6_final.gds"
 

@@ -40,3 +40,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# Lockup latches where a scan chain passes from clk_cfg to clk_core
+# registers (flow/scan_stitch.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, reset tied off), open while the launching clock is low, so that a chain keeps half a cycle of hold where it changes clock"

@@ -200,6 +200,7 @@ module pmr_reset_x_tb;
   initial begin
     logic [1:0] response;
     int unknown_outputs;
+    int noted_outputs;
 
     scan_en        = 1'b0;
     scan_mode      = 1'b0;
@@ -250,15 +251,24 @@ module pmr_reset_x_tb;
 
     // Report each unknown output once
     unknown_outputs = 0;
+    noted_outputs = 0;
+    // In a stitched netlist scan_out is the Q of each chain's last
+    // flip-flop, a datapath register without reset: +scan_out_free reports
+    // it without counting it, since it is scan data, not a control output.
     for (int i = 0; i < OUTPUTS; i++) begin
-      if (first_edge[i] >= 0) begin
+      if (first_edge[i] >= 0 && i == 11 && $test$plusargs("scan_out_free")) begin
+        $display("reset_x: note: scan_out unknown from core edge %0d (scan data from flip-flops without reset), not counted",
+                 first_edge[i]);
+        noted_outputs++;
+      end else if (first_edge[i] >= 0) begin
         unknown_outputs++;
         $display("reset_x: X %-14s first at core edge %0d (%0.3f ns), value %s",
                  output_name[i], first_edge[i], first_time[i], first_value[i]);
       end
     end
     if (unknown_outputs == 0 && errors == 0) begin
-      $display("reset_x: PASS (%0d outputs known on every core edge, register access correct)", OUTPUTS);
+      $display("reset_x: PASS (%0d outputs known on every core edge, register access correct)",
+               OUTPUTS - noted_outputs);
     end else begin
       $display("reset_x: FAIL (%0d outputs unknown, %0d access errors)", unknown_outputs, errors);
     end
