@@ -94,3 +94,18 @@ Test
 Scan uses eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, with
 scan_mode and scan_en high during shift. The SRAMs' BIST ports are tied
 inactive inside the wrappers.
+
+The chains are stitched by placement (flow/scan_stitch.tcl): the 6,529
+flip-flops are split into eight columns of equal count, so chains hold 816
+or 817 flip-flops. In each column the clk_cfg flip-flops come first and the
+clk_core ones after them; where a chain passes from clk_cfg to clk_core a
+lockup latch (sg13g2_dllrq_1, open while clk_cfg is low) keeps half a
+cycle of hold, and adds no shift cycle. Three chains have one. Both clocks
+must be driven from the same tester edge during shift. No chain ends on a
+reset synchronizer's first stage. The list of chains, cell by cell, is
+written with the layout (scan_chains.txt) and traced again in the final
+database by scripts/scan_chains.tcl.
+
+In functional mode scan_out carries the Q of each chain's last flip-flop,
+which is datapath data without reset: the chip must not read it as a
+control signal, and gate-level simulation shows it unknown after reset.

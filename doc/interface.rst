@@ -152,7 +152,7 @@ Ports
      - out
      - 8
      -
-     - Scan chain outputs; driven low in the RTL and connected when the chains are stitched
+     - Scan chain outputs; driven low in the RTL, and the last flip-flop of each chain once the chains are stitched in the layout
 
 The block has one parameter, ``NUM_UNITS`` (default 5, accepted 4 to 6), the
 number of complex-multiply units. It sets the pixel period
@@ -546,4 +546,5 @@ Scan
 In functional mode scan_en and scan_mode are low. With scan_mode high, the
 reset ports drive the flip-flops' resets directly, bypassing the
 synchronizers, and scan_en enables every clock gate. Eight chains run from
-scan_in[k] to scan_out[k].
+scan_in[k] to scan_out[k], 816 or 817 flip-flops each; both clocks are
+driven from the same edge during shift (see doc/integration.rst).

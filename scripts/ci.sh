@@ -37,7 +37,7 @@ signoff_verdict() {
 }
 
 # Run the function checks of the sign-off
-step "signoff lock, design, bench, mutants" signoff_verdict build/ci-function --only lock,design,bench,mutants
+step "signoff lock, design, bench, coverage, mutants" signoff_verdict build/ci-function --only lock,design,bench,coverage,mutants
 
 # Check that no output is unknown after reset
 step "four-state reset" bash tests/reset_x/run.sh

@@ -3,10 +3,14 @@ include = "signoff/pmr.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder: signoff run ... -D work=FOLDER judges another build
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/pmr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pmr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pmr/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/pmr/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/pmr/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/pmr/base/6_final.gds"
 
 [[mode]]
 name = "func"
