@@ -95,6 +95,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PMR_ROOT)/flow/post_cts.tcl
+# Clock sinks farther than this (um, Manhattan) from their leaf buffer get a
+# buffer of their own after the tree (clock_split.tcl): with 100 um no clock
+# pin's slew at the typical corner exceeded 120 ps on placement wires, where
+# the stock tree left 32 over 150 ps (runs/cts_02_clock_split.rst).
+export PMR_CLOCK_REACH = 100
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
@@ -102,6 +107,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # (global_route.tcl). Fill is plain filler: no decoupling cells.
 export PRE_GLOBAL_ROUTE_TCL = $(PMR_ROOT)/flow/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# Wires estimated at global route read slower than the extracted ones, so
-# repair waits for the routed block (flow/eco.tcl) instead of running here.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route repairs slew, capacitance and fanout and then timing on its
+# own wire estimates: the long control nets along the bank column broke the
+# slew limits at sign-off by up to 2.1 ns when this repair was skipped
+# (runs/route_01_trial.rst). The routed block's last misses are repaired
+# on extracted wires (flow/eco.tcl).

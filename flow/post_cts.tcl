@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# Give far-off clock sinks a buffer of their own (clock_split.tcl)
+source $::env(PMR_ROOT)/flow/clock_split.tcl
+detailed_placement
+
 # Read the constraints again with the tree built
 # Port budgets count from the mean clock arrival, which only exists once the
 # tree does, and ORFS has dropped SDC_FILE by this stage.

@@ -13,7 +13,7 @@ command -v openroad > /dev/null || { echo "clock_report: FAIL: openroad is not i
 rm -rf "$out"
 mkdir -p "$out"
 status=0
-for corner in slow fast; do
+for corner in slow typ fast; do
   for mode in func shift; do
     PMR_DB=$db PMR_OUT=$out PMR_CORNER=$corner PMR_MODE=$mode PMR_SPEF=$spef \
       timeout 1800 openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl \

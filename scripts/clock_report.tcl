@@ -3,10 +3,10 @@
 # Environment:
 #   PMR_DB      database to measure (3_place.odb, 4_cts.odb, 6_final.odb)
 #   PMR_OUT     folder for clock_report.txt and clock_pins_CORNER_MODE.tsv
-#   PMR_SPEF    optional: folder with CORNER.spef for each corner (such as
-#               signoff's parasitics folder); without it, wires are
+#   PMR_SPEF    optional: signoff's parasitics folder, with one SPEF for
+#               each corner (slow_1p08V_125C.spef ...); without it, wires are
 #               estimated from placement, and the report says so
-#   PMR_CORNER  corner to measure: slow or fast
+#   PMR_CORNER  corner to measure: slow, typ or fast
 #   PMR_MODE    mode to measure: func or shift
 #
 # scripts/clock_report.sh runs it once for each corner and mode, each in a
@@ -43,9 +43,11 @@ if {![file exists $db_file]} {
 file mkdir $out
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Corner: cell Liberty, SRAM Liberty suffix, name of signoff's SPEF
 set corner_libs {
-  slow {sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib}
-  fast {sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib}
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C.lib _typ_1p20V_25C.lib typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib fast_1p32V_m40C}
 }
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set modes [list func $root/constraints/pmr_func.sdc shift $root/constraints/pmr_shift.sdc]
@@ -122,7 +124,7 @@ if {![dict exists $corner_libs $corner]} {
   puts "clock_report: FAIL: unknown corner $corner"
   exit 1
 }
-lassign [dict get $corner_libs $corner] cell_lib macro_suffix
+lassign [dict get $corner_libs $corner] cell_lib macro_suffix spef_name
 if {1} {
   if {1} {
     read_liberty $kit/sg13g2_stdcell/lib/$cell_lib
@@ -133,7 +135,7 @@ if {1} {
     set ::clock_tree_built 1
     source $sdc
     if {$spef_dir ne ""} {
-      set spef $spef_dir/$corner.spef
+      set spef $spef_dir/$spef_name.spef
       if {![file exists $spef]} {
         puts "clock_report: FAIL: $spef is missing"
         exit 1

@@ -52,7 +52,8 @@ signoff_whole() {
 # one for each corner, else the report estimates and says so
 clock_report() {
   local spef=""
-  if [ -f "$out/parasitics/slow.spef" ] && [ -f "$out/parasitics/fast.spef" ]; then
+  if [ -f "$out/parasitics/slow_1p08V_125C.spef" ] && [ -f "$out/parasitics/typ_1p20V_25C.spef" ] \
+     && [ -f "$out/parasitics/fast_1p32V_m40C.spef" ]; then
     spef=$out/parasitics
   fi
   bash scripts/clock_report.sh "$results/6_final.odb" build/clock_report $spef
