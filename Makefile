@@ -10,7 +10,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts route finish place-report check-constraints check-floorplan \
+.PHONY: ci synth floorplan place cts route finish eco place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 signoff clean
 
 # Synthesis, with the cell count and the outline it needs
@@ -48,6 +48,15 @@ route: cts
 finish: route
 	$(ORFS) finish
 
+# Timing ECO on the routed block, on sign-off's extracted wires: a sign-off
+# timing run gives the parasitics (its verdict is read in `make signoff`),
+# flow/eco.tcl repairs and routes again, and the final report and GDS are
+# written again from its database
+eco: finish
+	-signoff run signoff/pmr.toml --only slack -j $(NUM_CORES) --out build/signoff-eco > build/signoff-eco.txt 2>&1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco PMR_ECO_SPEF=$(CURDIR)/build/signoff-eco/parasitics
+	$(ORFS) do-6_report do-gds
+
 # Timing, regions, supplies, congestion and a picture of the placed block
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report
@@ -79,22 +88,22 @@ ci:
 ci-flow: place-report check-constraints check-floorplan
 
 # The project's own checks on the finished block
-scan-shift: finish
+scan-shift: eco
 	PMR_DB=$(FLOW_RESULTS)/6_final.odb PMR_OUT=build/scan_chains.txt PMR_CHAINS=8 \
 	  PMR_SYNC_FIRST_STAGES='u_cfg_reset.stage??0??* u_core_reset.stage??0??*' \
 	  openroad -no_init -no_splash -exit scripts/scan_chains.tcl
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v build/scan_chains.txt
 
-clock-report: finish
+clock-report: eco
 	bash scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb build/clock_report $(CLOCK_SPEF)
 
-topmetal2: finish
+topmetal2: eco
 	$(PYTHON_EXE) scripts/check_topmetal2.py --self-test $(FLOW_RESULTS)/6_final.gds
 
 # Whole sign-off: the block from a clean checkout to GDS, signoff's run of
 # every check, then the project's own checks. Each step runs even if one
 # before it failed, and the target fails if any did.
-signoff: finish
+signoff: eco
 	bash scripts/signoff.sh
 
 clean:

@@ -111,4 +111,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # own wire estimates: the long control nets along the bank column broke the
 # slew limits at sign-off by up to 2.1 ns when this repair was skipped
 # (runs/route_01_trial.rst). The routed block's last misses are repaired
-# on extracted wires (flow/eco.tcl).
+# on sign-off's extracted wires (flow/eco.tcl, make eco), with these margins
+# in ns.
+export PMR_ECO_SETUP_MARGIN = 0.05
+export PMR_ECO_HOLD_MARGIN = 0.05

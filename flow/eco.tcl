@@ -1,24 +1,35 @@
-# Timing ECO on the routed block (POST_DETAIL_ROUTE_TCL)
+# Timing ECO on the routed block
 #
-# Runs after detailed routing and its antenna repair, in the same session.
-# It extracts the routed wires with the platform's OpenRCX rules, times
-# both corners, and where setup or hold fails it repairs on the extracted
-# parasitics, legalizes the new and resized cells with every other cell
-# locked, routes the changed nets globally, and routes the block again in
-# detail along the kept guides, repeating antenna repair if the new wires
-# need it. Each round is logged with its slack before and after; at most
-# PMR_ECO_ROUNDS rounds run.
+# Run by `make eco` through the flow's run target, after `make finish` and
+# a sign-off timing run whose extracted parasitics it reads (PMR_ECO_SPEF:
+# signoff's parasitics folder, one SPEF for each corner). The flow's own
+# extraction rules read 0.56 ns less setup slack than sign-off's on the
+# routed trial, so repair follows sign-off's wires.
 #
-# The extraction uses one rule set for both corners, so these figures are
-# the flow's; signoff extracts each corner itself.
+# It loads 6_1_fill.odb, times both corners on those parasitics, and where
+# setup or hold fails it repairs, takes the fill out, legalizes the new and
+# resized cells with every other cell locked, removes every signal wire,
+# routes the block again (global route with the flow's layer adjustments,
+# antenna repair, detailed route) and puts the fill back. The result
+# replaces 6_1_fill.odb, from which `make do-6_report do-gds` writes the
+# final database, netlist and GDS. Where timing already passes, it changes
+# nothing and says so.
 
-proc pmr_eco_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  # Timing reads extracted wires only from SPEF
-  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  write_spef $spef
-  read_spef $spef
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set spef_dir $::env(PMR_ECO_SPEF)
+set spefs [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
+dict for {corner file} $spefs {
+  if {![file exists $spef_dir/$file]} {
+    utl::error FLW 152 "Sign-off parasitics $spef_dir/$file are missing."
+  }
+}
+
+set ::clock_tree_built 1
+source $::env(PMR_ROOT)/flow/flow.sdc
+dict for {corner file} $spefs {
+  read_spef -corner $corner $spef_dir/$file
 }
 
 proc pmr_eco_slack {label} {
@@ -31,76 +42,77 @@ proc pmr_eco_slack {label} {
   return [list $setup $hold]
 }
 
-proc pmr_eco_snapshot {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
+lassign [pmr_eco_slack "on sign-off parasitics"] setup hold
+if {$setup >= 0 && $hold >= 0} {
+  utl::info FLW 153 "ECO: timing passes on sign-off parasitics; the database is unchanged."
+  exit 0
 }
 
-proc pmr_eco_round {round} {
-  set block [ord::get_db_block]
-  set before [pmr_eco_snapshot $block]
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning \
-    -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
-  # Only new and resized cells move: every other cell is locked meanwhile
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+# Repair on sign-off's wires; no gate is cloned, so no register is copied
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
+pmr_eco_slack "after repair, before routing"
+
+# Only new and resized cells move
+remove_fillers
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-
-  # Count what changed
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
-  }
-
-  # Every signal wire goes and is routed again along the kept guides: wires
-  # left on nets whose cells changed stopped the router (DRT-1010) on the
-  # trial database, and a whole detailed route costs about 15 minutes here
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  utl::info FLW 151 "ECO round $round: $changed cells new, resized or moved; wires of $destroyed nets destroyed."
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-  global_connect
-
-  detailed_route {*}$::all_args
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
-    detailed_route {*}$::all_args
-    incr antenna_rounds
+  } else {
+    incr changed
   }
 }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
 
-set ::clock_tree_built 1
-source $::env(PMR_ROOT)/flow/flow.sdc
-pmr_eco_extract
-lassign [pmr_eco_slack "after detailed route"] setup hold
-for {set round 1} {$round <= $::env(PMR_ECO_ROUNDS)} {incr round} {
-  if {$setup >= 0 && $hold >= 0} break
-  pmr_eco_round $round
-  pmr_eco_extract
-  lassign [pmr_eco_slack "after round $round"] setup hold
+# Route the block again
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
+utl::info FLW 151 "ECO: $changed cells new or resized; wires of $destroyed nets removed."
+global_connect
+source $::env(PMR_ROOT)/flow/global_route.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  -congestion_iterations 30 -verbose
+repair_antennas -iterations 5
+detailed_placement
+check_placement -verbose
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+if {![design_is_routed]} {
+  utl::error FLW 154 "ECO: the block has unrouted nets."
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 155 "ECO: 6_1_fill.odb written; run the final report and GDS again."
