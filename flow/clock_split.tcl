@@ -12,6 +12,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(PMR_CLOCK_REACH) * $dbu}]
+if {![info exists ::pmr_split_far_sinks]} { set ::pmr_split_far_sinks 1 }
 set split_master sg13g2_buf_8
 
 proc pmr_iterm_xy {iterm} {
@@ -21,7 +22,7 @@ proc pmr_iterm_xy {iterm} {
 
 # Collect the nets first: inserting buffers adds nets
 set candidates {}
-foreach net [$block getNets] {
+foreach net [expr {$::pmr_split_far_sinks ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set sinks {}
@@ -52,6 +53,7 @@ foreach net [$block getNets] {
 
 set inserted 0
 set moved_sinks 0
+if {![info exists ::pmr_clock_split_count]} { set ::pmr_clock_split_count 0 }
 foreach candidate $candidates {
   lassign $candidate net far
   set far [lsort -real -decreasing -index 3 $far]
@@ -80,7 +82,7 @@ foreach candidate $candidates {
     }
     set cx [expr {double($cx) / [llength $group] / $dbu}]
     set cy [expr {double($cy) / [llength $group] / $dbu}]
-    set name "clksplit_${inserted}"
+    set name "clksplit_[incr ::pmr_clock_split_count]"
     if {[llength $pins] > 1} {
       insert_buffer -buffer_cell $split_master -net [get_nets [$net getName]] -load_pins $pins \
         -location [list $cx $cy] -buffer_name $name -net_name "${name}_net"
@@ -95,3 +97,68 @@ foreach candidate $candidates {
   }
 }
 utl::info FLW 160 "Split [llength $candidates] clock nets: $inserted buffers for $moved_sinks sinks farther than $::env(PMR_CLOCK_REACH) um from their driver."
+
+# Split clock nets that drive more than eight pins
+#
+# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
+# left some gated trees' root buffers driving 9 to 16 pins. The loads of such
+# a net are sorted by x and y and split into ceil(n / 8) groups, each behind
+# a buffer of its own at the group's centre.
+proc pmr_split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit 8
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driven 1 }
+      if {[$iterm isInputSignal]} {
+        lassign [pmr_iterm_xy $iterm] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driven && [llength $loads] > $limit} {
+      lappend over [list $net $loads]
+    }
+  }
+  set inserted 0
+  foreach entry $over {
+    lassign $entry net loads
+    set count [llength $loads]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set cx 0
+      set cy 0
+      foreach load $group {
+        lassign $load iterm x y
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set cx [expr {double($cx) / [llength $group] / $dbu}]
+      set cy [expr {double($cy) / [llength $group] / $dbu}]
+      set name "clkfanout_${::pmr_clock_fanout_count}"
+      incr ::pmr_clock_fanout_count
+      if {[llength $pins] > 1} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+          -location [list $cx $cy] -buffer_name $name -net_name "${name}_net"
+      } else {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+          -location [list $cx $cy] -buffer_name $name -net_name "${name}_net"
+      }
+      set new_net [$block findNet "${name}_net"]
+      if {$new_net ne "NULL"} { $new_net setSigType CLOCK }
+      incr inserted
+    }
+  }
+  utl::info FLW 161 "Split [llength $over] clock nets over a fanout of $limit with $inserted buffers."
+}
+if {![info exists ::pmr_clock_fanout_count]} { set ::pmr_clock_fanout_count 0 }
+pmr_split_clock_fanout

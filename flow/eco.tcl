@@ -43,8 +43,12 @@ proc pmr_eco_slack {label} {
 }
 
 lassign [pmr_eco_slack "on sign-off parasitics"] setup hold
-if {$setup >= 0 && $hold >= 0} {
-  utl::info FLW 153 "ECO: timing passes on sign-off parasitics; the database is unchanged."
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+set fanouts [sta::max_fanout_violation_count]
+utl::info FLW 156 "ECO: $slews slew, $caps capacitance and $fanouts fanout violations on sign-off parasitics."
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $fanouts == 0} {
+  utl::info FLW 153 "ECO: timing and limits pass on sign-off parasitics; the database is unchanged."
   exit 0
 }
 
@@ -53,6 +57,13 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# Clock nets over the fanout limit get buffers (clock_split.tcl); the far
+# sinks were split after the tree already
+set ::pmr_split_far_sinks 0
+set ::pmr_clock_split_count 100000
+set ::pmr_clock_fanout_count 100000
+source $::env(PMR_ROOT)/flow/clock_split.tcl
 
 # Repair on sign-off's wires; no gate is cloned, so no register is copied
 repair_design -match_cell_footprint

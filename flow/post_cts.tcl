@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
-# Give far-off clock sinks a buffer of their own (clock_split.tcl)
+# Give far-off clock sinks a buffer of their own, and split clock nets over
+# the fanout limit (clock_split.tcl)
 source $::env(PMR_ROOT)/flow/clock_split.tcl
 detailed_placement
 
