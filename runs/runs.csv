@@ -7,3 +7,12 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 6,global route estimate,2103.84x1402.38,0.091,0.000,-0.242,0,,974619,56.8,place_04_outline.rst,"written bit copied per adder; WNS -0.663 at global route"
 7,global route estimate,2103.84x1402.38,-0.334,-1.105,-0.279,0,,974295,56.8,place_04_outline.rst,"clock pins moved to the east end of the west region; WNS -0.553 at global route"
 8,clock tree and repair,2103.84x1402.38,0.076,0.000,0.050,,,,,cts_01_first_tree.rst,"clusters of 8, buffers every 100 um; 1,051 hold buffers, mostly on the table SRAM inputs; placement parasitics"
+9,routed trial (no global-route repair),2103.84x1402.38,-1.771,-116.100,-0.281,0,0,,60.9,route_01_trial.rst,"clock-tree database of run 8, scan not stitched; sign-off timing on the routed block: 105 slew and 79 capacitance violations, 71 clock pins over 150 ps at typical"
+10,routed with global-route repair,2103.84x1402.38,-1.897,-58.481,-0.083,0,0,,61.1,route_01_trial.rst,"eight stitched chains; global-route repair buffered 33 nets and added 155 hold buffers; sign-off: 37 slew and 28 capacitance violations, 41 clock pins over 150 ps"
+11,clock tree: stock,2103.84x1402.38,0.040,0.000,0.050,,,,61.1,cts_02_clock_split.rst,"1,358 hold buffers; clk_core skew 0.436 ns; 32 clock pins over 150 ps at typical (placement wires)"
+12,clock tree: -no_insertion_delay,2103.84x1402.38,0.030,0.000,0.050,,,,60.6,cts_02_clock_split.rst,"606 hold buffers; skew 0.989 ns; 53 clock pins over 150 ps"
+13,clock tree: -no_insertion_delay with 60 um buffers and 50 um clusters,2103.84x1402.38,0.030,0.000,0.050,,,,61.0,cts_02_clock_split.rst,"624 hold buffers; skew 0.991 ns; 53 clock pins over 150 ps"
+14,clock tree: repair_clock_nets 150 um,2103.84x1402.38,-0.030,,-1.700,,,,,cts_02_clock_split.rst,"broke the tree's balance; dropped"
+15,clock tree: far sinks split at 100 um,2103.84x1402.38,0.020,0.000,0.050,,,,61.6,cts_02_clock_split.rst,"1,446 hold buffers; skew 0.627 ns; no clock pin over 120 ps; chosen"
+16,clock tree: far sinks split at 70 um,2103.84x1402.38,0.030,0.000,0.050,,,,61.9,cts_02_clock_split.rst,"1,500 hold buffers; skew 0.627 ns; no clock pin over 120 ps"
+17,clock tree: -no_insertion_delay and split at 100 um,2103.84x1402.38,0.020,0.000,0.050,,,,61.0,cts_02_clock_split.rst,"524 hold buffers; skew 1.257 ns; no clock pin over 120 ps"
