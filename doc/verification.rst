@@ -78,7 +78,60 @@ unknown, both resets are held for their minimum length, and from three
 clk_cfg cycles after the release it fails on any unknown or floating
 output, data buses included, over 200 idle core cycles and a register
 write and read. It was seen to fail on a copy of the RTL without the reset
-of s_axil_rvalid.
+of s_axil_rvalid. With ``--netlist FILE`` it runs the same bench on a
+gate-level netlist with the kit's cell models, whose flip-flop and latch
+outputs get a 0.1 ns delay in a run-time copy so that a zero-delay clock
+tree cannot race them; there scan_out, which then carries the last
+flip-flop of each chain (datapath registers without reset), is reported
+and not counted, and the other eleven outputs must be known. On the
+stitched placement's netlist it first failed on scan_out alone, which is
+how the exception came to be written.
+
+Checks of the finished block
+----------------------------
+
+``make signoff`` runs these after signoff's own run (scripts/signoff.sh):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail on
+   * - ``scripts/scan_chains.tcl``
+     - Traces each chain in the final database from scan_in[k] to
+       scan_out[k] through buffers, flip-flops and lockup latches; fails on
+       a step with no or several successors, a flip-flop in no chain or in
+       two, chains more than 10% apart, a change of clock without a lockup
+       latch of the launching clock, or a chain ending on a synchronizer's
+       first stage.
+     - the routed trial database, whose flip-flops were swapped but not
+       stitched (every flip-flop in no chain)
+   * - ``tests/scan_shift/run.sh``
+     - Shifts a random sequence through all eight chains of the final
+       netlist in Icarus (scan_mode and scan_en high, both clocks from one
+       40 ns edge) and requires each chain to return it delayed by exactly
+       its traced length, with no unknown bit; then runs again with chain 0
+       declared one flip-flop longer, which must fail.
+     - the wrong length, in every run
+   * - ``tests/reset_x/run.sh --netlist``
+     - The four-state reset check above on the final netlist.
+     - scan_out, before it was exempted
+   * - ``scripts/clock_report.sh``
+     - For each corner (slow, typical, fast) and mode, in sessions of their
+       own, on signoff's extracted parasitics: clock insertion (min, mean,
+       max) and skew at the register, latch and SRAM clock pins of each
+       clock, the worst slew on every pin of the clock network, checked
+       against the SDC's clock-path slew limit where the SDC sets one (it
+       does not: sign-off's 150 ps at the typical corner is judged by
+       signoff), and the core's utilization by cells and macros.
+     - a missing Liberty file (the fast corner's first name was wrong)
+   * - ``scripts/check_topmetal2.py``
+     - No shape on TopMetal2 (GDS layer 134) or TopVia2 (133) anywhere
+       in the block's GDS; ``--self-test`` first writes a GDS with one
+       TopMetal2 box and requires the check to fail on it.
+     - its own self-test GDS, in every run; a missing file; a GDS with
+       several top cells
 
 Results
 -------
