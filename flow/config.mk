@@ -32,16 +32,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline
-# Synthesis of the full RTL measured 887,600 um2 of cells once every
-# flip-flop is its scan twin and the ABC buffers are gone, and the macros
-# take 701,750 um2 (seven banks of 784.48 x 118.78 um and the table of
-# 416.64 x 118.78 um). At 54% the core needs 2,943,200 um2, which at 1.5:1
-# is 2,101 x 1,401 um. It is rounded up to 371 rows of 3.78 um (1,402.38 um)
-# and 4,383 sites of 0.48 um (2,103.84 um), for 53.9%. A margin of 9.6 um in
-# x and 11.34 um in y keeps rows and tracks on one grid and holds the pins.
-export DIE_AREA = 0 0 2123.04 1425.06
-export CORE_AREA = 9.6 11.34 2113.44 1413.72
+# Outline, fixed at RTL freeze
+# The frozen netlist (RTL last changed in commit 5a92303) measures 872,289 um2 of cells
+# once every flip-flop is its scan twin and the ABC buffers are gone
+# (make synth, 1_3_synth_report), and the macros take 701,752 um2 (seven
+# banks of 784.48 x 118.78 um and the table of 416.64 x 118.78 um). At 54%
+# the core needs 2,914,891 um2: 1,394.0 um high at 1.5:1, rounded up to 369
+# rows of 3.78 um (1,394.82 um), and 1.5 times that wide, rounded up to
+# 4,359 sites of 0.48 um (2,092.32 um), for 53.9%. A margin of 9.6 um in x
+# and 11.34 um in y keeps rows and tracks on one grid and holds the pins.
+export DIE_AREA = 0 0 2111.52 1417.50
+export CORE_AREA = 9.6 11.34 2101.92 1406.16
 export PMR_UTILIZATION = 54
 export PMR_ASPECT_RATIO = 1.5
 
