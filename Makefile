@@ -10,7 +10,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts route finish eco place-report check-constraints check-floorplan \
+.PHONY: ci synth floorplan place cts route finish eco route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 signoff clean
 
 # Synthesis, with the cell count and the outline it needs
@@ -86,6 +86,10 @@ ci:
 
 # Synthesis through global placement, as CI runs it
 ci-flow: place-report check-constraints check-floorplan
+
+# Picture of the routed block
+route-picture: eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_route_picture
 
 # The project's own checks on the finished block
 scan-shift: eco
