@@ -52,13 +52,13 @@ def count_shapes(path):
     return top.name, found
 
 
-def check(path):
+def check(path, prefix="topmetal2"):
     top, found = count_shapes(path)
     if found:
         listing = ", ".join(f"{count} on {name}" for name, count in sorted(found.items()))
-        print(f"topmetal2: FAIL: {path} (top cell {top}) draws {listing}")
+        print(f"{prefix}: FAIL: {path} (top cell {top}) draws {listing}")
         return False
-    print(f"topmetal2: PASS: {path} (top cell {top}) has no TopMetal2 or TopVia2 shape")
+    print(f"{prefix}: PASS: {path} (top cell {top}) has no TopMetal2 or TopVia2 shape")
     return True
 
 
@@ -71,7 +71,7 @@ def self_test():
     cell.shapes(layout.layer(134, 0)).insert(kdb.Box(0, 0, 10000, 10000))
     cell.shapes(layout.layer(8, 0)).insert(kdb.Box(0, 0, 1000, 1000))
     layout.write(path)
-    if check(path):
+    if check(path, "topmetal2: self-test"):
         print("topmetal2: FAIL: the self-test GDS with a TopMetal2 box passed")
         return False
     print("topmetal2: self-test: a TopMetal2 box fails, as it must")
