@@ -7,10 +7,12 @@
 # routed trial, so repair follows sign-off's wires.
 #
 # It loads 6_1_fill.odb, times both corners on those parasitics, and where
-# setup or hold fails it repairs, takes the fill out, legalizes the new and
-# resized cells with every other cell locked, removes every signal wire,
-# routes the block again (global route with the flow's layer adjustments,
-# antenna repair, detailed route) and puts the fill back. The result
+# setup, hold or a slew, capacitance or fanout limit fails it repairs,
+# takes the fill out, legalizes the new and resized cells with every other
+# cell locked, removes the wires of the nets on changed cells, gives every
+# net a guide again, routes those nets in detail (the others keep their
+# wires, so the repaired timing holds), repairs antennas and puts the fill
+# back. The result
 # replaces 6_1_fill.odb, from which `make do-6_report do-gds` writes the
 # final database, netlist and GDS. Where timing already passes, it changes
 # nothing and says so.
@@ -45,7 +47,24 @@ proc pmr_eco_slack {label} {
 lassign [pmr_eco_slack "on sign-off parasitics"] setup hold
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-set fanouts [sta::max_fanout_violation_count]
+# The timer's own fanout count crashes here (CheckFanouts), so nets over
+# Liberty's fanout of 8 are counted from the database
+proc pmr_eco_fanout_count {} {
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 8} { incr over }
+  }
+  return $over
+}
+set fanouts [pmr_eco_fanout_count]
 utl::info FLW 156 "ECO: $slews slew, $caps capacitance and $fanouts fanout violations on sign-off parasitics."
 if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $fanouts == 0} {
   utl::info FLW 153 "ECO: timing and limits pass on sign-off parasitics; the database is unchanged."
@@ -71,43 +90,51 @@ repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloni
 repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
 pmr_eco_slack "after repair, before routing"
 
-# Only new and resized cells move
+# Only new and resized cells move; the fill comes out first
 remove_fillers
 set locked {}
-set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr changed
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set where([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Route the block again
+# Wires of every net on a new, resized or moved cell go; the rest stay
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && (![info exists where($name)] || $where($name) eq [list {*}[$inst getLocation] [$inst getOrient]])} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-utl::info FLW 151 "ECO: $changed cells new or resized; wires of $destroyed nets removed."
+utl::info FLW 151 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again, $destroyed of them had wires."
+
+# Guides for every net, then detailed routing of the nets without wires
 global_connect
 source $::env(PMR_ROOT)/flow/global_route.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
   -congestion_iterations 30 -verbose
-repair_antennas -iterations 5
-detailed_placement
-check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -126,4 +153,4 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 155 "ECO: 6_1_fill.odb written; run the final report and GDS again."
+utl::info FLW 155 "ECO: 6_1_fill.odb written; the final report and GDS follow."

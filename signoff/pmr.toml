@@ -51,3 +51,16 @@ reason = "scan chains are stitched by placement after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (sg13g2_dllrq_1, reset tied off), open while the launching clock is low, so that a chain keeps half a cycle of hold where it changes clock"
+
+# Bit 0 of each AXI4-Lite response is 0 in both responses the block gives,
+# OKAY (0) and SLVERR (2)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the control port answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of BRESP and RRESP is always 0 (doc/interface.rst)"
+
+# Registers are 32-bit words: the byte offset within a word is not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register and table entry is a 32-bit word, so the two byte-offset bits of each address are ignored (rtl/pmr_regs.sv decodes [11:2])"
