@@ -94,7 +94,8 @@ pmr_eco_slack "after repair, before routing"
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     set where([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
     $inst setPlacementStatus LOCKED
     lappend locked $inst
