@@ -64,3 +64,11 @@ reason = "the control port answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register and table entry is a 32-bit word, so the two byte-offset bits of each address are ignored (rtl/pmr_regs.sv decodes [11:2])"
+
+# Scan ports in functional mode carry nothing; the SDC gives them a zero
+# budget so that the stitched chains stay timed and get hold repair
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
