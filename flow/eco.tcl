@@ -77,6 +77,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global route's guides travel in the database: with them, only the
+# nets that the ECO touches are routed again
+set incremental [grt::have_routes]
+if {$incremental} {
+  global_route -start_incremental
+}
+
 # Clock nets over the fanout limit get buffers (clock_split.tcl); the far
 # sinks were split after the tree already
 set ::pmr_split_far_sinks 0
@@ -131,14 +138,31 @@ dict for {name net} $touched {
 }
 utl::info FLW 151 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again, $destroyed of them had wires."
 
-# Guides for every net, then detailed routing of the nets without wires
+# Guides for the touched nets, then detailed routing of the nets without
+# wires. Where the router cannot finish around the kept wires (DRT-0206 on
+# four untouched nets in one trial), every wire goes and the block is
+# routed again in full.
 global_connect
 source $::env(PMR_ROOT)/flow/global_route.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  -congestion_iterations 30 -verbose
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+    -congestion_iterations 30 -verbose
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
   -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 157 "ECO: detailed routing around the kept wires failed ($message); routing the whole block again."
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt \
+    -congestion_iterations 30 -verbose
+  detailed_route {*}$route_args
+}
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
