@@ -72,7 +72,11 @@ set_max_delay 7.2727 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Scan chains
-# The scan ports carry nothing in this mode. Give them a zero budget so
-# that the stitched chains stay timed and get their hold repair.
-set_input_delay {*}$core_arrival 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_arrival 0 [get_ports {scan_out[*]}]
+# The scan ports carry nothing in this mode. A budget of 30% of the core
+# period outside keeps the stitched chains' ends timed and gets them hold
+# repair.
+set scan_budget [expr {0.3 * 7.2727}]
+set_input_delay {*}$core_arrival -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]

@@ -312,6 +312,9 @@ if {!$stitched} {
       if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         incr length
         set net [[$inst findITerm SCD] getNet]
+      } elseif {[$inst findITerm D] ne "NULL"} {
+        # A lockup latch passes its data input
+        set net [[$inst findITerm D] getNet]
       } else {
         set input {}
         foreach iterm [$inst getITerms] {
@@ -322,7 +325,11 @@ if {!$stitched} {
       }
       if {$net ne "NULL" && [$net getBTerms] ne "" && [string match scan_in* [[lindex [$net getBTerms] 0] getName]]} break
     }
-    check [expr {$net ne "NULL" && [string match "scan_in\\\[$chain\\\]" [[lindex [$net getBTerms] 0] getName]]}] \
+    set start ""
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      set start [[lindex [$net getBTerms] 0] getName]
+    }
+    check [expr {$start eq "scan_in\[$chain\]"}] \
       "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flip-flops"
     lappend lengths $length
     incr on_chain $length

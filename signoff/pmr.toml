@@ -65,10 +65,10 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register and table entry is a 32-bit word, so the two byte-offset bits of each address are ignored (rtl/pmr_regs.sv decodes [11:2])"
 
-# Scan ports in functional mode carry nothing; the SDC gives them a zero
-# budget so that the stitched chains stay timed and get hold repair
+# Scan ports in functional mode carry nothing; the SDC gives them 30% of
+# the core period outside so that the stitched chains' ends stay timed
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
