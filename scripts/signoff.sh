@@ -37,9 +37,11 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS is signed off; OPEN is reported as not passed
+# Only SIGNOFF PASS is signed off; OPEN is reported as not passed. The
+# whole run records its figures in runs/signoff.csv, to be committed with
+# the run's record.
 signoff_whole() {
-  signoff run signoff/pmr.toml -j "$cores" --out "$out" > build/signoff-pmr.txt 2>&1
+  signoff run signoff/pmr.toml -j "$cores" --out "$out" --record > build/signoff-pmr.txt 2>&1
   local status=$?
   cat build/signoff-pmr.txt
   local verdict
