@@ -117,3 +117,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # in ns.
 export PMR_ECO_SETUP_MARGIN = 0.05
 export PMR_ECO_HOLD_MARGIN = 0.05
+# A register that starts a failing setup path and whose buffer
+# tree ends on more than 32 pins gets a copy for each further group of 32
+# end pins (flow/clone_registers.tcl)
+export PMR_CLONE_MIN_PATHS = 1
+export PMR_CLONE_GROUP = 32

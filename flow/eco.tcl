@@ -91,11 +91,23 @@ set ::pmr_clock_split_count 100000
 set ::pmr_clock_fanout_count 100000
 source $::env(PMR_ROOT)/flow/clock_split.tcl
 
-# Repair on sign-off's wires; no gate is cloned, so no register is copied
+# Registers that start failing paths and drive far get copies
+# (clone_registers.tcl); the repair's own gate cloning stays off
+source $::env(PMR_ROOT)/flow/clone_registers.tcl
+if {$setup < 0} {
+  pmr_clone_registers
+}
+
+# Repair on sign-off's wires
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
 pmr_eco_slack "after repair, before routing"
+pmr_clone_report_after
+if {[info exists ::env(PMR_ECO_DRY_RUN)] && $::env(PMR_ECO_DRY_RUN)} {
+  utl::info FLW 158 "ECO: dry run, nothing written."
+  exit 0
+}
 
 # Only new and resized cells move; the fill comes out first
 remove_fillers
