@@ -48,14 +48,20 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-# Timing ECO on the routed block, on sign-off's extracted wires: a sign-off
-# timing run gives the parasitics (its verdict is read in `make signoff`),
-# flow/eco.tcl repairs and routes again, and the final report and GDS are
-# written again from its database
+# Timing ECO on the routed block, on sign-off's extracted wires, in
+# PMR_ECO_ROUNDS rounds: a sign-off timing run gives the parasitics (its
+# verdict is read in `make signoff`), flow/eco.tcl repairs, duplicates
+# registers and routes the changed nets again, and the final report and GDS
+# are written again from its database
+PMR_ECO_ROUNDS ?= 2
 eco: finish
-	-signoff run signoff/pmr.toml --only slack -j $(NUM_CORES) --out build/signoff-eco > build/signoff-eco.txt 2>&1
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco PMR_ECO_SPEF=$(CURDIR)/build/signoff-eco/parasitics
-	$(ORFS) do-6_report do-gds
+	for round in $$(seq 1 $(PMR_ECO_ROUNDS)); do \
+	  signoff run signoff/pmr.toml --only slack -j $(NUM_CORES) --out build/signoff-eco-$$round \
+	    > build/signoff-eco-$$round.txt 2>&1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round \
+	    PMR_ECO_SPEF=$(CURDIR)/build/signoff-eco-$$round/parasitics || exit 1; \
+	  $(ORFS) do-6_report do-gds || exit 1; \
+	done
 
 # Timing, regions, supplies, congestion and a picture of the placed block
 place-report: place
