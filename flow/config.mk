@@ -63,6 +63,7 @@ export POST_FLOORPLAN_TCL = $(PMR_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PMR_ROOT)/flow/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(PMR_ROOT)/flow/pins.tcl
 export PDN_TCL = $(PMR_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PMR_ROOT)/flow/pdn_clean.tcl
 export MAKE_TRACKS = $(PMR_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PMR_ROOT)/flow/fastroute.tcl
 export IO_PLACER_H = Metal3

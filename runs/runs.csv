@@ -16,3 +16,5 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 15,clock tree: far sinks split at 100 um,2103.84x1402.38,0.020,0.000,0.050,,,,61.6,cts_02_clock_split.rst,"1,446 hold buffers; skew 0.627 ns; no clock pin over 120 ps; chosen"
 16,clock tree: far sinks split at 70 um,2103.84x1402.38,0.030,0.000,0.050,,,,61.9,cts_02_clock_split.rst,"1,500 hold buffers; skew 0.627 ns; no clock pin over 120 ps"
 17,clock tree: -no_insertion_delay and split at 100 um,2103.84x1402.38,0.020,0.000,0.050,,,,61.0,cts_02_clock_split.rst,"524 hold buffers; skew 1.257 ns; no clock pin over 120 ps"
+18,whole sign-off (run 10 after a whole-route ECO),2103.84x1402.38,-1.260,-132.194,-0.015,0,0,1113726,61.5,signoff_00_stitched.rst,"work tree, 6 threads; 8 checks passed, 15 more passed every item but a stale pending row; drc clean; 54 clock pins over 150 ps"
+19,whole sign-off (make signoff in a clean clone),2092.32x1394.82,-1.486,-84.073,-0.140,0,7,1123092,62.5,signoff_01_first.rst,"frozen RTL, outline at 54%; one ECO round without register copies; 24 checks passed; open: slack, electrical, drc (7 via collisions at the bank column's edge), mutants"
