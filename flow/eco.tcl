@@ -188,6 +188,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Supply vias that collide on TopVia1 (pdn_clean.tcl)
+source $::env(PMR_ROOT)/flow/pdn_clean.tcl
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 155 "ECO: 6_1_fill.odb written; the final report and GDS follow."

@@ -16,8 +16,12 @@ set -u
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-8}
-results=build/flow/results/ihp-sg13g2/pmr/base
-out=build/signoff/pmr
+# PMR_WORK judges another flow work folder, PMR_SIGNOFF_OUT puts signoff's
+# folder elsewhere
+work=${PMR_WORK:-build/flow}
+results=$work/results/ihp-sg13g2/pmr/base
+out=${PMR_SIGNOFF_OUT:-build/signoff/pmr}
+mkdir -p "$(dirname "$out")"
 mkdir -p build
 passed=0
 failed=0
@@ -41,7 +45,7 @@ step() {
 # whole run records its figures in runs/signoff.csv, to be committed with
 # the run's record.
 signoff_whole() {
-  signoff run signoff/pmr.toml -j "$cores" --out "$out" --record > build/signoff-pmr.txt 2>&1
+  signoff run signoff/pmr.toml -D work="$work" -j "$cores" --out "$out" --record > build/signoff-pmr.txt 2>&1
   local status=$?
   cat build/signoff-pmr.txt
   local verdict
