@@ -50,11 +50,11 @@ finish: route
 	$(ORFS) finish
 
 # Timing ECO on the routed block, on sign-off's extracted wires, in
-# PMR_ECO_ROUNDS rounds: a sign-off timing run gives the parasitics (its
-# verdict is read in `make signoff`), flow/eco.tcl repairs, duplicates
-# registers and routes the changed nets again, and the final report and GDS
-# are written again from its database
-PMR_ECO_ROUNDS ?= 2
+# PMR_ECO_ROUNDS rounds (one, as in run 19): a sign-off timing run gives the
+# parasitics (its verdict is read in `make signoff`), flow/eco.tcl repairs
+# and routes the changed nets again, and the final report and GDS are
+# written again from its database
+PMR_ECO_ROUNDS ?= 1
 eco: finish
 	for round in $$(seq 1 $(PMR_ECO_ROUNDS)); do \
 	  signoff run signoff/pmr.toml --only slack -j $(NUM_CORES) --out build/signoff-eco-$$round \

@@ -118,8 +118,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # in ns.
 export PMR_ECO_SETUP_MARGIN = 0.05
 export PMR_ECO_HOLD_MARGIN = 0.05
-# A register that starts a failing setup path and whose buffer
-# tree ends on more than 32 pins gets a copy for each further group of 32
-# end pins (flow/clone_registers.tcl)
+# Register duplication (flow/clone_registers.tcl) is off: in run 20 the
+# copies kept their register's leaf clock net, so their clock pins' slew
+# reached 1,027 ps and setup fell to -3.94 ns (runs/signoff_02_copies.rst).
+# With PMR_CLONE_REGISTERS = 1, a register that starts a failing setup path
+# and whose buffer tree ends on more than 32 pins gets a copy for each
+# further group of 32 end pins.
+export PMR_CLONE_REGISTERS = 0
 export PMR_CLONE_MIN_PATHS = 1
 export PMR_CLONE_GROUP = 32

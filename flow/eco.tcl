@@ -94,7 +94,7 @@ source $::env(PMR_ROOT)/flow/clock_split.tcl
 # Registers that start failing paths and drive far get copies
 # (clone_registers.tcl); the repair's own gate cloning stays off
 source $::env(PMR_ROOT)/flow/clone_registers.tcl
-if {$setup < 0} {
+if {$setup < 0 && $::env(PMR_CLONE_REGISTERS)} {
   pmr_clone_registers
 }
 

@@ -10,40 +10,84 @@ sends each scaled matrix as two 128-bit beats exactly 18 core cycles after
 the input beat that completes it. It is one flat hard block on IHP SG13G2 at
 137.5 MHz, with an AXI4-Lite control port on a 68.75 MHz clock.
 
-![Placed block, run 7](doc/images/pmr_placed.png)
+![Routed block, run 19](doc/images/pmr_routed.png)
 
-The picture shows the placed block of run 7: the front end in the west, the
-column of seven accumulator banks with register strips along their pin
-edges, the ground table at the north edge, and output scaling in the east.
+The picture shows the routed block of run 19 (signal and clock wiring on
+Metal2 to Metal5, supply straps hidden): the front end in the west, the
+column of seven accumulator banks with their Metal5 buses in the channels,
+the ground table at the north edge, output scaling in the east, and the
+scan, reset and clock pins on the south edge. The placed picture of run 7
+is doc/images/pmr_placed.png.
 
-**Status: not signed off.** The block is synthesized, placed and given its
-clock trees at full size, and its RTL passes the bench and coverage. The
-mutants check is one catch short (a survivor proved to change no output),
-and routing, GDS and the whole sign-off run are still open (see
-signoff/pending).
+**Status: not signed off.** The frozen RTL has been taken to GDS and
+through a whole sign-off run in both modes at every corner (run 19, `make
+signoff` in a clean clone): 24 checks pass, among them bench, coverage,
+gatesim on the final netlist, equiv, rtl, structure, crossings, routing,
+antenna, grid, lvs, power, ir, sdc, constrained and exceptions. Open, with
+their figures in signoff/pending: setup at the slow corner (-1.486 ns),
+slew and capacitance limits on long nets, the mutants check (25 of 30),
+and seven DRC violations at the bank column's edge that the current flow
+removes (see below). The project's own checks of the finished block (scan
+chains and scan shift, four-state reset, clocks, TopMetal2) pass.
+
+## RTL freeze and outline
+
+The RTL is frozen at its state of commit 5a92303; a later change needs a
+reason from a report, a review or a failing test (runs/rtl_freeze.rst).
+The outline gives 54% utilization to the frozen netlist at 1.5:1: core
+2,092.32 x 1,394.82 um (369 rows, 4,359 sites), die 2,111.52 x 1,417.50 um,
+fixed in flow/config.mk and checked by scripts/check_floorplan.tcl.
 
 ## Targets and results
 
+Figures of run 19 come from commit 8940b6e (layout inputs of 8f1ea97);
+signoff's figures are on its own extraction, three corners.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | bench, commit 5a92303 |
-| Latency | at most 22 cycles, identical for every pixel | 18 (min 18, max 18) in all 11 runs | bench, commit 5a92303 |
-| Clock | 137.5 MHz at 1.08 V, 125 C | -0.334 ns worst setup slack at placement, ideal clocks (-0.553 ns at global route) | run 7, commit 05b624b |
-| Hold | 50 ps uncertainty | -0.279 ns at the fast corner before the clock tree | run 7, commit 05b624b |
-| After the clock tree | setup and hold met at both corners | +0.076 ns setup, +0.050 ns hold after repair, 1,051 hold buffers, placement parasitics | run 8, commit 4d23942 |
-| Cells | about 31,000 planned, 62,000 locked | 54,485 logic cells (without buffers and ties) | run 7 synthesis |
-| Outline | 1.5:1 rectangle, 54% starting utilization | core 2,103.84 x 1,402.38 um, 56.8% after placement | run 7 |
-| Global-route overflow | none | 0 | run 7 |
-| Pins | stream in west, out east, control north | placed so, checked by scripts/check_floorplan.tcl | run 7 |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | signoff, commit 41a119a |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open: one survivor is proved to change no output), 20 of 20 | make ci, commit 5a92303 RTL |
-| Static IR drop | 2% per rail | not measured | open |
-| Routing, DRC, LVS, antennas | clean | not routed yet | open |
+| Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel, RTL and final netlist | run 19 (bench, gatesim) |
+| Latency | at most 22 cycles, identical for every pixel | 18 (min 18, max 18) in all 11 runs, RTL and final netlist | run 19 (bench, gatesim) |
+| Clock, setup | 137.5 MHz at 1.08 V, 125 C | -1.486 ns worst, 187 of 13,770 endpoints (typical +1.234, fast +1.599) | run 19 |
+| Hold | met at every corner, both modes | +0.045 ns func; -0.140 ns shift, one reset path, exempted since (passes on run 19 with the exception) | run 19 |
+| Clock-pin slew | 150 ps at typical | 103.8 ps | run 19 |
+| Clock tree | fanout 8 | clk_core insertion 2.81 ns, skew 0.70 ns, port skew 0.27 ns (slow) | run 19 |
+| Cells | about 31,000 planned, 62,000 locked | 54,485 logic cells; 72,977 placed | run 19 |
+| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 53.9% at synthesis, 62.5% routed | run 19 |
+| Routing | Metal2 to Metal5, clean | 3.25 m of wire, no router violation, antennas clean | run 19 |
+| DRC | kit deck clean | 7 violations (M5.b, TV1.a, TV1.b at the bank column's edge); 0 once flow/pdn_clean.tcl removes the colliding vias (run 20) | runs 19, 20 |
+| LVS | clean | pass | run 19 |
+| Static IR drop | 2% per rail | 0.114% (1.37 mV) | run 19 |
+| Power | estimate | 61.9 mW on the workload (clock 24.5 mW, SRAMs 5.7 mW; SRAM figures rest on the kit's Liberty views) | run 19 |
+| Scan | 8 chains within 10%, lockups, shift | 816 to 817, 3 lockup latches; shift passes through all chains of the final netlist | run 19 |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | run 19, also in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 20 of 20 | run 19 |
 
-Setup figures at placement rest on the SRAMs' slow Liberty views and ideal
-clocks; they are estimates until the block has a clock tree and extracted
-parasitics. The flow in `make ci` on a clean clone of commit f687c5b gave
-exactly the run 7 figures (same slack, utilization and overflow).
+Run 20, a second ECO round with register duplication on run 19's
+database, was worse (setup -3.94 ns, copies' clock pins at 1,027 ps) and
+register duplication is off (runs/signoff_02_copies.rst). Every run is in
+runs/runs.csv; the records in runs/ say what each decided.
+
+## Sign-off
+
+`make signoff` builds the block from a clean checkout to GDS (synthesis,
+floorplan with scan flip-flops and power grid, placement with scan
+stitching, clock trees with the far-sink split and repair at both corners,
+global route with repair, detailed route, fill, one ECO round on signoff's
+own extraction, final report and GDS), then runs scripts/signoff.sh:
+
+- `signoff run signoff/pmr.toml --record` (every check; only SIGNOFF PASS
+  is signed off; the figures go to runs/signoff.csv);
+- scripts/scan_chains.tcl: the chains traced in the final database;
+- tests/scan_shift/run.sh: a shift through every chain of the final
+  netlist in Icarus, and a wrong chain length that must fail;
+- tests/reset_x/run.sh --netlist: no control output unknown after reset;
+- scripts/clock_report.sh: insertion, skew, clock-network slew per clock,
+  corner and mode, and utilization;
+- scripts/check_topmetal2.py: no TopMetal2 or TopVia2 shape in the GDS.
+
+Its stages took about two hours on 8 threads in run 19 (not counting the
+restarts while the ECO was fixed), the sign-off run about 45 minutes of
+it, of which the DRC decks took half an hour.
 
 ## Repository
 
@@ -52,10 +96,10 @@ exactly the run 7 figures (same slack, utilization and overflow).
 | rtl/ | SystemVerilog, one module per file, top `pmr` |
 | model/ | Reference model of the specification, used by the bench |
 | tb/ | Self-checking testbench `pmr_tb` |
-| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), test inputs (cases, fixtures) |
+| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), test inputs (cases, fixtures) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage |
-| scripts/ | Floorplan check and the CI sequence |
+| scripts/ | Floorplan check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, TopMetal2 check |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Interface, plan, design review, verification, integration notes |
 | runs/ | Table of runs and a record of each run that decided something |
@@ -70,12 +114,13 @@ in $PDK_ROOT.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off function checks with
-mutants (`signoff run signoff/pmr.toml --only lock,design,bench,mutants`),
-the four-state reset check (tests/reset_x/run.sh), the bench on NUM_UNITS 4
-and 6 builds (tests/num_units/run.sh), the flow
-through global placement with its constraint and floorplan checks
-(`make ci-flow`), and `signoff run --early` on the placed database. It takes
-about 20 minutes on 8 cores.
+coverage and mutants (`signoff run signoff/pmr.toml --only
+lock,design,bench,coverage,mutants`), the four-state reset check
+(tests/reset_x/run.sh), the bench on NUM_UNITS 4 and 6 builds
+(tests/num_units/run.sh), the flow through global placement with scan
+stitching and its constraint and floorplan checks (`make ci-flow`), and
+`signoff run --early` on the placed database. It took 14.5 minutes on 4
+cores in a clean clone of commit 556f3eb (5 passed, 0 failed).
 
 | Command | Result |
 |---|---|
@@ -84,5 +129,11 @@ about 20 minutes on 8 cores.
 | `make place-report` | Timing, region areas, supplies, global-route overflow, picture |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts` | Clock trees, far-sink split, repair at both corners |
+| `make route` | Global route with repair, antenna repair, detailed route, fill |
+| `make finish` | Final report, netlist and GDS |
+| `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS again |
+| `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh |
+| `make route-picture` | Picture of the routed block |
 
 Build products go to build/, which can be a link to a cache folder.
