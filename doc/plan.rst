@@ -313,11 +313,19 @@ Timing budgets
 Floorplan
 ---------
 
-The core is a 1.5:1 landscape rectangle of 2,103.84 x 1,402.38 um, set from
-the largest synthesized netlist so far (887,600 um2 of scan cells and
-701,750 um2 of macros at 54%). It is derived again from the frozen netlist.
-The die adds a margin of 9.6 um in x and 11.34 um in y, which keeps the
-rows and the routing tracks on one grid.
+The core is a 1.5:1 landscape rectangle of 2,092.32 x 1,394.82 um, derived
+from the frozen netlist (872,289 um2 of scan cells without the ABC buffers
+and 701,752 um2 of macros at 54%, runs/rtl_freeze.rst). The die adds a
+margin of 9.6 um in x and 11.34 um in y, which keeps the rows and the
+routing tracks on one grid.
+
+Scan chains are stitched by placement (doc/integration.rst). After the
+clock trees, clock sinks farther than 100 um from their leaf buffer get a
+buffer of their own and clock nets over a fanout of 8 are split
+(flow/clock_split.tcl), which keeps every clock pin's slew under 150 ps at
+the typical corner (runs/cts_02_clock_split.rst). Where a TopMetal1 strap
+straddles the bank column's edge, the smaller of two overlapping supply
+vias from Metal5 is removed after the grid is built (flow/pdn_clean.tcl).
 
 .. list-table::
    :header-rows: 1
