@@ -7,8 +7,10 @@
 # an SRAM's Metal5 strap to the same TopMetal1 strap. The two arrays' cuts
 # broke TV1.a and TV1.b, and the stack's Metal5 pad stuck out of the strap
 # (M5.b), at six places (runs/signoff_01_first.rst). Where two supply vias
-# of one net from Metal5 overlap, the smaller goes: the rail's stack then
-# lands on the strap, which its larger array joins to TopMetal1.
+# of one net from Metal5 overlap, the smaller goes; and a stack's Metal5
+# pad that stays closer to a strap than Metal5's spacing goes with the vias
+# under it (M5.b remained at two such pads in run 20). The rail keeps its
+# other stacks along the row.
 #
 # Sourced after the power grid (POST_PDN_TCL) and at the end of the ECO;
 # with PMR_PDN_CLEAN_DB set it loads, cleans and writes that database.
@@ -64,8 +66,46 @@ proc pmr_pdn_clean {} {
       odb::dbSBox_destroy $box
       incr removed
     }
+
+    # A stack's Metal5 pad closer to a strap than Metal5's spacing (M5.b,
+    # 0.21 um) goes with the vias under it: the rail keeps its other
+    # stacks along the row
+    set spacing [expr {int(0.21 * $dbu)}]
+    set straps {}
+    set pads {}
+    set stack_vias {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend stack_vias $box
+          continue
+        }
+        if {[[$box getTechLayer] getName] ne "Metal5"} continue
+        set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+        if {$area >= 2.0} { lappend straps $box } else { lappend pads $box }
+      }
+    }
+    foreach pad $pads {
+      set close 0
+      foreach strap $straps {
+        set dx [expr {max(0, max([$pad xMin], [$strap xMin]) - min([$pad xMax], [$strap xMax]))}]
+        set dy [expr {max(0, max([$pad yMin], [$strap yMin]) - min([$pad yMax], [$strap yMax]))}]
+        set gap [expr {max($dx, $dy)}]
+        if {$gap > 0 && $gap < $spacing} { set close 1; break }
+      }
+      if {!$close} continue
+      foreach via $stack_vias {
+        if {[$via xMin] >= [$pad xMin] && [$via xMax] <= [$pad xMax]
+            && [$via yMin] >= [$pad yMin] && [$via yMax] <= [$pad yMax]} {
+          odb::dbSBox_destroy $via
+          incr removed
+        }
+      }
+      odb::dbSBox_destroy $pad
+      incr removed
+    }
   }
-  utl::info FLW 181 "Removed $removed supply vias from Metal5 that overlapped a larger one."
+  utl::info FLW 181 "Removed $removed supply shapes: vias from Metal5 that overlapped a larger one, and stacks too close to a Metal5 strap."
   return $removed
 }
 

@@ -18,3 +18,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 17,clock tree: -no_insertion_delay and split at 100 um,2103.84x1402.38,0.020,0.000,0.050,,,,61.0,cts_02_clock_split.rst,"524 hold buffers; skew 1.257 ns; no clock pin over 120 ps"
 18,whole sign-off (run 10 after a whole-route ECO),2103.84x1402.38,-1.260,-132.194,-0.015,0,0,1113726,61.5,signoff_00_stitched.rst,"work tree, 6 threads; 8 checks passed, 15 more passed every item but a stale pending row; drc clean; 54 clock pins over 150 ps"
 19,whole sign-off (make signoff in a clean clone),2092.32x1394.82,-1.486,-84.073,-0.140,0,7,1123092,62.5,signoff_01_first.rst,"frozen RTL, outline at 54%; one ECO round without register copies; 24 checks passed; open: slack, electrical, drc (7 via collisions at the bank column's edge), mutants"
+20,second ECO round with register copies,2092.32x1394.82,-3.937,-948.700,-0.005,0,2,1126815,62.7,signoff_02_copies.rst,"56 copies of 4 registers; copies kept their register's leaf clock (1,027 ps slew) and weak fanout buffers drove long wires; duplication turned off"
