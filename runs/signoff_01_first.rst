@@ -88,3 +88,31 @@ Not applicable: frozen, rebuilt, levels, faults.
 Figures: 72,977 placed cells, 62.5% utilization, 3.25 m of wire,
 436,632 vias, 61.9 mW on the workload (clock 24.5 mW, SRAMs 5.7 mW),
 static drop 0.114% (1.37 mV), 6 exceptions covering 12 endpoints.
+
+Own checks (scripts/signoff.sh)
+-------------------------------
+
+::
+
+   FAIL  signoff run (both modes, every corner) (1886 s)
+   PASS  scan chain structure of the final database (9 s)
+   PASS  scan shift of the final netlist (247 s)
+   PASS  four-state reset of the final netlist (10 s)
+   PASS  clock insertion, skew, slew and utilization (250 s)
+   PASS  no TopMetal2 in the GDS (3 s)
+
+scripts/clock_report.sh, func mode, on signoff's parasitics (register,
+latch and SRAM clock pins; the worst network slew is at a leaf buffer's
+input, not a clock pin)::
+
+   slow  clk_core sinks 6417  insertion min 2.682 mean 2.981 max 3.420 ns  skew 0.738 ns
+         clk_core network pins 12575  worst slew 0.456 ns at clkbuf_leaf_26_clk_core/A
+         clk_cfg  sinks  123  insertion min 1.141 mean 1.192 max 1.304 ns  skew 0.163 ns
+   typ   clk_core sinks 6417  insertion min 1.707 mean 1.934 max 2.201 ns  skew 0.494 ns
+   fast  clk_core sinks 6417  insertion min 1.187 mean 1.355 max 1.563 ns  skew 0.377 ns
+         clk_cfg  sinks  123  insertion min 0.522 mean 0.552 max 0.603 ns  skew 0.081 ns
+   utilization: cells 1,123,092 um2 + macros 701,752 um2 over core 2,918,410 um2 = 62.5%
+
+The SDC sets no clock-path slew limit, so these slews are measured and not
+judged here; signoff's clocks check holds the clock pins to 150 ps at the
+typical corner and passed.
