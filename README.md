@@ -119,8 +119,9 @@ lock,design,bench,coverage,mutants`), the four-state reset check
 (tests/reset_x/run.sh), the bench on NUM_UNITS 4 and 6 builds
 (tests/num_units/run.sh), the flow through global placement with scan
 stitching and its constraint and floorplan checks (`make ci-flow`), and
-`signoff run --early` on the placed database. It took 15.4 minutes on 4
-cores in a clean clone of commit 0e32e81 (5 passed, 0 failed).
+`signoff run --early` on the placed database. It took 17.3 minutes on 4
+cores, beside other runs, in a clean clone of commit 71a0c01 (5 passed,
+0 failed).
 
 | Command | Result |
 |---|---|
