@@ -19,3 +19,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 18,whole sign-off (run 10 after a whole-route ECO),2103.84x1402.38,-1.260,-132.194,-0.015,0,0,1113726,61.5,signoff_00_stitched.rst,"work tree, 6 threads; 8 checks passed, 15 more passed every item but a stale pending row; drc clean; 54 clock pins over 150 ps"
 19,whole sign-off (make signoff in a clean clone),2092.32x1394.82,-1.486,-84.073,-0.140,0,7,1123092,62.5,signoff_01_first.rst,"frozen RTL, outline at 54%; one ECO round without register copies; 24 checks passed; open: slack, electrical, drc (7 via collisions at the bank column's edge), mutants"
 20,second ECO round with register copies,2092.32x1394.82,-3.937,-948.700,-0.005,0,2,1126815,62.7,signoff_02_copies.rst,"56 copies of 4 registers; copies kept their register's leaf clock (1,027 ps slew) and weak fanout buffers drove long wires; duplication turned off"
+21,supply-via clean-up on run 19,2092.32x1394.82,,,,0,0,1123092,62.5,drc_01_supply_vias.rst,"19 supply shapes removed; drc, grid, lvs, antenna, routing and macros pass"

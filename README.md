@@ -26,8 +26,8 @@ gatesim on the final netlist, equiv, rtl, structure, crossings, routing,
 antenna, grid, lvs, power, ir, sdc, constrained and exceptions. Open, with
 their figures in signoff/pending: setup at the slow corner (-1.486 ns),
 slew and capacitance limits on long nets, the mutants check (25 of 30),
-and seven DRC violations at the bank column's edge that the current flow
-removes (see below). The project's own checks of the finished block (scan
+and seven DRC violations at the bank column's edge, which the current flow
+removes (on run 19's database the decks then pass: run 21). The project's own checks of the finished block (scan
 chains and scan shift, four-state reset, clocks, TopMetal2) pass.
 
 ## RTL freeze and outline
@@ -54,7 +54,7 @@ signoff's figures are on its own extraction, three corners.
 | Cells | about 31,000 planned, 62,000 locked | 54,485 logic cells; 72,977 placed | run 19 |
 | Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 53.9% at synthesis, 62.5% routed | run 19 |
 | Routing | Metal2 to Metal5, clean | 3.25 m of wire, no router violation, antennas clean | run 19 |
-| DRC | kit deck clean | 7 violations (M5.b, TV1.a, TV1.b at the bank column's edge); 0 once flow/pdn_clean.tcl removes the colliding vias (run 20) | runs 19, 20 |
+| DRC | kit deck clean | 7 violations (M5.b, TV1.a, TV1.b at the bank column's edge) in run 19; clean once flow/pdn_clean.tcl removed 19 colliding supply shapes from run 19's database, with grid, lvs and antenna still passing | runs 19, 21 |
 | LVS | clean | pass | run 19 |
 | Static IR drop | 2% per rail | 0.114% (1.37 mV) | run 19 |
 | Power | estimate | 61.9 mW on the workload (clock 24.5 mW, SRAMs 5.7 mW; SRAM figures rest on the kit's Liberty views) | run 19 |
