@@ -23,12 +23,15 @@ is doc/images/pmr_placed.png.
 through a whole sign-off run in both modes at every corner (run 19, `make
 signoff` in a clean clone): 24 checks pass, among them bench, coverage,
 gatesim on the final netlist, equiv, rtl, structure, crossings, routing,
-antenna, grid, lvs, power, ir, sdc, constrained and exceptions. Open, with
-their figures in signoff/pending: setup at the slow corner (-1.486 ns),
-slew and capacitance limits on long nets, the mutants check (25 of 30),
-and seven DRC violations at the bank column's edge, which the current flow
-removes (on run 19's database the decks then pass: run 21). The project's own checks of the finished block (scan
-chains and scan shift, four-state reset, clocks, TopMetal2) pass.
+antenna, grid, lvs, power, ir, sdc, constrained, exceptions and clocks.
+Open, with their figures in signoff/pending: setup at the slow corner
+(-1.486 ns), slew and capacitance limits on long nets, and the mutants
+check (25 of 30). Run 19 also had seven DRC violations at the bank
+column's edge, which the current flow removes (on run 19's database the
+decks then pass: run 21). The project's own checks of the finished block
+(scan chains and scan shift, four-state reset, clocks, TopMetal2) pass.
+Figures in this file name their run; the runs' commits are in their
+records in runs/.
 
 ## RTL freeze and outline
 
