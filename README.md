@@ -23,8 +23,8 @@ is doc/images/pmr_placed.png.
 through a whole sign-off run in both modes at every corner (run 19, `make
 signoff` in a clean clone): 24 checks pass, among them bench, coverage,
 gatesim on the final netlist, equiv, rtl, structure, crossings, routing,
-antenna, grid, lvs, power, ir, sdc, constrained, exceptions and clocks.
-Open, with their figures in signoff/pending: setup at the slow corner
+antenna, grid, lvs, power, ir, sdc, constrained and exceptions, and clocks
+passed every item (clock-pin slew 103.8 ps at typical). Open, with their figures in signoff/pending: setup at the slow corner
 (-1.486 ns), slew and capacitance limits on long nets, and the mutants
 check (25 of 30). Run 19 also had seven DRC violations at the bank
 column's edge, which the current flow removes (on run 19's database the
