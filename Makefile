@@ -59,17 +59,27 @@ finish: route
 # the block unchanged when nothing fails. Only the first round repairs on
 # global-route estimates too: after a round the stored global routes of the
 # changed nets can miss a pin, which stopped run 39's second round
-# (RSZ-0074).
+# (RSZ-0074). The block is measured before each round and after the last,
+# and the best measured state is kept (scripts/eco_keep.py): in run 44 the
+# second round's reroute took setup from -0.987 to -3.070 ns.
 PMR_ECO_ROUNDS ?= 2
 eco: finish
-	for round in $$(seq 1 $(PMR_ECO_ROUNDS)); do \
+	rm -rf build/eco-states
+	for round in $$(seq 1 $$(($(PMR_ECO_ROUNDS) + 1))); do \
 	  signoff run signoff/pmr.toml --only slack -j $(NUM_CORES) --out build/signoff-eco-$$round \
 	    > build/signoff-eco-$$round.txt 2>&1; \
+	  python3 scripts/eco_keep.py save build/eco-states/$$round $(FLOW_RESULTS) \
+	    build/signoff-eco-$$round.txt || exit 1; \
+	  [ $$round -le $(PMR_ECO_ROUNDS) ] || break; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round \
 	    PMR_ECO_SPEF=$(CURDIR)/build/signoff-eco-$$round/parasitics \
 	    $$([ $$round -gt 1 ] && echo PMR_ECO_GUIDE_REPAIR=0) || exit 1; \
 	  $(ORFS) do-6_report do-gds || exit 1; \
 	done
+	python3 scripts/eco_keep.py choose build/eco-states $(FLOW_RESULTS) > build/eco-choice.txt
+	cat build/eco-choice.txt
+	if grep -q '^restored' build/eco-choice.txt; then $(ORFS) do-6_report do-gds; fi
+	rm -rf build/eco-states/*/6_1_fill.odb
 
 # Timing, regions, supplies, congestion and a picture of the placed block
 place-report: place

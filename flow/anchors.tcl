@@ -108,16 +108,35 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6}} {
 }
 set column_x1 [expr {[[[dict get $banks 0] getBBox] xMax] / double($dbu)}]
 
+# Which groups are anchored (PMR_ANCHORS, or none): lanes, capture
+# (stored), sum, port (address, enable and write registers) and control
+# (the logic that drives only a bank's address and enables)
+if {![info exists ::env(PMR_ANCHORS)]} { utl::error FLW 194 "PMR_ANCHORS is not set." }
+set ::pmr_anchor_kinds [expr {$::env(PMR_ANCHORS) eq "none" ? {} : $::env(PMR_ANCHORS)}]
+foreach kind $::pmr_anchor_kinds {
+  if {$kind ni {lanes capture sum port control}} {
+    utl::error FLW 189 "Unknown anchor group $kind in PMR_ANCHORS."
+  }
+}
+proc pmr_anchored {kind} { expr {$kind in $::pmr_anchor_kinds} }
+
 # Group the registers by name
 set lane_registers [dict create]
 set bank_registers [dict create]
+set bank_kept [dict create]
 foreach inst [$block getInsts] {
   if {![pmr_is_register $inst] || [[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   if {[regexp {^u_back\.gen_lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
     dict lappend lane_registers $lane $inst
   } elseif {[regexp {^u_back\.u_azimuth\.gen_bank\\?\[(\d+)\\?\]\.(stored|sum|port_[a-z_]+)\\?\[?(\d*)} $name -> bank kind bit]} {
-    dict lappend bank_registers $bank [list $inst $kind $bit]
+    # Every bank register keeps the logic behind the bank's pins from the
+    # control group; only the anchored groups move
+    dict lappend bank_kept $bank $inst
+    set group [expr {$kind eq "stored" ? "capture" : ($kind eq "sum" ? "sum" : "port")}]
+    if {[pmr_anchored $group]} {
+      dict lappend bank_registers $bank [list $inst $kind $bit]
+    }
   }
 }
 
@@ -139,46 +158,51 @@ proc pmr_anchor {inst x y} {
 # cells, stacked in the order of the lanes' heights in the first placement,
 # and its registers keep their arrangement from that placement.
 set lanes [lsort -integer [dict keys $lane_registers]]
-if {[llength $lanes] != 8} {
+if {![pmr_anchored lanes]} {
+  set lanes {}
+  utl::info FLW 190 "Scaling lanes are not anchored."
+} elseif {[llength $lanes] != 8} {
   utl::error FLW 175 "Expected eight scaling lanes, found [llength $lanes]."
 }
-set total_area 0.0
-set order {}
-foreach lane $lanes {
-  set registers [dict get $lane_registers $lane]
-  set area [pmr_area [concat $registers [pmr_cone [pmr_data_inputs $registers] $registers]]]
-  dict set lane_area $lane $area
-  set total_area [expr {$total_area + $area}]
-  set ys [lmap inst $registers {lindex [$inst getLocation] 1}]
-  lappend order [list $lane [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
-}
-set height [expr {$core_y1 - $core_y0}]
-set width [expr {$site_width * ceil($total_area / ($::env(PMR_LANE_DENSITY) * $height) / $site_width)}]
-set east_x0 [expr {$column_x1 + $::env(PMR_SIDE_HALO)}]
-if {$core_x1 - $width < $east_x0} {
-  utl::warn FLW 176 [format "Scaling lanes need %.1f um of width, %.1f um is east of the column." \
-    $width [expr {$core_x1 - $east_x0}]]
-  set width [expr {$core_x1 - $east_x0}]
-}
-set lane_x0 [expr {$core_x1 - $width}]
-set slice_y0 $core_y0
-foreach entry [lsort -real -index 1 $order] {
-  set lane [lindex $entry 0]
-  set registers [dict get $lane_registers $lane]
-  set slice [expr {$height * [dict get $lane_area $lane] / $total_area}]
-  set xs [lmap inst $registers {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $registers {lindex [$inst getLocation] 1}]
-  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x_low x_high
-  lassign [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y_low y_high
-  foreach inst $registers x $xs y $ys {
-    set fx [expr {$x_high > $x_low ? ($x - $x_low) / double($x_high - $x_low) : 0.5}]
-    set fy [expr {$y_high > $y_low ? ($y - $y_low) / double($y_high - $y_low) : 0.5}]
-    pmr_anchor $inst [expr {$lane_x0 + $row_height + $fx * ($width - 2 * $row_height)}] \
-      [expr {$slice_y0 + $fy * ($slice - $row_height)}]
+if {[llength $lanes]} {
+  set total_area 0.0
+  set order {}
+  foreach lane $lanes {
+    set registers [dict get $lane_registers $lane]
+    set area [pmr_area [concat $registers [pmr_cone [pmr_data_inputs $registers] $registers]]]
+    dict set lane_area $lane $area
+    set total_area [expr {$total_area + $area}]
+    set ys [lmap inst $registers {lindex [$inst getLocation] 1}]
+    lappend order [list $lane [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
   }
-  utl::info FLW 177 [format "Scaling lane %d: %d registers, %.0f um2 with their logic, %.1f x %.1f um at (%.1f, %.1f)." \
-    $lane [llength $registers] [dict get $lane_area $lane] $width $slice $lane_x0 $slice_y0]
-  set slice_y0 [expr {$slice_y0 + $slice}]
+  set height [expr {$core_y1 - $core_y0}]
+  set width [expr {$site_width * ceil($total_area / ($::env(PMR_LANE_DENSITY) * $height) / $site_width)}]
+  set east_x0 [expr {$column_x1 + $::env(PMR_SIDE_HALO)}]
+  if {$core_x1 - $width < $east_x0} {
+    utl::warn FLW 176 [format "Scaling lanes need %.1f um of width, %.1f um is east of the column." \
+      $width [expr {$core_x1 - $east_x0}]]
+    set width [expr {$core_x1 - $east_x0}]
+  }
+  set lane_x0 [expr {$core_x1 - $width}]
+  set slice_y0 $core_y0
+  foreach entry [lsort -real -index 1 $order] {
+    set lane [lindex $entry 0]
+    set registers [dict get $lane_registers $lane]
+    set slice [expr {$height * [dict get $lane_area $lane] / $total_area}]
+    set xs [lmap inst $registers {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $registers {lindex [$inst getLocation] 1}]
+    lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x_low x_high
+    lassign [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y_low y_high
+    foreach inst $registers x $xs y $ys {
+      set fx [expr {$x_high > $x_low ? ($x - $x_low) / double($x_high - $x_low) : 0.5}]
+      set fy [expr {$y_high > $y_low ? ($y - $y_low) / double($y_high - $y_low) : 0.5}]
+      pmr_anchor $inst [expr {$lane_x0 + $row_height + $fx * ($width - 2 * $row_height)}] \
+        [expr {$slice_y0 + $fy * ($slice - $row_height)}]
+    }
+    utl::info FLW 177 [format "Scaling lane %d: %d registers, %.0f um2 with their logic, %.1f x %.1f um at (%.1f, %.1f)." \
+      $lane [llength $registers] [dict get $lane_area $lane] $width $slice $lane_x0 $slice_y0]
+    set slice_y0 [expr {$slice_y0 + $slice}]
+  }
 }
 
 # Bank registers by their pins
@@ -201,7 +225,8 @@ dict for {index bank} $banks {
     set edge [expr {$core_y0 + $row_height * ceil(([$box yMax] / double($dbu) + $pin_halo - $core_y0) / $row_height)}]
     set rows [lmap row {0 1 2 3 4 5} {expr {$edge + $row * $row_height}}]
   }
-  foreach entry [dict get $bank_registers $index] {
+  set anchored_registers [expr {[dict exists $bank_registers $index] ? [dict get $bank_registers $index] : {}}]
+  foreach entry $anchored_registers {
     lassign $entry inst kind bit
     switch -glob $kind {
       stored { set pin "A_DOUT\[$bit\]"; set row [expr {$bit % 2}] }
@@ -225,9 +250,10 @@ dict for {index bank} $banks {
     }
   }
   set centre [expr {[tcl::mathop::+ {*}$control_x] / [llength $control_x]}]
-  set registers [lmap entry [dict get $bank_registers $index] {lindex $entry 0}]
+  set registers [dict get $bank_kept $index]
   set count 0
-  foreach inst [pmr_cone $control $registers] {
+  set cone [expr {[pmr_anchored control] ? [pmr_cone $control $registers] : {}}]
+  foreach inst $cone {
     set x $centre
     set row [expr {2 + $count % 2}]
     foreach output [$inst getITerms] {

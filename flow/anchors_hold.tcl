@@ -14,5 +14,11 @@ while {[gets $file line] >= 0} {
   lappend ::pmr_anchors $inst
 }
 close $file
-if {[llength $::pmr_anchors] == 0} { utl::error FLW 186 "No register anchors in $::env(RESULTS_DIR)/anchors.txt." }
+if {[llength $::pmr_anchors] == 0} {
+  if {$::env(PMR_ANCHORS) ne "none"} {
+    utl::error FLW 186 "No register anchors in $::env(RESULTS_DIR)/anchors.txt for $::env(PMR_ANCHORS)."
+  }
+  utl::info FLW 191 "No anchor groups are set (PMR_ANCHORS); nothing is held."
+  return
+}
 utl::info FLW 187 "Holding [llength $::pmr_anchors] anchors through global placement."

@@ -67,15 +67,24 @@ export PMR_REGISTER_STRIP = 35
 # Register anchors
 # Global placement here does not converge with regions (GPL-0305), and
 # legalization with them took minutes a run, so the registers that need a
-# place of their own are anchored instead. After the first placement, the
-# scaling lanes' registers move into a band along the east edge, as wide as
-# the lanes' cells need at PMR_LANE_DENSITY and sliced by lane, and each
-# bank's capture, sum and port registers move by their pins in the bank's
-# register strip (anchors.tcl). The chains are stitched after that, and the
+# place of their own are anchored instead (anchors.tcl). After the first
+# placement, the groups named in PMR_ANCHORS move: each bank's capture
+# registers by their A_DOUT pins (capture), its sum registers by A_DIN
+# (sum), its address, enable and write registers by their pins (port), the
+# logic that drives only the bank's address and enables beside them
+# (control), all in the bank's register strip, and the scaling lanes'
+# registers into a band along the east edge as wide as the lanes' cells need
+# at PMR_LANE_DENSITY (lanes). The chains are stitched after that, and the
 # main global placement holds the anchors (anchors_hold.tcl) and releases
-# them at its end (anchors_release.tcl).
+# them at its end (anchors_release.tcl). Run 44 anchored every group: the
+# capture registers stood a median 18 um from their pins (run 39: 115) and
+# no SRAM output broke its capacitance limit, but the sum registers, which
+# also feed the lanes, and the lanes in the east band cost 0.6 m of routed
+# wire, and the routed block read 3.5 ns below its global route
+# (runs/closure_04_anchors.rst). Sum registers and lanes are free again.
 export PRE_GLOBAL_PLACE_TCL = $(PMR_ROOT)/flow/anchors_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(PMR_ROOT)/flow/anchors_release.tcl
+export PMR_ANCHORS = capture port control
 export PMR_LANE_DENSITY = 0.60
 
 # Floorplan stages
@@ -163,8 +172,15 @@ export PMR_BUFFER_RUN_LIMIT = 4
 
 # Routing
 # Global routing reserves more of Metal2 and Metal3 for pin access
-# (global_route.tcl). Fill is plain filler: no decoupling cells.
+# (global_route.tcl), with these adjustments on Metal2 to Metal5. Run 39,
+# with no anchors, routed with 0.65 0.5 0.15 0.15. With the bank registers
+# by their pins and the lanes in the east, the ends of the bank channels
+# overflowed with those (GRT-0116, run 41), and with 0.4 on Metal3 the
+# reroute after the hold repair stopped on a clock net with the tree's
+# spacing rule (GRT-0183, run 43); 0.3 and 0.1 routed that tree clean
+# through every repair (run 44). Fill is plain filler: no decoupling cells.
 export PRE_GLOBAL_ROUTE_TCL = $(PMR_ROOT)/flow/global_route.tcl
+export PMR_GRT_ADJUSTMENTS = 0.65 0.3 0.15 0.10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Global route repairs slew, capacitance and fanout and then timing on its
 # own wire estimates: the long control nets along the bank column broke the

@@ -25,11 +25,14 @@ foreach line [split [read $file] "\n"] {
   if {[regexp {^export\s+(\w+)\s*\??=\s*([-0-9. ]+|Metal\d|TopMetal\d)\s*$} $line -> name value]} {
     dict set settings $name [string trim $value]
   }
+  if {[regexp {^export\s+PMR_ANCHORS\s*\??=\s*([a-z ]*)$} $line -> value]} {
+    dict set settings PMR_ANCHORS [string trim $value]
+  }
 }
 close $file
 foreach name {DIE_AREA CORE_AREA PMR_UTILIZATION PMR_ASPECT_RATIO PMR_EAST_WIDTH
               PMR_BANK_GAP PMR_PIN_HALO PMR_SIDE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-              IO_PLACER_H IO_PLACER_V} {
+              IO_PLACER_H IO_PLACER_V PMR_ANCHORS} {
   if {![dict exists $settings $name]} {
     puts "FAIL: $name is missing from $config_file"
     exit 1
@@ -270,9 +273,10 @@ check [expr {[llength $supply_pins] && [lsort -unique $supply_pins] eq "TopMetal
   "supply pins on TopMetal1 only ([lsort -unique $supply_pins])"
 
 # Anchored registers
-# The scaling lanes stand east of the column and its side halo, and each
-# bank's capture and sum registers stand by their SRAM pins: half of them
-# within 50 um and none beyond 250 um.
+# Where PMR_ANCHORS names them, the scaling lanes stand east of the column
+# and its side halo, and each bank's capture and sum registers stand by
+# their SRAM pins: half of them within 50 um and none beyond 250 um. Groups
+# that are not anchored are reported only.
 puts "Anchored registers"
 set lanes_west 0
 set lane_registers 0
@@ -292,9 +296,17 @@ foreach cell $cells {
     dict lappend distances $kind $distance
   }
 }
-check [expr {$lane_registers > 0 && $lanes_west == 0}] \
-  "$lane_registers scaling-lane registers east of the column ($lanes_west west of x [format %.1f [expr {$column_x1 + $side_halo}]])"
-foreach {kind label} {stored "capture registers to A_DOUT" sum "sum registers to A_DIN"} {
+set anchor_kinds [dict get $settings PMR_ANCHORS]
+if {$anchor_kinds eq "none"} { set anchor_kinds {} }
+puts "  note  anchored groups: [expr {[llength $anchor_kinds] ? $anchor_kinds : "none"}]"
+set lane_message "$lane_registers scaling-lane registers east of the column ($lanes_west west of x [format %.1f [expr {$column_x1 + $side_halo}]])"
+if {"lanes" in $anchor_kinds} {
+  check [expr {$lane_registers > 0 && $lanes_west == 0}] $lane_message
+} else {
+  check [expr {$lane_registers > 0}] "$lane_registers scaling-lane registers found"
+  puts "  note  $lane_message"
+}
+foreach {kind group label} {stored capture "capture registers to A_DOUT" sum sum "sum registers to A_DIN"} {
   set list [lsort -real [dict get $distances $kind]]
   if {[llength $list] != 448} {
     check 0 "448 bank $kind registers found ([llength $list])"
@@ -302,7 +314,12 @@ foreach {kind label} {stored "capture registers to A_DOUT" sum "sum registers to
   }
   set median [lindex $list 224]
   set farthest [lindex $list end]
-  check [expr {$median <= 50 && $farthest <= 250}] [format "%s: median %.0f um, farthest %.0f um" $label $median $farthest]
+  set message [format "%s: median %.0f um, farthest %.0f um" $label $median $farthest]
+  if {$group in $anchor_kinds} {
+    check [expr {$median <= 50 && $farthest <= 250}] $message
+  } else {
+    puts "  note  $message (not anchored)"
+  }
 }
 check [expr {[dict exists $settings PMR_CLOCK_MIN_LAYER] && [dict get $settings PMR_CLOCK_MIN_LAYER] in {Metal3 Metal4}}] \
   "clock routing from [expr {[dict exists $settings PMR_CLOCK_MIN_LAYER] ? [dict get $settings PMR_CLOCK_MIN_LAYER] : "?"}] to Metal5"

@@ -42,6 +42,9 @@ step "signoff lock, design, bench, coverage, mutants" signoff_verdict build/ci-f
 # Check that no output is unknown after reset
 step "four-state reset" bash tests/reset_x/run.sh
 
+# Check the ECO's choice of the best measured state
+step "ECO state choice" bash tests/eco_keep/run.sh
+
 # Run the bench on the NUM_UNITS 4 and 6 builds
 step "NUM_UNITS 4 and 6" bash tests/num_units/run.sh
 

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# scripts/eco_keep.py on written slack-run outputs (tests/cases/eco_keep):
+# it must keep the best hold-clean state, restore it, and fail on an output
+# without a verdict, a figures line or a hold figure.
+set -u
+cd "$(dirname "$0")/../.."
+cases=tests/cases/eco_keep
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failed=0
+expect() {
+  local want=$1; shift
+  "$@" > "$work/out.txt" 2>&1
+  local got=$?
+  if { [ "$want" = pass ] && [ $got -ne 0 ]; } || { [ "$want" = fail ] && [ $got -eq 0 ]; }; then
+    echo "eco_keep test: FAIL: expected $want: $*"; cat "$work/out.txt"; failed=1
+  else
+    echo "eco_keep test: ok ($want): ${*:2:3}"
+  fi
+}
+mkdir -p "$work/results"
+for state in 1 2 3; do
+  echo "state $state" > "$work/results/6_1_fill.odb"
+  echo "sdc $state" > "$work/results/6_1_fill.sdc"
+  file=$(echo routed round1 round2 | cut -d' ' -f$state)
+  expect pass python3 scripts/eco_keep.py save "$work/states/$state" "$work/results" "$cases/$file.txt"
+done
+expect pass python3 scripts/eco_keep.py choose "$work/states" "$work/results"
+if grep -q '^restored state 2' "$work/out.txt" && [ "$(cat "$work/results/6_1_fill.odb")" = "state 2" ]; then
+  echo "eco_keep test: ok: state 2 (setup -0.5, hold clean) restored over state 3 (-3.07)"
+else
+  echo "eco_keep test: FAIL: state 2 not restored"; cat "$work/out.txt"; failed=1
+fi
+for bad in no_figures no_hold no_verdict missing; do
+  expect fail python3 scripts/eco_keep.py save "$work/bad" "$work/results" "$cases/$bad.txt"
+done
+rm -f "$work/results/6_1_fill.sdc"
+expect fail python3 scripts/eco_keep.py save "$work/states/4" "$work/results" "$cases/round1.txt"
+expect fail python3 scripts/eco_keep.py choose "$work/none" "$work/results"
+[ $failed -eq 0 ] && echo "eco_keep test: pass" || { echo "eco_keep test: FAIL"; exit 1; }
