@@ -277,9 +277,11 @@ block's input registers sit at its west pins, so the top level owns 65% of the
 period for the route.
 
 In the models every registered input has setup and hold arcs and every
-registered output a clock-to-output arc to its clock. The arcs of scan_in[2]
-to scan_in[4] are to clk_cfg, because those chains start on clk_cfg
-registers. The reset ports carry a setup arc only. scan_en and scan_mode,
+registered output a clock-to-output arc to its clock. The chains are
+stitched by location, so which scan_in ports start on clk_cfg registers
+follows the placement: in release 1.0's models (run 39) the arcs of
+scan_in[0] to scan_in[4] are to clk_cfg and those of scan_in[5] to
+scan_in[7] to clk_core. The models of each release are the reference. The reset ports carry a setup arc only. scan_en and scan_mode,
 which are held at 0 by case analysis, have no arc, and neither have the
 constant outputs and unread inputs above.
 
