@@ -304,7 +304,7 @@ if {"lanes" in $anchor_kinds} {
   check [expr {$lane_registers > 0 && $lanes_west == 0}] $lane_message
 } else {
   check [expr {$lane_registers > 0}] "$lane_registers scaling-lane registers found"
-  puts "  note  $lane_message"
+  puts "  note  $lanes_west of $lane_registers scaling-lane registers west of x [format %.1f [expr {$column_x1 + $side_halo}]] (not anchored)"
 }
 foreach {kind group label} {stored capture "capture registers to A_DOUT" sum sum "sum registers to A_DIN"} {
   set list [lsort -real [dict get $distances $kind]]
