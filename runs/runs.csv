@@ -43,3 +43,5 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 42,global route trials on run 41's tree,2092.32x1394.82,-0.198,,,0,,,,closure_04_anchors.rst,"Metal3 0.4 and Metal5 0.1: no overflow, -1.656 before repair; clock nets on Metal2 to Metal5 still overflowing"
 43,whole run of 9f2bdf8 stopped in global routing,2092.32x1394.82,-1.271,,,0,,,,closure_04_anchors.rst,"kept bank adders, control logic anchored; tree stage +0.02 setup, 1,555 hold buffers, 159 gate copies, no rebuffer run; GRT-0183 in the reroute after hold repair; Metal3 at 0.3 on the same tree: +0.165 setup, +0.051 hold, no overflow"
 44,whole sign-off (make signoff in a clean clone),2092.32x1394.82,-3.070,-32.97,0.052,0,0,1139708,63.1,closure_04_anchors.rst,"commit 391b22e; SIGNOFF OPEN, 27 checks passed; open: slack (38 endpoints), electrical (3 slew, 4 capacitance); mutants pass (26 of 30); 3.81 m of wire; routed -3.372 before the ECO"
+45,whole run of bc99e79 stopped in the second ECO round,2092.32x1394.82,-0.249,-0.978,0.049,0,0,,,closure_05_free_sums.rst,"capture, port and control anchored; sum registers and lanes free; 3.233 m routed; -0.862 before the ECO; the machine was replaced during the second round, no verdict"
+46,whole run of bc99e79 with no anchors stopped in the second ECO round,2092.32x1394.82,-0.471,-2.01,0.050,0,0,,,closure_05_free_sums.rst,"PMR_ANCHORS = none, adjustments 0.65 0.5 0.15 0.15; 3.160 m routed; -0.506 before the ECO; the machine was replaced during the second round, no verdict"

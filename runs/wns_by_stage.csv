@@ -25,3 +25,9 @@ run,stage,source,corner,wns_ns,tns_ns,note
 44,global route,flow's repair before / after (fitted RC),slow,-0.659,-7.2,"after repair +0.165 on 1 endpoint under the margin; the routed block then read 3.5 ns worse"
 44,routed,sign-off (signoff run --only slack),slow,-3.372,-195.1,"before any ECO round, 218 endpoints; bank 4 sum[27] into lane 2 through a 547 fF net"
 44,eco 1,sign-off (signoff run --only slack),slow,-0.987,-14.92,"after the first round, 47 endpoints; lane 0 select_high into its product sums"
+45,global route,flow's repair before / after (fitted RC),slow,-0.192,,after repair +0.201; 215 hold buffers
+45,routed,sign-off (signoff run --only slack),slow,-0.862,-11.34,"before any ECO round, 45 endpoints; bank 6 sum[4] into lane 5's product sums"
+45,eco 1,sign-off (signoff run --only slack),slow,-0.249,-0.978,"after the first round; the repair's own estimate was +0.111"
+46,global route,flow's repair before / after (fitted RC),slow,0.058,,after repair +0.176
+46,routed,sign-off (signoff run --only slack),slow,-0.506,-8.25,before any ECO round
+46,eco 1,sign-off (signoff run --only slack),slow,-0.471,-2.01,"after the first round; the repair's own estimate was +0.074"
