@@ -187,8 +187,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # slew limits at sign-off by up to 2.1 ns when this repair was skipped
 # (runs/route_01_trial.rst). The routed block's last misses are repaired
 # on sign-off's extracted wires (flow/eco.tcl, make eco), with these margins
-# in ns.
-export PMR_ECO_SETUP_MARGIN = 0.05
+# in ns. Each round's reroute gave back part of the repair's own estimate
+# on sign-off's next extraction: 1.16 ns (run 44, first round), 0.36 and
+# 0.55 ns (runs 45 and 46, first round, from +0.111 to -0.249 ns and from
+# +0.074 to -0.471 ns); the setup margin covers the smaller of those.
+export PMR_ECO_SETUP_MARGIN = 0.35
 export PMR_ECO_HOLD_MARGIN = 0.05
 # On extracted parasitics the ECO's repair only resizes; a second repair on
 # the global routes' estimates may insert buffers too (run 36, first round:
