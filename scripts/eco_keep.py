@@ -17,7 +17,9 @@ signoff's slack check, and this script keeps the measured states:
       on a tie. Where that is not the last state, it copies it back into
       RESULTS_DIR and prints 'restored', else 'kept'
 
-Anything missing or unparsed is an error (exit 1), never a pass.
+A slack run whose verdict is FAIL only because a pending row has nothing
+left failing under it still gives its figures; any other failure, and
+anything missing or unparsed, is an error (exit 1), never a pass.
 """
 import json
 import os
@@ -37,8 +39,17 @@ def figures(path):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     text = open(path, encoding="utf-8", errors="replace").read()
-    if not re.search(r"^SIGNOFF (PASS|OPEN|PARTIAL)", text, re.M):
+    verdict = re.search(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL)", text, re.M)
+    if not verdict:
         fail(f"{path} has no verdict line")
+    if verdict.group(1) == "FAIL":
+        # Once setup closes, the slack item fails on its own pending row
+        # ('nothing fails under the pending row'); the figures still stand.
+        # Any other failure is an error.
+        failures = [line.strip() for line in text.splitlines() if line.strip().startswith("fail ")]
+        stale = "nothing fails under the pending row"
+        if not failures or any(stale not in line for line in failures):
+            fail(f"{path}: the slack run failed: {'; '.join(failures) or 'no fail line'}")
     lines = [line for line in text.splitlines() if line.startswith("figures:")]
     if not lines:
         fail(f"{path} has no figures line")

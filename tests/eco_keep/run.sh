@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # scripts/eco_keep.py on written slack-run outputs (tests/cases/eco_keep):
-# it must keep the best hold-clean state, restore it, and fail on an output
-# without a verdict, a figures line or a hold figure.
+# it must keep the best hold-clean state, restore it, take the figures of a
+# run that fails only on a stale pending row, and fail on an output without
+# a verdict, a figures line or a hold figure, or with any other failure.
 set -u
 cd "$(dirname "$0")/../.."
 cases=tests/cases/eco_keep
@@ -31,7 +32,9 @@ if grep -q '^restored state 2' "$work/out.txt" && [ "$(cat "$work/results/6_1_fi
 else
   echo "eco_keep test: FAIL: state 2 not restored"; cat "$work/out.txt"; failed=1
 fi
-for bad in no_figures no_hold no_verdict missing; do
+# A slack run that fails only on its stale pending row still measures
+expect pass python3 scripts/eco_keep.py save "$work/closed" "$work/results" "$cases/closed.txt"
+for bad in no_figures no_hold no_verdict missing failed; do
   expect fail python3 scripts/eco_keep.py save "$work/bad" "$work/results" "$cases/$bad.txt"
 done
 rm -f "$work/results/6_1_fill.sdc"
