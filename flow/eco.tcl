@@ -104,6 +104,11 @@ repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloni
 repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
 pmr_eco_slack "after repair on sign-off parasitics"
 
+# Drivers of pins at or near their slew and capacitance limits, by name
+source $::env(PMR_ROOT)/flow/eco_limits.tcl
+pmr_fix_limits $::env(PMR_ECO_LIMIT_MARGIN)
+pmr_eco_slack "after the limit fixes on sign-off parasitics"
+
 # Repair again on the global routes' estimates
 # On extracted parasitics the repair only resizes and swaps pins (run 36:
 # -2.479 to -0.829 ns with no buffer inserted). The fitted layer RC reads
