@@ -45,6 +45,9 @@ step "four-state reset" bash tests/reset_x/run.sh
 # Check the ECO's choice of the best measured state
 step "ECO state choice" bash tests/eco_keep/run.sh
 
+# Check the ECO's reading of the timer's limit report
+step "ECO limit report" bash tests/eco_limits/run.sh
+
 # Run the bench on the NUM_UNITS 4 and 6 builds
 step "NUM_UNITS 4 and 6" bash tests/num_units/run.sh
 
