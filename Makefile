@@ -10,7 +10,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts route finish eco route-picture place-report check-constraints check-floorplan \
+.PHONY: ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 handoff handoff-views signoff clean
 
 # Synthesis, with the cell count and the outline it needs
@@ -81,6 +81,12 @@ eco: finish
 	if grep -q '^restored' build/eco-choice.txt; then $(ORFS) do-6_report do-gds; fi
 	rm -rf build/eco-states/*/6_1_fill.odb
 
+# Limits stage: the drivers of pins still at or near a slew, capacitance or
+# fanout limit on sign-off's wires sized up or buffered by name, kept only
+# where it removes misses with the slack still passing (scripts/eco_limits.sh)
+eco-limits: eco
+	NUM_CORES=$(NUM_CORES) bash scripts/eco_limits.sh
+
 # Timing, regions, supplies, congestion and a picture of the placed block
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report
@@ -112,20 +118,20 @@ ci:
 ci-flow: place-report check-constraints check-floorplan
 
 # Picture of the routed block
-route-picture: eco
+route-picture: eco-limits
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_route_picture
 
 # The project's own checks on the finished block
-scan-shift: eco
+scan-shift: eco-limits
 	PMR_DB=$(FLOW_RESULTS)/6_final.odb PMR_OUT=build/scan_chains.txt PMR_CHAINS=8 \
 	  PMR_SYNC_FIRST_STAGES='u_cfg_reset.stage??0??* u_core_reset.stage??0??*' \
 	  openroad -no_init -no_splash -exit scripts/scan_chains.tcl
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v build/scan_chains.txt
 
-clock-report: eco
+clock-report: eco-limits
 	bash scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb build/clock_report $(CLOCK_SPEF)
 
-topmetal2: eco
+topmetal2: eco-limits
 	$(PYTHON_EXE) scripts/check_topmetal2.py --self-test $(FLOW_RESULTS)/6_final.gds
 
 # Hand-off views of the finished block, from the flow's results and
@@ -157,7 +163,7 @@ handoff: handoff-views
 # Whole sign-off: the block from a clean checkout to GDS, signoff's run of
 # every check, then the project's own checks. Each step runs even if one
 # before it failed, and the target fails if any did.
-signoff: eco
+signoff: eco-limits
 	bash scripts/signoff.sh
 
 clean:

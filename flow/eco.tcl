@@ -84,25 +84,33 @@ if {$incremental} {
   global_route -start_incremental
 }
 
-# Clock nets over the fanout limit get buffers (clock_split.tcl); the far
-# sinks were split after the tree already
-set ::pmr_split_far_sinks 0
-set ::pmr_clock_split_count 100000
-set ::pmr_clock_fanout_count 100000
-source $::env(PMR_ROOT)/flow/clock_split.tcl
-
-# Registers that start failing paths and drive far get copies
-# (clone_registers.tcl); the repair's own gate cloning stays off
+# With PMR_ECO_LIMITS_ONLY = 1 (make eco-limits) the round only sizes up or
+# buffers the drivers of pins at or near their slew and capacitance limits:
+# in run 49 a third full round's repair_design put sg13g2_buf_1 wire
+# buffers up to 450 um from their loads, and the rerouted block read a
+# 0.955 ns slew at an SRAM input and 392 fF on one of them.
+set limits_only [expr {[info exists ::env(PMR_ECO_LIMITS_ONLY)] && $::env(PMR_ECO_LIMITS_ONLY)}]
 source $::env(PMR_ROOT)/flow/clone_registers.tcl
-if {$setup < 0 && $::env(PMR_CLONE_REGISTERS)} {
-  pmr_clone_registers
-}
+if {!$limits_only} {
+  # Clock nets over the fanout limit get buffers (clock_split.tcl); the far
+  # sinks were split after the tree already
+  set ::pmr_split_far_sinks 0
+  set ::pmr_clock_split_count 100000
+  set ::pmr_clock_fanout_count 100000
+  source $::env(PMR_ROOT)/flow/clock_split.tcl
 
-# Repair on sign-off's wires
-repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
-pmr_eco_slack "after repair on sign-off parasitics"
+  # Registers that start failing paths and drive far get copies
+  # (clone_registers.tcl); the repair's own gate cloning stays off
+  if {$setup < 0 && $::env(PMR_CLONE_REGISTERS)} {
+    pmr_clone_registers
+  }
+
+  # Repair on sign-off's wires
+  repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
+  pmr_eco_slack "after repair on sign-off parasitics"
+}
 
 # Drivers of pins at or near their slew and capacitance limits, by name
 source $::env(PMR_ROOT)/flow/eco_limits.tcl
@@ -113,7 +121,7 @@ pmr_eco_slack "after the limit fixes on sign-off parasitics"
 # On extracted parasitics the repair only resizes and swaps pins (run 36:
 # -2.479 to -0.829 ns with no buffer inserted). The fitted layer RC reads
 # the global routes within 0.02 ns of sign-off, so buffering is done there.
-if {$incremental && [info exists ::env(PMR_ECO_GUIDE_REPAIR)] && $::env(PMR_ECO_GUIDE_REPAIR)} {
+if {!$limits_only && $incremental && [info exists ::env(PMR_ECO_GUIDE_REPAIR)] && $::env(PMR_ECO_GUIDE_REPAIR)} {
   remove_fillers
   estimate_parasitics -global_routing
   pmr_eco_slack "on global-route estimates"

@@ -17,6 +17,12 @@ signoff's slack check, and this script keeps the measured states:
       on a tie. Where that is not the last state, it copies it back into
       RESULTS_DIR and prints 'restored', else 'kept'
 
+  eco_keep.py limits BEFORE_TXT AFTER_TXT STATE_DIR RESULTS_DIR
+      after the limits stage (make eco-limits): keeps its block where the
+      slack still passes, or is no worse, and the pins over a slew or
+      capacitance limit are fewer; else copies STATE_DIR (saved before the
+      stage) back into RESULTS_DIR and prints 'restored'
+
 A slack run whose verdict is FAIL only because a pending row has nothing
 left failing under it still gives its figures; any other failure, and
 anything missing or unparsed, is an error (exit 1), never a pass.
@@ -105,10 +111,64 @@ def choose(states_dir, results_dir):
           f" against setup {last[3]['setup_ns']:.3f} ns, hold {last[3]['hold_ns']:.3f} ns in the last")
 
 
+def electrical_misses(path):
+    """Pins over a slew, capacitance or fanout limit in a run of the slack
+    and electrical items, summed over modes and corners."""
+    text = open(path, encoding="utf-8", errors="replace").read()
+    item = None
+    seen = None
+    misses = 0
+    for raw in text.splitlines():
+        header = re.match(r"^(PASS|OPEN|FAIL)\s+(\w+)\s", raw)
+        if header:
+            item = header.group(2)
+            if item == "electrical":
+                seen = header.group(1)
+            continue
+        line = raw.strip()
+        if item != "electrical" or not line.startswith("fail "):
+            continue
+        if "nothing fails under the pending row" in line:
+            continue
+        found = re.match(r"fail (slew|capacitance|fanout)/\S+: (\d+) pins? over", line)
+        if not found:
+            fail(f"{path}: unparsed electrical line '{line}'")
+        misses += int(found.group(2))
+    if seen is None:
+        fail(f"{path} has no electrical item line")
+    if seen == "PASS" and misses:
+        fail(f"{path}: electrical passes with {misses} misses listed")
+    return misses
+
+
+def limits(before_txt, after_txt, state_dir, results_dir):
+    """Keep the limits stage's block only where its slack still passes (or
+    is no worse) and it has fewer electrical misses; else restore."""
+    b_setup, b_hold = figures(before_txt)
+    a_setup, a_hold = figures(after_txt)
+    b_miss = electrical_misses(before_txt)
+    a_miss = electrical_misses(after_txt)
+    slack_ok = (a_setup >= 0 or a_setup >= b_setup) and (a_hold >= 0 or a_hold >= b_hold)
+    print(f"eco_keep: before the limits stage: setup {b_setup:.3f} ns, hold {b_hold:.3f} ns, {b_miss} electrical misses")
+    print(f"eco_keep: after it: setup {a_setup:.3f} ns, hold {a_hold:.3f} ns, {a_miss} electrical misses")
+    if slack_ok and a_miss < b_miss:
+        print("kept the limits stage")
+        return
+    for name in FILES:
+        source = os.path.join(state_dir, name)
+        if not os.path.isfile(source):
+            fail(f"{source} is missing")
+        shutil.copy2(source, os.path.join(results_dir, name))
+    print("restored the state before the limits stage")
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "save":
         save(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "choose":
         choose(*sys.argv[2:])
+    elif len(sys.argv) == 6 and sys.argv[1] == "limits":
+        limits(*sys.argv[2:])
     else:
-        fail("usage: eco_keep.py save STATE_DIR RESULTS_DIR SIGNOFF_TXT | choose STATES_DIR RESULTS_DIR")
+        fail("usage: eco_keep.py save STATE_DIR RESULTS_DIR SIGNOFF_TXT | choose STATES_DIR RESULTS_DIR"
+             " | limits BEFORE_TXT AFTER_TXT STATE_DIR RESULTS_DIR")

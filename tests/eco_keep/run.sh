@@ -40,4 +40,23 @@ done
 rm -f "$work/results/6_1_fill.sdc"
 expect fail python3 scripts/eco_keep.py save "$work/states/4" "$work/results" "$cases/round1.txt"
 expect fail python3 scripts/eco_keep.py choose "$work/none" "$work/results"
+# The limits stage: kept where it closes the electrical misses, the state
+# before it restored where it adds misses, an unparsed line fails
+mkdir -p "$work/limits-state" "$work/limits-results"
+echo before > "$work/limits-state/6_1_fill.odb"; echo before > "$work/limits-state/6_1_fill.sdc"
+echo after > "$work/limits-results/6_1_fill.odb"; echo after > "$work/limits-results/6_1_fill.sdc"
+expect pass python3 scripts/eco_keep.py limits "$cases/limits_before.txt" "$cases/limits_closed.txt" "$work/limits-state" "$work/limits-results"
+if grep -q '^kept the limits stage' "$work/out.txt" && [ "$(cat "$work/limits-results/6_1_fill.odb")" = after ]; then
+  echo "eco_keep test: ok: limits stage kept (8 misses to 0, slack passing)"
+else
+  echo "eco_keep test: FAIL: limits stage not kept"; cat "$work/out.txt"; failed=1
+fi
+expect pass python3 scripts/eco_keep.py limits "$cases/limits_before.txt" "$cases/limits_worse.txt" "$work/limits-state" "$work/limits-results"
+if grep -q '^restored the state before' "$work/out.txt" && [ "$(cat "$work/limits-results/6_1_fill.odb")" = before ]; then
+  echo "eco_keep test: ok: state before the limits stage restored (8 misses to 18)"
+else
+  echo "eco_keep test: FAIL: state before the limits stage not restored"; cat "$work/out.txt"; failed=1
+fi
+expect fail python3 scripts/eco_keep.py limits "$cases/limits_before.txt" "$cases/limits_unparsed.txt" "$work/limits-state" "$work/limits-results"
+expect fail python3 scripts/eco_keep.py limits "$cases/limits_before.txt" "$cases/round2.txt" "$work/limits-state" "$work/limits-results"
 [ $failed -eq 0 ] && echo "eco_keep test: pass" || { echo "eco_keep test: FAIL"; exit 1; }
