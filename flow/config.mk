@@ -193,10 +193,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # +0.074 to -0.471 ns); the setup margin covers the smaller of those.
 export PMR_ECO_SETUP_MARGIN = 0.35
 export PMR_ECO_HOLD_MARGIN = 0.05
-# After the repair, drivers of pins within this fraction of their slew or
-# capacitance limit on sign-off's wires are sized up or buffered by name
-# (flow/eco_limits.tcl): run 48's last misses were 1.5% to 7.7% over, on
-# nets that the resize-only second round had left.
+# In the limits stage after the ECO rounds (make eco-limits), drivers of
+# pins within this fraction of their slew or capacitance limit on
+# sign-off's wires are sized up or buffered by name (flow/eco_limits.tcl):
+# run 48's last misses were 1.5% to 7.7% over, on nets that the
+# resize-only second round had left.
 export PMR_ECO_LIMIT_MARGIN = 0.10
 # On extracted parasitics the ECO's repair only resizes; a second repair on
 # the global routes' estimates may insert buffers too (run 36, first round:

@@ -112,10 +112,14 @@ if {!$limits_only} {
   pmr_eco_slack "after repair on sign-off parasitics"
 }
 
-# Drivers of pins at or near their slew and capacitance limits, by name
-source $::env(PMR_ROOT)/flow/eco_limits.tcl
-pmr_fix_limits $::env(PMR_ECO_LIMIT_MARGIN)
-pmr_eco_slack "after the limit fixes on sign-off parasitics"
+# Drivers of pins at or near their slew and capacitance limits, by name,
+# in the limits stage only: in run 49 a round with both the repair and the
+# limit fixes ended with more misses than it started with
+if {$limits_only} {
+  source $::env(PMR_ROOT)/flow/eco_limits.tcl
+  pmr_fix_limits $::env(PMR_ECO_LIMIT_MARGIN)
+  pmr_eco_slack "after the limit fixes on sign-off parasitics"
+}
 
 # Repair again on the global routes' estimates
 # On extracted parasitics the repair only resizes and swaps pins (run 36:
