@@ -55,7 +55,9 @@ signoff_whole() {
   local verdict
   verdict=$(tail -n 1 build/signoff-pmr.txt)
   echo "signoff.sh: verdict '$verdict', exit $status"
-  [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
+  # The verdict line goes on after the verdict ('SIGNOFF PASS pmr: 29
+  # passed; ...'); only a line that starts with 'SIGNOFF PASS ' passes
+  [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS "* ]]
 }
 
 # Parasitics for the clock report: signoff's own extraction where it left
