@@ -94,4 +94,5 @@ Open items
      - The five survivors show at no port within the specification
        (doc/verification.rst, Known misses)
 
-Each item is listed in signoff/pending with the same figure.
+At release 1.0 each item was listed in signoff/pending with the same figure;
+the README gives what is open on main now.

@@ -77,4 +77,100 @@ Each ECO round gives back part of what its repair estimated once its
 changed nets are routed again: 1.16 ns in run 44's first round, 0.36 ns and
 0.55 ns in the first rounds of runs 45 and 46. The repair stops at its
 setup margin, 0.05 ns, so a round that ends at its estimate leaves sign-off
-short by most of that loss. Commit 0e2e12d raises the margin to 0.35 ns.
+short by most of that loss. Commit f9ebaa1 raises the margin to 0.35 ns.
+
+Runs 47 to 50
+-------------
+
+Runs 47 and 48 were whole runs (`make signoff NUM_CORES=7`, clean clones,
+side by side, started 18:08 UTC): run 47 of commit 3da02b3 (run 45's flow,
+setup margin 0.05 ns), run 48 of commit 0e2e12d (the flow of f9ebaa1:
+setup margin 0.35 ns). Both reproduced run 45 to the picosecond up to the
+first ECO round (global route +0.201 ns after repair with 215 hold
+buffers; -0.862 ns on the routed block), which shows the flow repeats at
+a pinned thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (sign-off, slow corner)
+     - Run 47 (margin 0.05 ns)
+     - Run 48 (margin 0.35 ns)
+   * - Routed, before any ECO
+     - -0.862 ns, hold -0.003 ns
+     - -0.862 ns, hold -0.003 ns
+   * - First round: estimate, then sign-off
+     - +0.111, then -0.249 ns (hold +0.049)
+     - +0.343, then -0.121 ns on 2 endpoints (hold +0.048); lane 1's
+       select_high into product_sum[33], its last xnor2_1 driving 115 fF
+   * - Second round: estimate, then sign-off
+     - +0.056, then -0.550 ns (hold +0.052); the first round's block
+       restored (-0.249 ns)
+     - +0.211, then +0.143 ns (hold +0.046 ns); kept
+   * - Verdict
+     - not run: stopped at the start of scripts/signoff.sh, since its
+       slack was open and run 48's closed
+     - SIGNOFF OPEN, 28 checks passed; open: electrical (2 slew and 2
+       capacitance misses at the slow corner, both modes)
+
+Run 48's slack run after its second round failed only because the
+pmr:slack pending row had nothing left under it, and scripts/eco_keep.py
+took that for a missing verdict and stopped make eco. The save and choice
+of that round and scripts/signoff.sh were then run in the same clone at
+commit d96a557, which changes only eco_keep.py, its tests and the pending
+rows; the block is the one make eco had written.
+
+Run 48's remaining misses, on sign-off's parasitics: bank 4's A_ADDR[2]
+at 0.641 ns after an o21ai_1 in the bank's channel, the ground table's
+A_DIN[31] at 0.604 ns after a hold delay cell 180 um away (limit 0.595 ns),
+a data_column register output at 320.8 fF and a sg13g2_buf_1 over 450 um
+at 320.5 fF (limit 300 fF). The repair of the second round, on sign-off's
+parasitics with matching footprints, had not removed them.
+
+Run 49 (commit ecd2e7b) ran a third round on a copy of run 48's block with
+the limit fixes of flow/eco_limits.tcl after the usual repair. The limit
+fixes sized up 7 drivers and put 5 buffers by SRAM pins, but the round's
+repair_design inserted sg13g2_buf_1 wire buffers up to 450 um from their
+loads, and sign-off read setup +0.084 ns, hold +0.041 ns and 5 slew and 1
+capacitance misses at the slow corner (0.955 ns at bank 0's A_DIN[40],
+392 fF on one wire buffer), more than run 48. It was stopped before its
+sign-off.
+
+Run 50 (commit e9e610a) ran the limits stage alone (scripts/eco_limits.sh,
+PMR_ECO_LIMITS_ONLY: no repair_design, no timing repair) on a copy of run
+48's block: 18 pins within 10% of a limit or over it, 9 drivers sized up,
+5 buffers by SRAM pins, 14 cells and 40 nets routed again.
+Sign-off's slack and electrical items then read setup +0.145 ns, hold
++0.045 ns and no slew, capacitance or fanout miss at any corner in either
+mode (8 misses before, counted over both modes), and scripts/eco_keep.py
+kept the stage. Wire went from 3.2476 to 3.2486 m and vias from 446,689
+to 446,742. scripts/signoff.sh, run by hand at commit
+c6cb473 with signoff/pending empty, gave `SIGNOFF PASS pmr: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record`: setup +0.145 ns
+(slow), hold +0.045 ns (fast), the worst SRAM input slew 0.531 ns against
+0.595, 26 of 30 mutants caught, 67.7 mW on the workload, and every own
+check of the script passing (scan chains, scan shift, reset, clock report,
+TopMetal2, hand-off views). The script itself ended '7 passed, 1 failed':
+its test of the verdict compared the whole last line with 'SIGNOFF PASS',
+which the line 'SIGNOFF PASS pmr: 29 passed; ...' never equals. Commit
+cf1da61 fixes the test, which then reads run 50's output as passed and run
+48's as not.
+
+The ECO rounds of commit c6cb473 no longer run the limit fixes (run 49),
+so `make signoff` at that commit is run 48's flow with the eco_keep fix
+and the limits stage: the steps that made run 50's block. Runs 45, 47 and
+48 repeated one another to the picosecond at seven threads, but no clean
+whole run of c6cb473 has been made; until one repeats run 50's figures,
+they rest on runs 48 and 50 together.
+
+What failed or went unchecked
+-----------------------------
+
+The databases, reports and logs of runs 45 and 46 were lost with their
+machine; their figures here were read off them while they ran. Run 47 was
+stopped before its sign-off. Run 48's make eco stopped on the eco_keep
+fault and was finished by hand. Run 49 was stopped before its sign-off
+once its slack and electrical items had read worse than run 48's. The
+gap between each ECO round's estimate and sign-off after its reroute
+(0.07 to 0.6 ns) was not traced to nets; the setup margin of 0.35 ns
+covers what was measured, not a cause.

@@ -45,3 +45,7 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 44,whole sign-off (make signoff in a clean clone),2092.32x1394.82,-3.070,-32.97,0.052,0,0,1139708,63.1,closure_04_anchors.rst,"commit 391b22e; SIGNOFF OPEN, 27 checks passed; open: slack (38 endpoints), electrical (3 slew, 4 capacitance); mutants pass (26 of 30); 3.81 m of wire; routed -3.372 before the ECO"
 45,whole run of bc99e79 stopped in the second ECO round,2092.32x1394.82,-0.249,-0.978,0.049,0,0,,,closure_05_free_sums.rst,"capture, port and control anchored; sum registers and lanes free; 3.233 m routed; -0.862 before the ECO; the machine was replaced during the second round, no verdict"
 46,whole run of bc99e79 with no anchors stopped in the second ECO round,2092.32x1394.82,-0.471,-2.01,0.050,0,0,,,closure_05_free_sums.rst,"PMR_ANCHORS = none, adjustments 0.65 0.5 0.15 0.15; 3.160 m routed; -0.506 before the ECO; the machine was replaced during the second round, no verdict"
+47,whole run of 3da02b3 stopped before scripts/signoff.sh,2092.32x1394.82,-0.249,-0.978,0.049,0,0,,,closure_05_free_sums.rst,"run 45's flow, ECO setup margin 0.05; identical to run 45 through the first round; second round -0.550, first round's block restored; stopped by hand since run 48 had closed setup"
+48,whole sign-off (make signoff in a clean clone),2092.32x1394.82,0.143,0,0.046,0,0,1133621,62.9,closure_05_free_sums.rst,"commit 0e2e12d (ECO setup margin 0.35); make eco stopped at eco_keep after the second round and was finished by hand at d96a557; SIGNOFF OPEN, 28 checks passed; open: electrical (2 slew, 2 capacitance); 3.25 m of wire; 67.7 mW"
+49,third ECO round on a copy of run 48's block,2092.32x1394.82,0.084,0,0.041,0,,,,closure_05_free_sums.rst,"commit ecd2e7b, limit fixes after the full repair; repair_design's wire buffers gave 5 slew and 1 capacitance misses; stopped before sign-off"
+50,limits stage on a copy of run 48's block then sign-off,2092.32x1394.82,0.145,0,0.045,0,0,1133768,62.9,closure_05_free_sums.rst,"scripts/eco_limits.sh at e9e610a (9 drivers sized up, 5 buffers by SRAM pins, 40 nets rerouted), scripts/signoff.sh at c6cb473; SIGNOFF PASS, 29 checks passed; no electrical miss; 3.25 m of wire; 67.7 mW"

@@ -31,3 +31,12 @@ run,stage,source,corner,wns_ns,tns_ns,note
 46,global route,flow's repair before / after (fitted RC),slow,0.058,,after repair +0.176
 46,routed,sign-off (signoff run --only slack),slow,-0.506,-8.25,before any ECO round
 46,eco 1,sign-off (signoff run --only slack),slow,-0.471,-2.01,"after the first round; the repair's own estimate was +0.074"
+48,global route,flow's repair before / after (fitted RC),slow,-0.192,,"after repair +0.201; 215 hold buffers (as run 45)"
+48,routed,sign-off (signoff run --only slack),slow,-0.862,-11.34,before any ECO round (as run 45)
+48,eco 1,sign-off (signoff run --only slack),slow,-0.121,-0.176,"after the first round, 2 endpoints; the repair's own estimate was +0.343"
+48,eco 2,sign-off (signoff run --only slack),slow,0.143,0,"after the second round; the repair's own estimate was +0.211"
+48,sign-off,signoff run --record,slow,0.143,0,"hold +0.046 (fast); typical +1.376, fast +1.702"
+47,eco 2,sign-off (signoff run --only slack),slow,-0.550,,"margin 0.05: the repair's own estimate was +0.056; the first round's block (-0.249) restored"
+49,eco 3,sign-off (signoff run --only slack),slow,0.084,0,"third round with limit fixes on run 48's block; hold +0.041"
+50,limits stage,sign-off (signoff run --only slack electrical),slow,0.145,0,"on run 48's block; hold +0.045; electrical misses 8 to 0 (both modes)"
+50,sign-off,signoff run --record,slow,0.145,0,"SIGNOFF PASS; hold +0.045 (fast); typical +1.377, fast +1.703"

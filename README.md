@@ -10,52 +10,63 @@ sends each scaled matrix as two 128-bit beats exactly 18 core cycles after
 the input beat that completes it. It is one flat hard block on IHP SG13G2 at
 137.5 MHz, with an AXI4-Lite control port on a 68.75 MHz clock.
 
-![Routed block, run 44](doc/images/pmr_routed.png)
+![Routed block, run 50](doc/images/pmr_routed.png)
 
-The picture shows the routed block of run 44 (signal and clock wiring on
+The picture shows the routed block of run 50 (signal and clock wiring on
 Metal2 to Metal5, supply straps hidden): the front end in the west, the
 column of seven accumulator banks with their Metal5 buses in the channels,
-the ground table at the north edge, output scaling in a band along the east
-edge, and the scan, reset and clock pins on the south edge.
+the ground table at the north edge, output scaling east of the column, and
+the scan, reset and clock pins on the south edge.
 
-**Status: not signed off.** Release 1.0 (doc/release.rst) stays the
-release: it is built from run 39 (commit b753954), whose verdict was
-SIGNOFF OPEN with slack (-0.141 ns on 3 endpoints), electrical (5 slew,
-5 capacitance) and mutants (25 of 30) open. The flow on main has changed
-since (below), and its whole run, run 44 of commit 391b22e, is worse on
-setup: -3.070 ns at the slow corner, because the anchored bank registers
-and the lanes in the east cost routed wire that no stage before routing
-saw (runs/closure_04_anchors.rst). Run 44 passes the mutants check (26 of
-30) and has 3 slew and 4 capacitance misses. Open in signoff/pending:
-slack and electrical. No release 1.1 was made.
+**Status: run 50's block reads SIGNOFF PASS (29 checks passed); release
+1.1 is not made yet.** Run 48, the whole run of main's flow as of commit
+0e2e12d, closed setup and hold at every corner and passed the mutants
+check, with 2 slew and 2 capacitance misses left (SIGNOFF OPEN, electrical
+only). Run 50 ran the limits stage (make eco-limits) on run 48's block and
+then scripts/signoff.sh at commit c6cb473: `SIGNOFF PASS pmr: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record`. `make signoff`
+at c6cb473 runs the same steps (runs/closure_05_free_sums.rst), but no
+clean whole run of it has been made; release 1.1 (`signoff run
+--release`) waits for one that repeats run 50's figures. Release 1.0
+(doc/release.rst, run 39) stays the release until then. signoff/pending
+is empty.
 
 ## Targets and results
 
-Figures of runs 39 and 44 come from `make signoff` in clean clones of
-commits b753954 and 391b22e (runs/signoff_03_closure.rst,
-runs/closure_04_anchors.rst). Sign-off's figures are on its own extraction
-at three corners. runs/signoff.csv holds run 44's record.
+Run 50's figures come from scripts/signoff.sh at commit c6cb473 on the
+block of run 48 (`make signoff NUM_CORES=7` in a clean clone of commit
+0e2e12d, whose make eco stopped in scripts/eco_keep.py after its second
+round, a parsing fault fixed in d96a557, and was finished by hand in the
+same clone) after the limits stage (scripts/eco_limits.sh, commit e9e610a);
+those of run 39 from `make signoff` in a clean clone of b753954
+(runs/signoff_03_closure.rst). Sign-off's figures are on its own
+extraction at three corners. runs/signoff.csv holds run 50's record.
 
-| Target | Specification | Run 44 (main) | Run 39 (release 1.0) |
+| Target | Specification | Run 50 (main) | Run 39 (release 1.0) |
 |---|---|---|---|
 | Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0, RTL and final netlist |
-| Latency | at most 22 cycles, identical for every pixel | exactly 18 in all 11 bench runs | 18 |
-| Clock, setup | 137.5 MHz at 1.08 V, 125 C | -3.070 ns, 38 of 14,279 endpoints, TNS -33.0 ns (typical +1.199, fast +1.740) | -0.141 ns, 3 of 14,387 endpoints, TNS -0.28 ns |
-| Hold | met at every corner, both modes | +0.052 ns (fast), both modes | +0.051 ns (fast), both modes |
-| Electrical | Liberty limits | 3 slew (bank 3 A_ADDR[6] 0.653 ns, two bank 2 A_DIN up to 0.640 ns, against 0.595) and 4 capacitance misses (long nets, up to 324 fF against 300) at the slow corner | 5 slew (SRAM A_ADDR) and 5 capacitance misses (SRAM A_DOUT, up to 69.2 fF against 64) |
-| Clock tree | fanout 8 | insertion 2.74 to 3.41 ns, skew 0.672 ns (slow); clock-pin slew 84.3 ps at typical; 159 clock-gate copies of 137 gates | insertion 2.43 to 2.87 ns, skew 0.446 ns (slow); 265 copies |
-| Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops; 74,774 placed | 54,214 logic cells, 6,704 flip-flops; 73,097 placed |
-| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 63.1% routed | 54.2% at synthesis, 63.1% routed |
-| Routing | Metal2 to Metal5, clean | 3.81 m of wire, 468,155 vias, no router violation, antennas clean | 3.20 m of wire, 438,752 vias, clean |
-| DRC | kit deck clean | clean | clean |
+| Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | 18 |
+| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.145 ns at the slow corner, no endpoint misses (typical +1.377, fast +1.703) | -0.141 ns, 3 of 14,387 endpoints, TNS -0.28 ns |
+| Hold | met at every corner, both modes | +0.045 ns (fast), both modes | +0.051 ns (fast), both modes |
+| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.531 ns against 0.595, SRAM output 57.6 fF against 64 | 5 slew (SRAM A_ADDR) and 5 capacitance misses (SRAM A_DOUT, up to 69.2 fF against 64) |
+| Clock tree | fanout 8 | clk_core insertion 2.68 to 3.28 ns, skew 0.604 ns (slow); clock-pin slew 55.1 ps at typical | insertion 2.43 to 2.87 ns, skew 0.446 ns (slow); 265 copies |
+| Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops | 54,214 logic cells, 6,704 flip-flops; 73,097 placed |
+| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 62.9% routed | 54.2% at synthesis, 63.1% routed |
+| Routing | Metal2 to Metal5, clean | 3.25 m of wire, 446,742 vias, no open, short or rule violation, antennas clean | 3.20 m of wire, 438,752 vias, clean |
+| DRC | kit deck clean | clean (862 rules) | clean |
 | LVS | clean | pass | pass |
-| Static IR drop | 2% per rail | 0.137% VDD (1.64 mV) | 0.188% VDD |
-| Power | estimate | 68.3 mW on the workload (clock 29.8 mW, SRAMs 5.7 mW) | 70.7 mW on the workload (clock 32.9 mW) |
+| Static IR drop | 2% per rail | 0.143% VDD (1.71 mV), 0.119% VSS | 0.188% VDD |
+| Power | estimate | 67.7 mW on the workload (clock network 29.7 mW, SRAMs 5.7 mW) | 70.7 mW on the workload (clock 32.9 mW) |
 | Scan | 8 chains within 10%, lockups, shift | 8 chains of 838; shift passes through all chains of the final netlist | 8 chains of 838, 5 lockup latches; shift passes |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | same |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | 25 of 30 (open), 20 of 20 |
 
-The SRAM figures of power rest on the kit's Liberty views.
+Run 48, the same block before the limits stage, read setup +0.143 ns,
+hold +0.046 ns and 2 slew and 2 capacitance misses at the slow corner
+(bank 4's A_ADDR[2] 0.641 ns, the ground table's A_DIN[31] 0.604 ns; 320.8
+and 320.5 fF against 300). The SRAM figures of power rest on the kit's
+Liberty views, and the power figure is an estimate on the workload's
+activity at the typical corner.
 
 ## What changed since run 39
 
@@ -63,33 +74,40 @@ The SRAM figures of power rest on the kit's Liberty views.
   so that its adder is mapped against its own path instead of as a ripple
   chain (runs/closure_03_bank_adder.rst, reviewed as A1 to A8 in
   doc/design_review.rst). Function and latency are unchanged.
-- Placement: after the first placement, each bank's capture, sum and port
+- Placement: after the first placement, each bank's capture and port
   registers and the logic that drives only its address and enables are
-  anchored by their SRAM pins, and the scaling lanes' registers in slices
-  of a band along the east edge; the chains are stitched on the anchored
-  places (reviewed as P1 to P12). The floorplan check holds them.
+  anchored by their SRAM pins (PMR_ANCHORS); the sum registers and the
+  scaling lanes are placed freely again, since anchoring them cost 0.6 m
+  of wire in run 44 (runs/closure_05_free_sums.rst). The chains are
+  stitched on the anchored places (reviewed as P1 to P12). The floorplan
+  check holds the anchored groups.
 - Clock: clock-gate copies of fewer than four registers fold into a
   neighbour, clock nets route on Metal3 to Metal5, and runs of four or
   more rebuffer cells are taken out after the repair that follows the
   tree.
 - Repair: 0.2 ns of setup in hand before routing, from the measured gap
-  (runs/closure_02_gap.rst). Global routing keeps more of Metal3 and
-  Metal5 (0.3 and 0.1): the anchored strips crowd the channel ends.
+  (runs/closure_02_gap.rst); the ECO rounds repair to 0.35 ns, since each
+  round's reroute gave back 0.36 to 1.16 ns of its own estimate. make eco
+  keeps the best measured state of its rounds (scripts/eco_keep.py), and
+  a limits stage after it sizes up or buffers the drivers of pins at or
+  near their slew and capacitance limits by name, kept only where it
+  removes misses with the slack still passing (make eco-limits).
 - Hand-off: the SDCs are written with the mean-arrival reference pins
   resolved (flow/handoff_sdc.tcl), and scripts/check_views.py fails an SDC
   that reads another file.
-- Records: runs/closure_02_gap.rst, closure_03_bank_adder.rst,
-  closure_04_anchors.rst (runs 40 to 44), cts_04_shared_trunk.rst (a
-  shared clk_core trunk, tried and not taken), clock_gate_copies_44.tsv.
+- Records: runs/closure_02_gap.rst to closure_05_free_sums.rst (runs 40
+  to 50), cts_04_shared_trunk.rst (a shared clk_core trunk, tried and not
+  taken), clock_gate_copies_44.tsv.
 
 ## Sign-off
 
 `make signoff` builds the block from a clean checkout to GDS (synthesis,
-floorplan with scan flip-flops and power grid, placement with scan
-stitching, clock-gate copies, clock trees with the far-sink split, branch
-alignment and repair at both corners, global route with repair, detailed
-route, fill, two ECO rounds on signoff's own extraction, final report and
-GDS), then runs scripts/signoff.sh:
+floorplan with scan flip-flops and power grid, placement with anchors and
+scan stitching, clock-gate copies, clock trees with the far-sink split,
+branch alignment and repair at both corners, global route with repair,
+detailed route, fill, two ECO rounds on signoff's own extraction with the
+best state kept, the limits stage, final report and GDS), then runs
+scripts/signoff.sh:
 
 - `signoff run signoff/pmr.toml --record` (every check; only SIGNOFF PASS
   is signed off; the figures go to runs/signoff.csv);
@@ -104,10 +122,11 @@ GDS), then runs scripts/signoff.sh:
   build/handoff (GDS, abstract LEF, Liberty at the slow and fast corners,
   netlists, SPEF, SDC), held to one another.
 
-Run 39 took about 2 h 45 min on 8 threads: 1 h 25 min from synthesis through
-the first ECO round, 20 min for the second round, final report and GDS, and
-1 h for scripts/signoff.sh, of which the sign-off run took 38 minutes, most
-of it in the DRC decks.
+Run 48 took 2 h 36 min on 7 threads from synthesis to the end of the second
+ECO round's measurement (route done after 48 minutes, each ECO round about
+40 minutes), and 48 minutes for scripts/signoff.sh, of which the sign-off
+run took 35 minutes, most of it in the DRC decks. Run 50's limits stage
+took about 30 minutes, most of it in the detailed router.
 
 ## Repository
 
@@ -136,12 +155,14 @@ in $PDK_ROOT.
 The test command is `make ci`. It runs the sign-off function checks with
 coverage and mutants (`signoff run signoff/pmr.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset check
-(tests/reset_x/run.sh), the bench on NUM_UNITS 4 and 6 builds
-(tests/num_units/run.sh), the flow through global placement with scan
-stitching and its constraint and floorplan checks (`make ci-flow`), and
-`signoff run --early` on the placed database. It took 15.9 minutes on 4
-cores, beside other runs, in a clean clone of commit 391b22e (5 passed, 0
-failed), and 16.5 minutes on 6 cores on commit 8e48921.
+(tests/reset_x/run.sh), the ECO's state choice and limit-report parser on
+written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
+and 6 builds (tests/num_units/run.sh), the flow through global placement
+with scan stitching and its constraint and floorplan checks (`make
+ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
+an empty HOME and CI_CORES=1, beside two whole runs, took 27 minutes in a
+clean clone of commit 3b81e17 (7 passed, 0 failed); it took 15.9 minutes
+on 4 cores on commit 391b22e.
 
 | Command | Result |
 |---|---|
@@ -153,7 +174,8 @@ failed), and 16.5 minutes on 6 cores on commit 8e48921.
 | `make cts` | Clock-gate copies, clock trees, far-sink split, branch alignment, repair at both corners |
 | `make route` | Global route with repair, antenna repair, detailed route, fill |
 | `make finish` | Final report, netlist and GDS |
-| `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS, in two rounds |
+| `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS, in two rounds, best state kept |
+| `make eco-limits` | Limits stage: drivers of pins at or near their slew and capacitance limits sized up or buffered, kept where it removes misses |
 | `make handoff` | Hand-off views from the finished block and signoff's parasitics, and their check |
 | `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh |
 | `make route-picture` | Picture of the routed block |
