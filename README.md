@@ -19,13 +19,15 @@ the ground table at the north edge, output scaling east of the column, and
 the scan, reset and clock pins on the south edge.
 
 **Status: run 50's block reads SIGNOFF PASS (29 checks passed); release
-1.1 is not made yet.** Run 48, the whole run of main's flow as of commit
-0e2e12d, closed setup and hold at every corner and passed the mutants
+1.1 is not made yet.** Run 48, a whole run of commit 0e2e12d (the flow of
+main's f9ebaa1), closed setup and hold at every corner and passed the mutants
 check, with 2 slew and 2 capacitance misses left (SIGNOFF OPEN, electrical
 only). Run 50 ran the limits stage (make eco-limits) on run 48's block and
 then scripts/signoff.sh at commit c6cb473: `SIGNOFF PASS pmr: 29 passed;
 not applicable: frozen, rebuilt, levels, faults, record`. `make signoff`
-at c6cb473 runs the same steps (runs/closure_05_free_sums.rst), but no
+at c6cb473 and later runs the same steps (runs/closure_05_free_sums.rst;
+cf1da61 fixes the verdict test of scripts/signoff.sh, which had counted
+that PASS as a failed step), but no
 clean whole run of it has been made; release 1.1 (`signoff run
 --release`) waits for one that repeats run 50's figures. Release 1.0
 (doc/release.rst, run 39) stays the release until then. signoff/pending
