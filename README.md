@@ -162,9 +162,9 @@ written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
 and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching and its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
-an empty HOME and CI_CORES=1, beside two whole runs, took 27 minutes in a
-clean clone of commit 3b81e17 (7 passed, 0 failed); it took 15.9 minutes
-on 4 cores on commit 391b22e.
+an empty HOME and CI_CORES=4, beside a sign-off run on 7 threads, took 18
+minutes in a clean clone of commit aa79b43 (7 passed, 0 failed), and 27
+minutes with CI_CORES=1 beside two whole runs on commit 3b81e17.
 
 | Command | Result |
 |---|---|
