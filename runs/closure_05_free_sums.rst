@@ -154,7 +154,8 @@ TopMetal2, hand-off views). The script itself ended '7 passed, 1 failed':
 its test of the verdict compared the whole last line with 'SIGNOFF PASS',
 which the line 'SIGNOFF PASS pmr: 29 passed; ...' never equals. Commit
 cf1da61 fixes the test, which then reads run 50's output as passed and run
-48's as not.
+48's as not. scripts/signoff.sh run again on the same block at cf1da61
+gave the same verdict and figures and ended '8 passed, 0 failed'.
 
 The ECO rounds of commit c6cb473 no longer run the limit fixes (run 49),
 so `make signoff` at that commit is run 48's flow with the eco_keep fix

@@ -27,7 +27,8 @@ then scripts/signoff.sh at commit c6cb473: `SIGNOFF PASS pmr: 29 passed;
 not applicable: frozen, rebuilt, levels, faults, record`. `make signoff`
 at c6cb473 and later runs the same steps (runs/closure_05_free_sums.rst;
 cf1da61 fixes the verdict test of scripts/signoff.sh, which had counted
-that PASS as a failed step), but no
+that PASS as a failed step; run again at cf1da61 on the same block, the
+script gave the same verdict and ended 8 passed, 0 failed), but no
 clean whole run of it has been made; release 1.1 (`signoff run
 --release`) waits for one that repeats run 50's figures. Release 1.0
 (doc/release.rst, run 39) stays the release until then. signoff/pending
