@@ -19,10 +19,12 @@
 #     through buffers, inverters and clock gates to the sinks, against the
 #     SDC's clock-path limit (set_max_transition -clock_path) where the SDC
 #     sets one; each pin over it is listed and fails the script
+#   - the worst setup and hold slack of the paths from clk_cfg to clk_core
+#     and back, which bound the skew that a top may leave between the pins
 # and once for the block: utilization of the core by cells and macros.
 #
-# Fails on a missing input, a clock that reaches no sink, or a pin without
-# a slew.
+# Fails on a missing input, a clock that reaches no sink, a pin without
+# a slew, or no path between the clocks in either direction.
 
 set root [file normalize [file dirname [info script]]/..]
 foreach var {PMR_DB PMR_OUT PMR_CORNER PMR_MODE} {
@@ -158,9 +160,11 @@ if {1} {
     }
 
     set tsv [open $out/clock_pins_${corner}_${mode}.tsv w]
+    set clock_sinks [dict create]
     puts $tsv "clock\tpin\tslew_ns\tarrival_ns"
     foreach clock {clk_core clk_cfg} {
       lassign [clock_network $clock] pins sinks
+      dict set clock_sinks $clock $sinks
       if {[llength $sinks] == 0} {
         failure "$clock reaches no sink at $corner/$mode"
         continue
@@ -210,6 +214,34 @@ if {1} {
         $worst_slew $worst_pin [expr {$over ? ", $over pins over the limit" : ""}]]
     }
     close $tsv
+
+    # Paths between the two clocks' sinks (not ports): the worst setup and
+    # hold slack each way. They bound the skew that the top may leave between
+    # the clock pins.
+    foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+      if {![dict exists $clock_sinks $from]} continue
+      foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -from [dict get $clock_sinks $from] -to [get_clocks $to] \
+          -path_delay $delay -group_path_count 200]
+        set path ""
+        foreach candidate $paths {
+          if {[get_property [get_property $candidate endpoint] is_port]} continue
+          set path $candidate
+          break
+        }
+        if {$path eq ""} {
+          failure "no $check path from $from to a $to sink at $corner/$mode"
+          continue
+        }
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} {
+          failure "$check path from $from to $to has no slack at $corner/$mode"
+          continue
+        }
+        say [format "   %-8s to %-8s worst %-5s slack %.3f ns  %s -> %s" $from $to $check $slack \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
   }
 }
 
