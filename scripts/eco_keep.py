@@ -23,9 +23,10 @@ signoff's slack check, and this script keeps the measured states:
       capacitance limit are fewer; else copies STATE_DIR (saved before the
       stage) back into RESULTS_DIR and prints 'restored'
 
-A slack run whose verdict is FAIL only because a pending row has nothing
-left failing under it still gives its figures; any other failure, and
-anything missing or unparsed, is an error (exit 1), never a pass.
+A slack run whose verdict is FAIL still gives its figures where every
+failure is a measured slack or limit miss, or a pending row with nothing
+left failing under it; any other failure, and anything missing or
+unparsed, is an error (exit 1), never a pass.
 """
 import json
 import os
@@ -41,6 +42,16 @@ def fail(message):
     sys.exit(1)
 
 
+SLACK_MISS = re.compile(r"fail (setup|hold|output_setup|output_hold|pulse_width)/\w+/\w+: "
+                        r"-[\d.]+(e-?\d+)? ns \(at least ")
+LIMIT_MISS = re.compile(r"fail (slew|capacitance|fanout)/\w+/\w+: \d+ pins? over")
+STALE_ROW = "nothing fails under the pending row"
+
+
+def measured_miss(line):
+    return bool(SLACK_MISS.match(line) or LIMIT_MISS.match(line)) or STALE_ROW in line
+
+
 def figures(path):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
@@ -49,13 +60,18 @@ def figures(path):
     if not verdict:
         fail(f"{path} has no verdict line")
     if verdict.group(1) == "FAIL":
-        # Once setup closes, the slack item fails on its own pending row
-        # ('nothing fails under the pending row'); the figures still stand.
-        # Any other failure is an error.
+        # With no pending row a measured miss fails the run, and once an
+        # item closes its own stale pending row fails it; the figures stand
+        # in both cases. Any other failure is an error.
         failures = [line.strip() for line in text.splitlines() if line.strip().startswith("fail ")]
-        stale = "nothing fails under the pending row"
-        if not failures or any(stale not in line for line in failures):
-            fail(f"{path}: the slack run failed: {'; '.join(failures) or 'no fail line'}")
+        if not failures:
+            fail(f"{path}: the slack run failed with no fail line")
+        for line in failures:
+            if not measured_miss(line):
+                fail(f"{path}: the slack run failed: {line}")
+        for check in re.findall(r"^FAIL\s+(\w+)", text, re.M):
+            if check not in ("slack", "electrical"):
+                fail(f"{path}: the {check} check failed")
     lines = [line for line in text.splitlines() if line.startswith("figures:")]
     if not lines:
         fail(f"{path} has no figures line")

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # scripts/eco_keep.py on written slack-run outputs (tests/cases/eco_keep):
 # it must keep the best hold-clean state, restore it, take the figures of a
-# run that fails only on a stale pending row, and fail on an output without
-# a verdict, a figures line or a hold figure, or with any other failure.
+# run that fails only on measured misses or a stale pending row, and fail on
+# an output without a verdict, a figures line or a hold figure, or with any
+# other failure.
 set -u
 cd "$(dirname "$0")/../.."
 cases=tests/cases/eco_keep
@@ -34,7 +35,14 @@ else
 fi
 # A slack run that fails only on its stale pending row still measures
 expect pass python3 scripts/eco_keep.py save "$work/closed" "$work/results" "$cases/closed.txt"
-for bad in no_figures no_hold no_verdict missing failed; do
+# So does one that fails on measured misses with no pending row
+expect pass python3 scripts/eco_keep.py save "$work/failing" "$work/results" "$cases/routed_failing.txt"
+if grep -q 'setup -0.862 ns, hold -0.003 ns' "$work/out.txt"; then
+  echo "eco_keep test: ok: figures of a failing slack run read"
+else
+  echo "eco_keep test: FAIL: figures of a failing slack run not read"; cat "$work/out.txt"; failed=1
+fi
+for bad in no_figures no_hold no_verdict missing failed slack_unparsed other_check; do
   expect fail python3 scripts/eco_keep.py save "$work/bad" "$work/results" "$cases/$bad.txt"
 done
 rm -f "$work/results/6_1_fill.sdc"
@@ -58,5 +66,13 @@ else
   echo "eco_keep test: FAIL: state before the limits stage not restored"; cat "$work/out.txt"; failed=1
 fi
 expect fail python3 scripts/eco_keep.py limits "$cases/limits_before.txt" "$cases/limits_unparsed.txt" "$work/limits-state" "$work/limits-results"
+# With no pending row the misses fail the run before the stage
+echo after > "$work/limits-results/6_1_fill.odb"
+expect pass python3 scripts/eco_keep.py limits "$cases/limits_failing.txt" "$cases/limits_passing.txt" "$work/limits-state" "$work/limits-results"
+if grep -q '^kept the limits stage' "$work/out.txt" && [ "$(cat "$work/limits-results/6_1_fill.odb")" = after ]; then
+  echo "eco_keep test: ok: limits stage kept after a failing measurement (8 misses to 0)"
+else
+  echo "eco_keep test: FAIL: limits stage not kept after a failing measurement"; cat "$work/out.txt"; failed=1
+fi
 expect fail python3 scripts/eco_keep.py limits "$cases/limits_before.txt" "$cases/round2.txt" "$work/limits-state" "$work/limits-results"
 [ $failed -eq 0 ] && echo "eco_keep test: pass" || { echo "eco_keep test: FAIL"; exit 1; }
