@@ -125,17 +125,18 @@ Suggested fix
 -------------
 
 The flow keeps the 0.35 ns setup margin of the ECO rounds, and the change
-below has not been made or tried. Keep sign-off's extraction on the nets that the repair leaves alone and
-estimate only the nets it changes. In flow/eco.tcl the guide repair would
-set the parasitics source to the global routes without estimating every
-net again, so that the resizer estimates only the nets it changes, and the
-first repair would do the same, where its 70 new nets now carry no wire at
-all. The kept nets would then read as they do after routing, short of the
-router's own changes (0.04 ns on average here). Whether OpenROAD's
-``est::set_parasitics_src global_routing`` does this without a full
-estimate was not tried. Taking the cell positions before the repair
-rather than after it would count the 421 cells that the repair moves, and
-keeping the router off the kept nets would remove the rest.
+below has not been made or tried. Keep sign-off's extraction on the nets
+that the repair leaves alone and estimate only the nets it changes. In
+flow/eco.tcl the guide repair would set the parasitics source to the global
+routes without estimating every net again, so that the resizer estimates
+only the nets it changes, and the first repair would do the same, where its
+70 new nets now carry no wire at all. The kept nets would then read as they
+do after routing, short of the router's own changes (0.04 ns on average
+here). Whether OpenROAD's ``est::set_parasitics_src global_routing`` does
+this without a full estimate was not tried. Taking the cell positions
+before the repair rather than after it would count the 421 cells that the
+repair moves, and keeping the router off the kept nets would remove the
+rest.
 
 Not measured
 ------------
