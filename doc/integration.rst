@@ -6,12 +6,11 @@ processor's top level. It sits between the azimuth focuser (west) and the
 downlink formatter (east), with its control port towards the north. This page
 gives what you need to place, power, clock and time it at the top.
 
-The block has not signed off yet (the README and doc/release.rst list what
-is open). Until it does, the views are built from the best routed database,
-which is run 39's: ``make signoff`` built them there and scripts/check_views.py
-passed on them. Every figure below names the run it comes from. Figures
-marked "run 19's database" were measured on run 19's layout before the
-closure changes and have not been measured again on run 39.
+Release 1.1 is run 51's block, which is signed off (doc/release.rst). The
+views are built from its routed database by ``make signoff``, and
+scripts/check_views.py passed on them. Every figure below names the run it
+comes from, and those marked "run 19's database" or "run 39's database"
+have not been measured again since.
 
 Views
 -----
@@ -98,10 +97,10 @@ Outline and pins
 
 The block is 2,111.52 x 1,417.50 um with its origin at the lower left
 corner. The pins are 0.20 x 0.72 um and lie on the die edge. Positions are
-pin centres from pmr.lef of run 19's database. The pin placer runs after
-global placement, so positions along each edge move from run to run while
-edges and layers stay. Take the exact positions from the pmr.lef that comes
-with the views (run 39's differ from the table).
+pin centres from pmr.lef of run 51. The pin placer runs after global
+placement, so positions along each edge move from run to run while edges
+and layers stay. Take the exact positions from the pmr.lef that comes with
+the views.
 
 .. list-table::
    :header-rows: 1
@@ -113,27 +112,23 @@ with the views (run 39's differ from the table).
    * - west
      - Metal3
      - s_axis_tdata[79:0]
-     - y = 280.1 to 951.3
+     - y = 308.7 to 1,073.1
    * - west
      - Metal3
      - s_axis_tvalid, s_axis_tlast
-     - y = 1,136.9, 1,140.3
+     - y = 1,184.8, 1,195.7
    * - east
      - Metal3
      - m_axis_tdata[127:0]
-     - y = 606.1 to 1,147.0
+     - y = 277.6 to 1,375.5
    * - east
      - Metal3
      - m_axis_tvalid, m_axis_tlast
-     - y = 1,152.1, 1,158.8
+     - y = 1,164.7, 1,163.8
    * - north
      - Metal4
-     - s_axil_bresp[0], s_axil_rresp[0]
-     - x = 15.8, 16.8
-   * - north
-     - Metal4
-     - s_axil_* (the other 104 pins)
-     - x = 321.1 to 420.0
+     - s_axil_* (all 106 pins)
+     - x = 319.2 to 420.0
    * - south
      - Metal4
      - clk_cfg, clk_core
@@ -141,7 +136,7 @@ with the views (run 39's differ from the table).
    * - south
      - Metal4
      - rst_core_n, rst_cfg_n, scan_mode
-     - x = 485.3, 493.9, 484.3
+     - x = 418.1, 424.8, 419.0
    * - south
      - Metal4
      - scan_in[7:0], scan_out[7:0], scan_en
@@ -174,18 +169,18 @@ every strap and may drop at most the rest at the straps.
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (run 39)
+     - Block's own drop (run 51)
      - Left to the chip
    * - VDD
-     - 0.188% (2.26 mV)
-     - 1.812% (21.7 mV)
+     - 0.143% (1.71 mV)
+     - 1.857% (22.3 mV)
    * - VSS
-     - 0.113% (1.35 mV)
-     - 1.887% (22.6 mV)
+     - 0.119% (1.43 mV)
+     - 1.881% (22.6 mV)
 
-The block takes 70.7 mW on the workload at the typical corner (run 39,
-sign-off's power check), of which the clock networks take 32.9 mW and the
-SRAMs 5.7 mW. The SRAM figure rests on the kit's Liberty views.
+The block takes 67.7 mW on the workload at the typical corner (run 51,
+sign-off's power check), of which the clock networks take 29.7 mW and the
+SRAMs 5.7 mW. This is an estimate from the workload's activity. The SRAM figure rests on the kit's Liberty views.
 
 Clocks
 ------
@@ -196,16 +191,32 @@ block's pins. Paths between them are timed as synchronous and have no
 synchronizer. Both trees start at the clock pins on the south edge.
 
 The models contain no path between the two clocks, so the top must keep
-the skew between the two pins within what those paths allow. Timed in
-OpenROAD on run 19's database with the functional SDC, their worst slacks
-are 0.054 ns (hold, clk_cfg to clk_core, fast corner) and 0.906 ns (hold,
-clk_core to clk_cfg, fast corner). clk_cfg may therefore reach its pin up to
-0.9 ns after clk_core and at most 0.05 ns before it.
+the skew between the two pins within what those paths allow. The clock
+report of run 51 (scripts/clock_report.sh, functional SDC) gives their
+worst slacks between register, latch and SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - clk_cfg to clk_core
+     - 1.163
+     - 0.038
+   * - clk_core to clk_cfg
+     - 0.645
+     - 0.803
+
+clk_cfg may therefore reach its pin up to 0.80 ns after clk_core and at most
+0.038 ns before it. Sign-off's own timing of the same block reads the worst
+clk_cfg to clk_core hold path at 0.068 ns, and the difference was not
+traced, so the lower figure stands here.
 
 Balance the top's registers on these ports against the block's insertion
 delay. The models give it as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, from an ideal edge at the pin and without derates.
-The clock report of run 39 gives it with the SDC's clock driver
+The clock report of run 51 gives it with the SDC's clock driver
 (sg13g2_buf_8) and the 5% derate, over every register, latch and SRAM clock
 pin.
 
@@ -214,24 +225,24 @@ pin.
 
    * - Clock
      - Corner
-     - Models, min to max (ns), run 39
-     - Clock report, min / mean / max (ns), run 39
+     - Models, min to max (ns), run 51
+     - Clock report, min / mean / max (ns), run 51
    * - clk_core
      - slow
-     - 2.16 to 2.59
-     - 2.426 / 2.598 / 2.872
+     - 2.36 to 2.99
+     - 2.677 / 2.865 / 3.281
    * - clk_core
      - fast
-     - 0.99 to 1.23
-     - 1.096 / 1.169 / 1.350
+     - 1.08 to 1.39
+     - 1.191 / 1.266 / 1.508
    * - clk_cfg
      - slow
-     - 0.94 to 1.06
-     - 1.144 / 1.177 / 1.241
+     - 0.98 to 1.21
+     - 1.185 / 1.255 / 1.379
    * - clk_cfg
      - fast
-     - 0.45 to 0.50
-     - 0.521 / 0.537 / 0.563
+     - 0.45 to 0.55
+     - 0.525 / 0.555 / 0.606
 
 The models' clock-to-output and setup and hold values already include the
 block's own tree. Time the block with propagated clocks once the top's tree
@@ -279,9 +290,10 @@ period for the route.
 In the models every registered input has setup and hold arcs and every
 registered output a clock-to-output arc to its clock. The chains are
 stitched by location, so which scan_in ports start on clk_cfg registers
-follows the placement: in release 1.0's models (run 39) the arcs of
-scan_in[0] to scan_in[4] are to clk_cfg and those of scan_in[5] to
-scan_in[7] to clk_core. The models of each release are the reference. The reset ports carry a setup arc only. scan_en and scan_mode,
+follows the placement. In release 1.1's models (run 51) the arcs of
+scan_in[1] to scan_in[4] are to clk_cfg and those of scan_in[0] and
+scan_in[5] to scan_in[7] to clk_core. The models of each release are the
+reference. The reset ports carry a setup arc only. scan_en and scan_mode,
 which are held at 0 by case analysis, have no arc, and neither have the
 constant outputs and unread inputs above.
 
@@ -316,7 +328,8 @@ Latency
 
 The first beat of every matrix leaves exactly 18 core cycles after the input
 beat that completes it (16 + P in general, see :doc:`interface`), in every
-run of the bench on the RTL and the final netlist of run 19. The formatter
+run of the bench on the RTL and the final netlist of run 19, and in
+sign-off's bench runs of run 51 (18 to 18 cycles). The formatter
 can attach its annotations at that fixed offset.
 
 Test
@@ -328,12 +341,11 @@ inactive inside the wrappers.
 
 The chains are stitched by placement (flow/scan_stitch.tcl): the 6,704
 flip-flops are split into eight columns of equal count, so chains hold 838
-flip-flops each (run 39). In each column the clk_cfg flip-flops come first
+flip-flops each (run 51). In each column the clk_cfg flip-flops come first
 and the clk_core ones after them. Where a chain passes from clk_cfg to
 clk_core a lockup latch (sg13g2_dllrq_1, open while clk_cfg is low) keeps
-half a cycle of hold and adds no shift cycle. Chains 0 to 4 have one
-(run 39).
-Both clocks must be driven from the same tester edge during shift. No chain
+half a cycle of hold and adds no shift cycle. Chains 1 to 4 have one
+(run 51). Both clocks must be driven from the same tester edge during shift. No chain
 ends on a reset synchronizer's first stage. The list of chains, cell by
 cell, is written with the layout (scan_chains.txt) and traced again in the
 final database by scripts/scan_chains.tcl.
@@ -345,9 +357,10 @@ Gate-level simulation shows it unknown after reset.
 What was checked
 ----------------
 
-The views of run 39 were built by ``make signoff`` and passed
-scripts/check_views.py, whose self-test saw each of its seven corrupted
-copies fail; the checks below were first made on run 19's database. In their GDS each SRAM cell, flattened, equals the kit's GDS on every
+The views of run 51 were built by ``make signoff`` and passed
+scripts/check_views.py, whose self-test saw each of its 12 corrupted
+copies fail. The checks below were made on run 19's database. In their GDS
+each SRAM cell, flattened, equals the kit's GDS on every
 layer (a KLayout XOR). The library cells that both SRAM macros use were
 merged from both macros' files, so they hold each shape twice, in the same
 place. OpenROAD and Yosys read both models without a warning, and a test top

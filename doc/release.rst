@@ -1,14 +1,15 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 39
+Release 1.1 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 51
 built it, with its hand-off views, its constraints and its documents. The
-block is not signed off. The sign-off command gave ``SIGNOFF OPEN pmr (not
-signed off): 26 passed; open: mutants, slack, electrical`` for run 39, so
-``signoff run signoff/pmr.toml --release`` was not run. The views come from
-run 39's routed database, the best so far, and you should treat the timing
-figures below as those of a block that misses its clock by 0.141 ns at the
-slow corner.
+block is signed off. ``signoff run signoff/pmr.toml --release`` gave the
+following on run 51's block, with signoff/pending empty::
+
+   SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It meets 137.5 MHz at the slow corner with +0.145 ns of setup slack and
+holds at the fast corner with +0.045 ns.
 
 Contents
 --------
@@ -18,16 +19,18 @@ Contents
 
    * - Item
      - Where
-   * - RTL, frozen with the register copies of runs/rtl_freeze.rst
+   * - RTL, frozen with the register copies of runs/rtl_freeze.rst and the
+       kept bank accumulate of runs/closure_03_bank_adder.rst
      - rtl/, design.json
    * - Constraints of the functional and scan-shift modes
      - constraints/
-   * - Flow settings and scripts, from synthesis to the ECO rounds
-     - flow/, Makefile
+   * - Flow settings and scripts, from synthesis to the ECO rounds and the
+       limits stage
+     - flow/, Makefile, scripts/
    * - Hand-off views: GDS with the SRAMs merged, abstract LEF, Liberty at
        the slow and fast corners, the final netlist with and without
        physical-only cells, sign-off's SPEF at both corners, both SDCs
-     - build/handoff of run 39 (not committed), rebuilt by ``make signoff``
+     - build/handoff of run 51 (not committed), rebuilt by ``make signoff``
        or ``make handoff``
    * - Interface, plan, integration notes, verification, design review
      - doc/
@@ -35,64 +38,126 @@ Contents
      - runs/, runs/signoff.csv
 
 The integration notes (doc/integration.rst) give the pins, supplies, drop,
-power, clocks, resets, scan, budgets and latency that a top needs.
+power, clocks, resets, scan, budgets and latency that a top needs, from
+run 51's views.
 
 Run
 ---
 
-Run 39 is ``make signoff`` in a clean clone of commit b753954. Its second
-ECO round stopped on a tool error in a repair that the next commit,
-c358cbc, limits to the first round, and that round was run again with
-c358cbc on the same database before the final report, the GDS and
-scripts/signoff.sh (runs/signoff_03_closure.rst). The later commits change
-documents, records and report scripts only.
+Run 51 is ``make signoff NUM_CORES=7`` in a clean clone of commit cafdd88.
+Its make eco stopped at the first measurement, because scripts/eco_keep.py
+took the routed block's failing slack run for a broken one. Commit 19da3a7
+fixes that parse and changes nothing else, and make signoff went on in the
+same clone from the first ECO round. Every stage repeated runs 48 and 50,
+and the final database equals run 50's byte for byte
+(runs/signoff_04_release.rst). The release run was made on that block at
+19da3a7. The later commits change documents and records only.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result, run 39
-   * - signoff run --record
-     - SIGNOFF OPEN: 26 checks pass, among them drc, lvs, antenna, grid,
-       ir, equiv, rtl, gatesim, crossings, clocks, sdc and goals
+     - Result, run 51
+   * - signoff run --release
+     - SIGNOFF PASS: 30 checks pass, among them drc, lvs, antenna, grid,
+       ir, equiv, rtl, gatesim, crossings, mutants, slack, electrical,
+       clocks, sdc, goals and record (18 minutes on 7 threads)
+   * - signoff run --record (scripts/signoff.sh)
+     - SIGNOFF PASS: 29 checks pass, with all 862 DRC rules; the figures
+       equal runs/signoff.csv
    * - Scan chains traced in the final database
      - pass, 8 chains of 838
    * - Scan shift of the final netlist
-     - pass through every chain
+     - pass through every chain (1,708 shift cycles), and a wrong chain
+       length fails
    * - Four-state reset of the final netlist
      - pass
    * - Clock report at three corners and both modes
-     - pass; clk_core skew 0.446 ns at slow, 0.254 ns at fast
+     - pass; clk_core skew 0.604 ns at slow, 0.317 ns at fast
    * - No TopMetal2 in the GDS
-     - pass
+     - pass, and a TopMetal2 box in a test GDS fails
    * - Hand-off views held to one another
      - pass; 340 signal pins in the LEF and both models, LEF size equal to
-       the GDS
+       the GDS; each of the 12 corrupted copies of the self-test fails
 
-Open items
-----------
+Figures
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure, run 39
-     - Cause
-   * - Setup at the slow corner
-     - -0.141 ns on 3 of 14,387 endpoints, TNS -0.28 ns
-     - A chain of 17 buffers (2.5 ns) that the repair after the clock tree
-       strung on a bank sum path, a bank adder's carry chain left in weak
-       cells, and scaling lane 5 spread over 790 um
-   * - Slew and capacitance at the slow corner
-     - 5 slew misses at bank 1's address pins (up to 0.693 ns against
-       0.595) and 5 capacitance misses at SRAM outputs (up to 69.2 fF
-       against 64)
-     - The read address still runs the length of the bank column, and
-       some capture registers sit up to 350 um from the SRAM outputs
+   * - Figure
+     - Specification
+     - Run 51
+   * - Throughput
+     - 1 pixel every 2 core cycles
+     - 2.0 cycles per pixel
+   * - Latency
+     - at most 22 cycles, identical for every pixel
+     - exactly 18
+   * - Setup
+     - 137.5 MHz at 1.08 V, 125 C
+     - +0.145 ns at the slow corner (typical +1.377, fast +1.703)
+   * - Hold
+     - met at every corner, both modes
+     - +0.045 ns at the fast corner
+   * - Electrical
+     - Liberty limits
+     - no slew, capacitance or fanout miss; worst SRAM input slew 0.531 ns against 0.595
+   * - Clock tree
+     - fanout 8
+     - clk_core insertion 2.68 to 3.28 ns, skew 0.604 ns (slow)
+   * - Cells
+     - about 31,000 planned
+     - 56,054 logic cells, 6,704 flip-flops
+   * - Outline
+     - 1.5:1, 54%
+     - core 2,092.32 x 1,394.82 um, 62.9% routed
+   * - Routing
+     - Metal2 to Metal5, clean
+     - 3.25 m of wire, 446,742 vias, clean
+   * - Static IR drop
+     - 2% per rail
+     - 0.143% VDD, 0.119% VSS
+   * - Power
+     - estimate
+     - 67.7 mW on the workload (clock 29.7 mW, SRAMs 5.7 mW)
+   * - Scan
+     - 8 chains within 10%
+     - 8 chains of 838, 4 lockup latches
+   * - Coverage
+     - 90% of lines and branches
+     - 99.6% of lines, 98.7% of branches
    * - Mutants
-     - 25 of 30 caught, 20 of 20 in control logic (bar 26 of 30)
-     - The five survivors show at no port within the specification
-       (doc/verification.rst, Known misses)
+     - 85% of 30, 70% of 20 in control
+     - 26 of 30, 20 of 20
 
-At release 1.0 each item was listed in signoff/pending with the same figure;
-the README gives what is open on main now.
+The power figure is an estimate on the workload's activity at the typical
+corner, and its SRAM part rests on the kit's Liberty views.
+
+Limits of this release
+----------------------
+
+- Four of the 30 mutants of sign-off's draw survive (26 caught, against a
+  bar of 26). doc/verification.rst (Known misses) answers each one.
+- The margins are thin: +0.145 ns of setup at the slow corner and
+  +0.045 ns of hold at the fast corner. Each ECO round's reroute gives
+  back part of its repair's estimate, and runs/eco_02_reroute_loss.rst
+  traces most of that to the estimate itself. The flow covers it with a
+  setup margin of 0.35 ns in the ECO rounds.
+- The release run left out the kit's extra DRC rules at this size (590
+  rules ran). The sign-off run of scripts/signoff.sh ran all 862 on the
+  same GDS and passed. Neither checked density, and both treat the SRAMs
+  as black boxes in DRC and LVS.
+- The views have not been used in a top-level floorplan, and the models
+  have not been compared with flat timing of a top.
+
+Release 1.0
+-----------
+
+Release 1.0 was run 39's block (``make signoff`` in a clean clone of
+b753954, commit 59e11ec). It was not signed off: ``SIGNOFF OPEN`` with
+setup at -0.141 ns on 3 endpoints at the slow corner, 5 slew and 5
+capacitance misses at SRAM pins, and 25 of 30 mutants caught. Release 1.1
+closes the three. runs/closure_02_gap.rst to closure_05_free_sums.rst and
+eco_02_reroute_loss.rst give the steps.

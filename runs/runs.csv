@@ -49,3 +49,5 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 48,whole sign-off (make signoff in a clean clone),2092.32x1394.82,0.143,0,0.046,0,0,1133621,62.9,closure_05_free_sums.rst,"commit 0e2e12d (ECO setup margin 0.35); make eco stopped at eco_keep after the second round and was finished by hand at d96a557; SIGNOFF OPEN, 28 checks passed; open: electrical (2 slew, 2 capacitance); 3.25 m of wire; 67.7 mW"
 49,third ECO round on a copy of run 48's block,2092.32x1394.82,0.084,0,0.041,0,,,,closure_05_free_sums.rst,"commit ecd2e7b, limit fixes after the full repair; repair_design's wire buffers gave 5 slew and 1 capacitance misses; stopped before sign-off"
 50,limits stage on a copy of run 48's block then sign-off,2092.32x1394.82,0.145,0,0.045,0,0,1133768,62.9,closure_05_free_sums.rst,"scripts/eco_limits.sh at e9e610a (9 drivers sized up, 5 buffers by SRAM pins, 40 nets rerouted), scripts/signoff.sh at c6cb473; SIGNOFF PASS, 29 checks passed; no electrical miss; 3.25 m of wire; 67.7 mW"
+51,whole sign-off for release 1.1 (make signoff in a clean clone),2092.32x1394.82,0.145,0,0.045,0,0,1133768,62.9,signoff_04_release.rst,"commit cafdd88; make eco stopped at the first eco_keep save on the routed block's failing slack run and went on in the same clone at 19da3a7; every stage as runs 48 and 50, final database equal to run 50's; signoff run --release: SIGNOFF PASS, 30 checks passed; 3.25 m of wire; 67.7 mW"
+52,whole run of 19da3a7 in a clean clone,2092.32x1394.82,,,,,,,,signoff_04_release.rst,"started beside run 51 at the same thread count; make eco ran without a stop, -0.862, -0.121 and +0.143 ns as run 51; in the limits stage when this was written, no verdict recorded"

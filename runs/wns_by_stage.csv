@@ -40,3 +40,8 @@ run,stage,source,corner,wns_ns,tns_ns,note
 49,eco 3,sign-off (signoff run --only slack),slow,0.084,0,"third round with limit fixes on run 48's block; hold +0.041"
 50,limits stage,sign-off (signoff run --only slack electrical),slow,0.145,0,"on run 48's block; hold +0.045; electrical misses 8 to 0 (both modes)"
 50,sign-off,signoff run --record,slow,0.145,0,"SIGNOFF PASS; hold +0.045 (fast); typical +1.377, fast +1.703"
+51,global route,flow's repair before / after (fitted RC),slow,-0.192,,"after repair +0.201; 215 hold buffers; stage databases equal to run 48's"
+51,routed,sign-off (signoff run --only slack),slow,-0.862,-11.34,before any ECO round (as run 48)
+51,eco 1,sign-off (signoff run --only slack),slow,-0.121,-0.176,"after the first round; the repair's own estimate was +0.343 (as run 48)"
+51,eco 2,sign-off (signoff run --only slack),slow,0.143,0,"after the second round; the repair's own estimate was +0.211 (as run 48)"
+51,limits stage,sign-off (signoff run --only slack electrical),slow,0.145,0,"hold +0.045; electrical misses 8 to 0 (both modes); final database equal to run 50's"

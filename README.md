@@ -10,42 +10,38 @@ sends each scaled matrix as two 128-bit beats exactly 18 core cycles after
 the input beat that completes it. It is one flat hard block on IHP SG13G2 at
 137.5 MHz, with an AXI4-Lite control port on a 68.75 MHz clock.
 
-![Routed block, run 50](doc/images/pmr_routed.png)
+![Routed block, run 51](doc/images/pmr_routed.png)
 
-The picture shows the routed block of run 50 (signal and clock wiring on
+The picture shows the routed block of run 51, drawn from run 50's
+database, which equals it byte for byte (signal and clock wiring on
 Metal2 to Metal5, supply straps hidden): the front end in the west, the
 column of seven accumulator banks with their Metal5 buses in the channels,
 the ground table at the north edge, output scaling east of the column, and
 the scan, reset and clock pins on the south edge.
 
-**Status: run 50's block reads SIGNOFF PASS (29 checks passed); release
-1.1 is not made yet.** Run 48, a whole run of commit 0e2e12d (the flow of
-main's f9ebaa1), closed setup and hold at every corner and passed the mutants
-check, with 2 slew and 2 capacitance misses left (SIGNOFF OPEN, electrical
-only). Run 50 ran the limits stage (make eco-limits) on run 48's block and
-then scripts/signoff.sh at commit c6cb473: `SIGNOFF PASS pmr: 29 passed;
-not applicable: frozen, rebuilt, levels, faults, record`. `make signoff`
-at c6cb473 and later runs the same steps (runs/closure_05_free_sums.rst;
-cf1da61 fixes the verdict test of scripts/signoff.sh, which had counted
-that PASS as a failed step; run again at cf1da61 on the same block, the
-script gave the same verdict and ended 8 passed, 0 failed), but no
-clean whole run of it has been made; release 1.1 (`signoff run
---release`) waits for one that repeats run 50's figures. Release 1.0
-(doc/release.rst, run 39) stays the release until then. signoff/pending
-is empty.
+**Status: release 1.1 is signed off.** `signoff run signoff/pmr.toml
+--release` gave `SIGNOFF PASS pmr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` on run 51's block, with signoff/pending empty
+(doc/release.rst). Setup is met at the slow corner with +0.145 ns and hold
+at the fast corner with +0.045 ns, with no slew, capacitance or fanout miss
+in either mode. Run 51 is `make signoff NUM_CORES=7` in a clean clone of
+commit cafdd88. Its make eco stopped at the first measurement, because
+scripts/eco_keep.py took the routed block's failing slack run for a broken
+one once signoff/pending was empty. Commit 19da3a7 fixes that parse and
+changes nothing else, and make signoff went on in the same clone from the
+first ECO round (runs/signoff_04_release.rst). Every stage repeated runs 48
+and 50 to the picosecond, and the final database equals run 50's byte for
+byte.
 
 ## Targets and results
 
-Run 50's figures come from scripts/signoff.sh at commit c6cb473 on the
-block of run 48 (`make signoff NUM_CORES=7` in a clean clone of commit
-0e2e12d, whose make eco stopped in scripts/eco_keep.py after its second
-round, a parsing fault fixed in d96a557, and was finished by hand in the
-same clone) after the limits stage (scripts/eco_limits.sh, commit e9e610a);
-those of run 39 from `make signoff` in a clean clone of b753954
-(runs/signoff_03_closure.rst). Sign-off's figures are on its own
-extraction at three corners. runs/signoff.csv holds run 50's record.
+Run 51's figures come from scripts/signoff.sh at the end of its `make
+signoff` (runs/signoff_04_release.rst), those of run 39 from `make signoff`
+in a clean clone of b753954 (runs/signoff_03_closure.rst). Sign-off's
+figures are on its own extraction at three corners. runs/signoff.csv holds
+run 51's record.
 
-| Target | Specification | Run 50 (main) | Run 39 (release 1.0) |
+| Target | Specification | Run 51 (release 1.1) | Run 39 (release 1.0) |
 |---|---|---|---|
 | Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0, RTL and final netlist |
 | Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | 18 |
@@ -64,12 +60,12 @@ extraction at three corners. runs/signoff.csv holds run 50's record.
 | Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | same |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | 25 of 30 (open), 20 of 20 |
 
-Run 48, the same block before the limits stage, read setup +0.143 ns,
-hold +0.046 ns and 2 slew and 2 capacitance misses at the slow corner
-(bank 4's A_ADDR[2] 0.641 ns, the ground table's A_DIN[31] 0.604 ns; 320.8
-and 320.5 fF against 300). The SRAM figures of power rest on the kit's
-Liberty views, and the power figure is an estimate on the workload's
-activity at the typical corner.
+Before the limits stage, run 51's block read setup +0.143 ns, hold
++0.046 ns and 2 slew and 2 capacitance misses at the slow corner (bank 4's
+A_ADDR[2] 0.641 ns, the ground table's A_DIN[31] 0.604 ns; 320.8 and
+320.5 fF against 300), as run 48's did. The SRAM figures of power rest on
+the kit's Liberty views, and the power figure is an estimate on the
+workload's activity at the typical corner.
 
 ## What changed since run 39
 
@@ -99,8 +95,9 @@ activity at the typical corner.
   resolved (flow/handoff_sdc.tcl), and scripts/check_views.py fails an SDC
   that reads another file.
 - Records: runs/closure_02_gap.rst to closure_05_free_sums.rst (runs 40
-  to 50), cts_04_shared_trunk.rst (a shared clk_core trunk, tried and not
-  taken), clock_gate_copies_44.tsv.
+  to 50), eco_02_reroute_loss.rst (where an ECO round's reroute loses
+  setup), signoff_04_release.rst (run 51), cts_04_shared_trunk.rst (a
+  shared clk_core trunk, tried and not taken), clock_gate_copies_44.tsv.
 
 ## Sign-off
 
@@ -119,17 +116,20 @@ scripts/signoff.sh:
   netlist in Icarus, and a wrong chain length that must fail;
 - tests/reset_x/run.sh --netlist: no control output unknown after reset;
 - scripts/clock_report.sh: insertion, skew, clock-network slew per clock,
-  corner and mode, and utilization;
+  corner and mode, the worst setup and hold slack between the two clocks,
+  and utilization;
 - scripts/check_topmetal2.py: no TopMetal2 or TopVia2 shape in the GDS;
 - `make handoff-views` and scripts/check_views.py: the hand-off views in
   build/handoff (GDS, abstract LEF, Liberty at the slow and fast corners,
   netlists, SPEF, SDC), held to one another.
 
-Run 48 took 2 h 36 min on 7 threads from synthesis to the end of the second
-ECO round's measurement (route done after 48 minutes, each ECO round about
-40 minutes), and 48 minutes for scripts/signoff.sh, of which the sign-off
-run took 35 minutes, most of it in the DRC decks. Run 50's limits stage
-took about 30 minutes, most of it in the detailed router.
+Run 51 took 1 h 13 min on 7 threads from synthesis to the routed
+block's final report (detailed route done after 67 minutes), 57 and 41
+minutes for the two ECO rounds with their measurements, 33 minutes for the
+limits stage and 59 minutes for scripts/signoff.sh, whose sign-off run took
+41 minutes, most of it in the DRC decks. The release run beside it took 18
+minutes. A second whole run shared the machine at the same thread count
+for most of that time.
 
 ## Repository
 
@@ -163,9 +163,10 @@ written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
 and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching and its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
-an empty HOME and CI_CORES=4, beside a sign-off run on 7 threads, took 18
-minutes in a clean clone of commit aa79b43 (7 passed, 0 failed), and 27
-minutes with CI_CORES=1 beside two whole runs on commit 3b81e17.
+an empty HOME and CI_CORES=1, beside two whole runs on 7 threads each,
+took 30 minutes in a clean clone of commit ae6340e (7 passed, 0 failed);
+with CI_CORES=4 beside one sign-off run it took 18 minutes on commit
+aa79b43.
 
 | Command | Result |
 |---|---|
