@@ -24,7 +24,7 @@ synth:
 FLOW_SETTINGS := flow/config.mk flow/flow.sdc constraints/pmr_func.sdc flow/scan_swap.tcl flow/scan_stitch.tcl \
   flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_clean.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/detail_place.tcl flow/clock_split.tcl flow/post_cts.tcl flow/layer_rc.tcl flow/clock_gates.tcl \
-  flow/anchors.tcl flow/anchors_hold.tcl flow/anchors_release.tcl flow/place_skip_io.tcl flow/buffer_chains.tcl
+  flow/anchors.tcl flow/anchors_hold.tcl flow/anchors_release.tcl flow/place_skip_io.tcl flow/buffer_chains.tcl flow/clock_sizes.tcl
 
 floorplan: synth
 	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && \

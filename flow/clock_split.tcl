@@ -207,8 +207,10 @@ proc pmr_align_clock_branches {clock step} {
         if {![regexp {^sg13g2_(buf|inv)} $master]} continue
         set output_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         if {![llength $output_net]} continue
-        if {[string match clkbuf_regs_* [get_full_name $cell]]} { set in_registers 1 }
-        if {$in_registers} {
+        # Keep the flag to this pin: the next load of the net may head the
+        # macro tree
+        set below_registers [expr {$in_registers || [string match clkbuf_regs_* [get_full_name $cell]]}]
+        if {$below_registers} {
           set leaf 0
           foreach load [get_pins -quiet -of_objects $output_net -filter "direction == input"] {
             if {![regexp {^sg13g2_(buf|inv)} [get_property [get_cells -of_objects $load] ref_name]]} { set leaf 1 }
@@ -218,7 +220,7 @@ proc pmr_align_clock_branches {clock step} {
             continue
           }
         }
-        lappend next [list $output_net $pin $in_registers]
+        lappend next [list $output_net $pin $below_registers]
       }
     }
     set frontier $next
@@ -264,12 +266,18 @@ proc pmr_align_clock_branches {clock step} {
     set low_all [expr {min($low_all, $low)}]
     set high_all [expr {max($high_all, $high)}]
   }
-  utl::info FLW 170 [format "%s: %d branches, arrivals %.3f to %.3f ns, latest centre %.3f ns." \
-    $clock [dict size $sinks] $low_all $high_all $target]
+  set macro_branches 0
+  dict for {root pins} $sinks {
+    if {[regexp {^(sg13g2_slgcp|RM_)} [get_property [get_cells -of_objects $root] ref_name]]} { incr macro_branches }
+  }
+  utl::info FLW 170 [format "%s: %d branches (%d clock gates and SRAMs), arrivals %.3f to %.3f ns, latest centre %.3f ns." \
+    $clock [dict size $sinks] $macro_branches $low_all $high_all $target]
 
   if {![info exists ::pmr_clock_align_count]} { set ::pmr_clock_align_count 0 }
   set inserted 0
-  for {set pass 1} {$pass <= 10} {incr pass} {
+  set passes [expr {[info exists ::env(PMR_CLOCK_ALIGN_PASSES)] ? $::env(PMR_CLOCK_ALIGN_PASSES) : 10}]
+  set align_cell [expr {[info exists ::env(PMR_CLOCK_ALIGN_CELL)] ? $::env(PMR_CLOCK_ALIGN_CELL) : "sg13g2_buf_4"}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     # Count the branches, and the early ones, below each tree pin
     set below [dict create]
     set early_below [dict create]
@@ -307,7 +315,7 @@ proc pmr_align_clock_branches {clock step} {
         }
       }
       set name "clkalign_[incr ::pmr_clock_align_count]"
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list $x $y] \
+      insert_buffer -buffer_cell $align_cell -load_pins [list $pin] -location [list $x $y] \
         -buffer_name $name -net_name "${name}_net"
       set new_net [$block findNet "${name}_net"]
       if {$new_net ne "NULL"} { $new_net setSigType CLOCK }

@@ -1,5 +1,11 @@
 # Timing repair after the clock tree
 
+# Take out the tree builder's delay buffers, with PMR_CLOCK_REMOVE_DELAY = 1
+source $::env(PMR_ROOT)/flow/clock_sizes.tcl
+if {[info exists ::env(PMR_CLOCK_REMOVE_DELAY)] && $::env(PMR_CLOCK_REMOVE_DELAY)} {
+  pmr_remove_delay_buffers
+}
+
 # Give far-off clock sinks a buffer of their own, and split clock nets over
 # the fanout limit (clock_split.tcl, which also defines the branch alignment)
 source $::env(PMR_ROOT)/flow/clock_split.tcl
@@ -10,6 +16,15 @@ detailed_placement
 # tree does, and ORFS has dropped SDC_FILE by this stage.
 set ::clock_tree_built 1
 source $::env(PMR_ROOT)/flow/flow.sdc
+
+# Size the clock buffers for their load, with PMR_CLOCK_SLEW_AIM set
+# (clock_sizes.tcl), before the alignment balances the branches
+if {[info exists ::env(PMR_CLOCK_SLEW_AIM)]} {
+  estimate_parasitics -placement
+  pmr_size_clock_buffers $::env(PMR_CLOCK_SLEW_AIM)
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Align the clock branches, with PMR_CLOCK_ALIGN_STEP set
 # Port budgets follow the mean clock arrival, which the alignment moves, so

@@ -1,8 +1,10 @@
 # Clock gate copies with their fanout and enable slack
 #
-# Usage: PMR_DB=DB PMR_SDC=SDC [PMR_SPEF=folder] [PMR_IDEAL_CLOCKS=1] PMR_OUT=FILE
+# Usage: PMR_DB=DB PMR_SDC=SDC [PMR_SPEF=folder] [PMR_IDEAL_CLOCKS=1] [PMR_BEFORE=TSV] PMR_OUT=FILE
 #        openroad -no_init -no_splash -exit scripts/gate_copies.tcl
-# Without PMR_SPEF the wires are estimated from placement.
+# Without PMR_SPEF the wires are estimated from placement. PMR_BEFORE names
+# this script's table of the placed block, before the gates were copied,
+# whose enable slack is added to each gate and copy of the same original.
 
 foreach var {PMR_DB PMR_SDC PMR_OUT} {
   if {![info exists ::env($var)]} {
@@ -95,12 +97,47 @@ if {$gates == 0} {
   exit 1
 }
 
+# Read the enable slack of each gate before it was copied
+set before [dict create]
+if {[info exists ::env(PMR_BEFORE)]} {
+  if {![file exists $::env(PMR_BEFORE)]} {
+    puts "gate_copies: FAIL: $::env(PMR_BEFORE) is missing"
+    exit 1
+  }
+  set file [open $::env(PMR_BEFORE)]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "original\t*" $line]} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] < 4 || ![string is double -strict [lindex $fields 3]]} {
+      puts "gate_copies: FAIL: unread line in $::env(PMR_BEFORE): $line"
+      exit 1
+    }
+    if {[lindex $fields 0] eq [lindex $fields 1]} { dict set before [lindex $fields 0] [lindex $fields 3] }
+  }
+  close $file
+  foreach row $rows {
+    if {![dict exists $before [lindex $row 0]]} {
+      puts "gate_copies: FAIL: [lindex $row 0] is not in $::env(PMR_BEFORE)"
+      exit 1
+    }
+  }
+}
+
 set out [open $::env(PMR_OUT) w]
 puts $out "# Clock gates of $::env(PMR_DB), enable setup slack at the slow corner on $source"
-puts $out "original\tinstance\tclock_pins\tenable_slack_ns"
+if {[dict size $before]} {
+  puts $out "# enable_slack_before_ns: the original gate before it was copied, from $::env(PMR_BEFORE)"
+  puts $out "original\tinstance\tclock_pins\tenable_slack_before_ns\tenable_slack_ns"
+} else {
+  puts $out "original\tinstance\tclock_pins\tenable_slack_ns"
+}
 foreach row [lsort -index 0 $rows] {
   lassign $row original name fanout slack
-  puts $out [format "%s\t%s\t%d\t%.3f" $original $name $fanout [expr {$slack}]]
+  if {[dict size $before]} {
+    puts $out [format "%s\t%s\t%d\t%.3f\t%.3f" $original $name $fanout [dict get $before $original] [expr {$slack}]]
+  } else {
+    puts $out [format "%s\t%s\t%d\t%.3f" $original $name $fanout [expr {$slack}]]
+  }
 }
 close $out
 set worst [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 3}]]
