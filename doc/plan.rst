@@ -310,6 +310,68 @@ Timing budgets
      - about 1.5 ns
      - One flip-flop within about 100 um of the bank pins
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its port. The tree builder splits clk_core at
+the root into a macro tree, which reaches the 317 clock gates and copies and
+the eight SRAM clock pins, and a register tree for the 421 registers that no
+gate covers. Each gate drives a gated tree of its own. The trunk and the
+branches keep the tree builder's sg13g2_buf_16 every 200 um, and its leaves
+take at most eight sinks within 100 um.
+
+The tree is built for power as well as skew:
+
+- The tree builder places no dummy loads (``-dont_use_dummy_load``).
+- Its delay chains of sg13g2_buf_16 are removed after the tree is built. The
+  branch alignment then delays each early branch (a gate, an SRAM or a
+  register-tree leaf) with sg13g2_buf_2, as high up the tree as every
+  branch below is early, until every branch is centred within 0.05 ns of
+  the latest.
+- Every leaf buffer takes the smallest of sg13g2_buf_2, 4, 8 and 16 that
+  keeps the slew at its clock pins within 150 ps at the slow corner on the
+  placement estimate. Sign-off allows 150 ps at the typical corner, where
+  the same clock pin reads 0.61 to 0.71 times its slow slew (run 51), so
+  the aim leaves about a third in hand for the routed wires. The far-sink split buffers are leaves
+  too. Buffers that drive only buffers keep their size, so that the trunk,
+  which sets the insertion delay, stays strong.
+
+flow/post_cts.tcl runs these steps in this order, ahead of the timing
+repair (flow/clock_sizes.tcl, flow/clock_split.tcl). Release 1.1 was built
+with the tree builder's sizes, its delay chains and its dummy loads.
+
+Power budget
+~~~~~~~~~~~~
+
+Power is measured on the bench's sustained workload at the typical corner,
+with sign-off's extracted wires and the gate-level activity of that run.
+The budget of this release is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Release 1.1
+   * - Whole block (sign-off's power_mw)
+     - at most 60.0 mW
+     - 67.7 mW
+   * - Clock networks (scripts/clock_power.tcl)
+     - at most 21.0 mW
+     - 29.7 mW
+
+The clock budget comes from the parts of the 1.1 tree
+(runs/power_01_clock_network.rst). Its delay buffers and dummy loads take
+5.2 mW, and the balancing they do costs about 1 mW in small alignment
+buffers. The leaf buffers and far-sink split buffers take 13.3 mW, 9.6 mW
+of it internal power in sg13g2_buf_16. A leaf of sg13g2_buf_2 or
+sg13g2_buf_4 has about a quarter of that internal power and a sixth of the
+input load, so at least half of the leaves' 13.3 mW can go. Together that
+is about 8.7 mW, which takes the clock networks from 29.7 to 21.0 mW and
+the block from 67.7 to 59.0 mW. The whole-block budget keeps 1.0 mW for
+hold and repair buffers that a new tree may add. Gating the registers that
+no gate covers is not part of this budget; the RTL stays as it is.
+
 Size
 ----
 

@@ -138,8 +138,10 @@ export SKIP_REPORT_METRICS = 1
 # then fed 52 gates. Buffers every 200 um shorten insertion by 0.4 ns
 # (runs/cts_03_skew.rst). Timing repair waits for the tree, since the port
 # budgets follow it, and runs in the post-tree hook.
+# The tree builder's dummy loads carry no clock and took 0.6 mW in run 51
+# (runs/power_01_clock_network.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
-  -sink_clustering_size 8 -macro_clustering_size 8 -macro_clustering_max_diameter 100
+  -sink_clustering_size 8 -macro_clustering_size 8 -macro_clustering_max_diameter 100 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 # Clock gates whose registers span more than this (um, half-perimeter) or
 # lie on both sides of an SRAM get copies, one for each group, and every
@@ -159,6 +161,20 @@ export PMR_CLOCK_REACH = 100
 # than this (ns) ahead of the latest get a buffer after the split
 # (pmr_align_clock_branches in clock_split.tcl)
 export PMR_CLOCK_ALIGN_STEP = 0.05
+# The tree builder's delay chains of sg13g2_buf_16 are taken out before the
+# alignment, which delays the early branches with sg13g2_buf_2 instead: in
+# run 51 the 174 delay buffers took 4.6 mW of the clock's 29.7 mW. Without
+# the chains the register tree is about 1 ns early, so the alignment needs
+# more than its usual ten passes (runs/cts_05_power_tree.rst).
+export PMR_CLOCK_REMOVE_DELAY = 1
+export PMR_CLOCK_ALIGN_CELL = sg13g2_buf_2
+export PMR_CLOCK_ALIGN_PASSES = 20
+# Leaf clock buffers take the smallest size that keeps their clock pins'
+# slew within this (ns) at the slow corner on placement wires; the tree
+# builder made every one sg13g2_buf_16 (flow/clock_sizes.tcl). Sign-off
+# allows 150 ps at the typical corner, where run 51's clock pins read 0.61
+# to 0.71 times their slow slew.
+export PMR_CLOCK_SLEW_AIM = 0.150
 export HOLD_SLACK_MARGIN = 0.05
 # Repairs before routing keep 0.2 ns of setup in hand. On run 39, routed
 # sign-off read up to 1.19 ns less than the global-route estimate on its 50
