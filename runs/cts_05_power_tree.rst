@@ -185,6 +185,11 @@ earlier than its registers. It was written by::
      PMR_SPEF=build/signoff/pmr/parasitics PMR_BEFORE=before.tsv \
      PMR_OUT=runs/clock_gate_copies_51.tsv openroad -no_init -no_splash -exit scripts/gate_copies.tcl
 
+With PMR_BEFORE, the script stops with exit code 1 on a table that lacks
+a gate (``gate_copies: FAIL: u_back.gen_lane[0].u_scale.u_add_gate.u_cell
+is not in ...``) and on a line whose slack is not a number (``gate_copies:
+FAIL: unread line in ...``); each was run once.
+
 What failed
 -----------
 

@@ -275,6 +275,11 @@ Each was run once and stopped with exit code 1:
      - ``clock_power: FAIL: .../3_place.odb holds no global routes``
    * - An activity file without clk_core
      - ``clock_power: FAIL: ... gives no activity for clk_core``
+   * - PMR_CLOCK_POWER_MAX=21.0 (the budget, which scripts/signoff.sh sets)
+       on run 51's final database
+     - ``FAIL: clock networks 29.688 mW, over the budget of 21.0 mW``
+   * - PMR_CLOCK_POWER_MAX=abc
+     - ``FAIL: PMR_CLOCK_POWER_MAX is abc, not a number``
    * - A clock-network cell of no known kind (found on the first run: an
        antenna diode on a clock net, since taken as a load)
      - ``clock_power: FAIL: clock pin ANTENNA_229/A of sg13g2_antennanp is

@@ -384,5 +384,19 @@ close $table
 say ""
 say [format "ungated registers: %d in %d groups; %d in groups that change in at most half the cycles (sum of their bits' Q toggles per cycle at most 0.5), %.3f mW of flop internal and clock-pin power" \
   $ungated [dict size $groups] $holding $holding_power]
+# Hold the clock networks to their budget, with PMR_CLOCK_POWER_MAX (mW) set
+if {[info exists ::env(PMR_CLOCK_POWER_MAX)]} {
+  if {![string is double -strict $::env(PMR_CLOCK_POWER_MAX)]} {
+    say "FAIL: PMR_CLOCK_POWER_MAX is $::env(PMR_CLOCK_POWER_MAX), not a number"
+    close $report
+    exit 1
+  }
+  if {$clock_total > $::env(PMR_CLOCK_POWER_MAX)} {
+    say [format "FAIL: clock networks %.3f mW, over the budget of %s mW" $clock_total $::env(PMR_CLOCK_POWER_MAX)]
+    close $report
+    exit 1
+  }
+  say [format "clock networks %.3f mW, within the budget of %s mW" $clock_total $::env(PMR_CLOCK_POWER_MAX)]
+}
 close $report
 puts "clock_power: PASS"

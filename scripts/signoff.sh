@@ -9,6 +9,7 @@
 #     control output unknown after reset
 #   - clock insertion, skew, clock-network slew and utilization per corner
 #     and mode, on signoff's extracted parasitics
+#   - clock network power against its budget
 #   - no TopMetal2 or TopVia2 in the GDS
 #   - the hand-off views (make handoff-views) written from the same build
 #     and signoff's parasitics, and held to one another: ports, pins,
@@ -71,6 +72,17 @@ clock_report() {
   bash scripts/clock_report.sh "$results/6_final.odb" build/clock_report $spef
 }
 
+# Clock network power on the workload, held to the budget of doc/plan.rst,
+# from signoff's typical extraction and gate-level activity
+clock_power() {
+  PMR_DB=$results/6_final.odb PMR_ACTIVITY=$out/activity/activity.tcl \
+    PMR_SPEF=$out/parasitics/typ_1p20V_25C.spef PMR_OUT=build/clock_power PMR_CLOCK_POWER_MAX=21.0 \
+    openroad -no_init -no_splash -exit -threads 1 scripts/clock_power.tcl > build/clock_power.log 2>&1
+  local status=$?
+  grep -v '^\[' build/clock_power.log | tail -n 40
+  [ "$status" -eq 0 ] && tail -n 1 build/clock_power.log | grep -q '^clock_power: PASS'
+}
+
 # Chains traced in the final database: every scan flip-flop in one chain,
 # balance, lockup latches, ends; the shift simulation takes its lengths
 scan_chains() {
@@ -87,6 +99,7 @@ step "scan chain structure of the final database" scan_chains
 step "scan shift of the final netlist" bash tests/scan_shift/run.sh "$results/6_final.v" build/scan_chains.txt
 step "four-state reset of the final netlist" bash tests/reset_x/run.sh --netlist "$results/6_final.v"
 step "clock insertion, skew, slew and utilization" clock_report
+step "clock network power" clock_power
 step "no TopMetal2 in the GDS" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py --self-test "$results/6_final.gds"
 step "hand-off views" make --no-print-directory handoff-views \
   PMR_WORK="$work" PMR_SIGNOFF_OUT="$out" PMR_HANDOFF="$handoff" NUM_CORES="$cores"

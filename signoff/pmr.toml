@@ -12,6 +12,11 @@ synth = "$work/results/ihp-sg13g2/pmr/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/pmr/base/6_final.odb"
 gds = "$work/results/ihp-sg13g2/pmr/base/6_final.gds"
 
+# Power budget of this release on the workload (doc/plan.rst)
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pmr_func.sdc"]
