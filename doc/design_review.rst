@@ -858,3 +858,77 @@ the control anchors, the tree, routing, extraction and every sign-off check
 beyond size. Slew at A_ADDR, setup and hold at the bank pins, scan shift,
 the netlist checks and the ECO's reading of the parasitics are not known for
 the change.
+
+Clock tree sized for power
+--------------------------
+
+The clock trees of release 1.1 take 29.7 of 67.7 mW on the workload. The
+change takes out the tree builder's delay chains and dummy loads, sizes
+every leaf buffer for a slew of 150 ps at the slow corner, and balances
+the branches with sg13g2_buf_2 (doc/plan.rst, Clock trees). It changes no
+RTL. The plan's Clock trees and Power budget sections were read against
+the requirements alone, apart from their writing, with cases worked from
+the Liberty tables and estimated wire lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan listed the steps as chain removal, alignment and then leaf
+       sizing. Sizing after the alignment moves each branch by its leaf's
+       new delay: a leaf of 8 registers over 120 um goes from 131 ps
+       (buf_16) to 205 ps (buf_2) while a leaf of 3 registers moves by
+       -3 ps, so branch centres end up to 114 ps apart at the slow corner.
+       Read the other way, the far-sink buffers would be made after the
+       sizing and never sized.
+     - major
+     - The flow already ran the far-sink split, then the sizing with the
+       split buffers, then the alignment on the sized tree, then the
+       repair (flow/post_cts.tcl). The plan now lists that order.
+     - Tree-stage log (FLW-0160, FLW-0191 before FLW-0170); spread and
+       hold buffers in runs/cts_05_power_tree.rst
+   * - C2
+     - One sg13g2_buf_2 adds 108 to 155 ps at the slow corner, more than
+       the alignment's 0.05 ns window. A branch 80 ps early either stays
+       outside it or becomes later than the branch it was aligned to.
+     - minor
+     - No change to the alignment yet. The plan states that a branch can
+       end up to one step late. The trial without chains spreads the
+       registers' arrivals by 0.181 ns from the 5th to the 95th
+       percentile (stock 0.154 ns) and needs fewer hold buffers after
+       global route (1,534 against 1,606).
+     - Spread, common-path credit and hold buffers of the next whole run
+   * - C3
+     - The derivation of the clock budget did not add up: its parts gave
+       about 10.9 mW of saving, not the 8.7 mW that takes 29.7 to 21.0 mW,
+       and it used one ratio for sg13g2_buf_2 and sg13g2_buf_4.
+     - minor
+     - The derivation now counts each part (about 12 mW of saving, about
+       17.5 mW of clock power) and keeps the difference to the budget in
+       hand. The budgets stay at 21.0 and 60.0 mW.
+     - scripts/clock_power.tcl in scripts/signoff.sh; sign-off's power_mw
+       goal
+   * - C4
+     - If the SDC limited the slew on clock paths, the requirements would
+       have every pin of the tree measured at every corner. A leaf aimed
+       at 150 ps at the slow corner on placement estimates can read about
+       160 ps once routed, and sg13g2_slgcp_1 driving the buf_16 at the
+       top of a gated tree reads 161 ps at the slow corner.
+     - note
+     - No change needed. The SDC sets no clock-path limit, and the bar is
+       150 ps at the clock pins at the typical corner, where the routed
+       pins of run 51 read 0.61 to 0.71 times their slow slew.
+     - Sign-off's clocks check (clock_slew_ps) and scripts/clock_report.sh
+       in the next whole run
+
+The reading also worked through the typical-corner slew, the skew that
+mixed cell sizes add between corners (at most 16 ps at the fast corner),
+the port budgets, the fanout limit, the far-sink buffers, the SRAM clock
+pins, scan shift hold and the clk_cfg tree, and found no fault there.
+

@@ -320,25 +320,31 @@ gate covers. Each gate drives a gated tree of its own. The trunk and the
 branches keep the tree builder's sg13g2_buf_16 every 200 um, and its leaves
 take at most eight sinks within 100 um.
 
-The tree is built for power as well as skew:
+The tree is built for power as well as skew. After the tree builder,
+flow/post_cts.tcl runs these steps in this order:
 
-- The tree builder places no dummy loads (``-dont_use_dummy_load``).
-- Its delay chains of sg13g2_buf_16 are removed after the tree is built. The
-  branch alignment then delays each early branch (a gate, an SRAM or a
-  register-tree leaf) with sg13g2_buf_2, as high up the tree as every
-  branch below is early, until every branch is centred within 0.05 ns of
-  the latest.
-- Every leaf buffer takes the smallest of sg13g2_buf_2, 4, 8 and 16 that
-  keeps the slew at its clock pins within 150 ps at the slow corner on the
-  placement estimate. Sign-off allows 150 ps at the typical corner, where
-  the same clock pin reads 0.61 to 0.71 times its slow slew (run 51), so
-  the aim leaves about a third in hand for the routed wires. The far-sink split buffers are leaves
-  too. Buffers that drive only buffers keep their size, so that the trunk,
-  which sets the insertion delay, stays strong.
+#. The tree builder's delay chains of sg13g2_buf_16 are removed. The tree
+   builder is also told to place no dummy loads (``-dont_use_dummy_load``).
+#. Sinks farther than 100 um from their leaf get a buffer of their own,
+   and clock nets over a fanout of 8 are split (flow/clock_split.tcl).
+#. Every leaf buffer, the far-sink buffers included, takes the smallest of
+   sg13g2_buf_2, 4, 8 and 16 that keeps the slew at its clock pins within
+   150 ps at the slow corner on the placement estimate
+   (flow/clock_sizes.tcl). Buffers that drive only buffers keep their
+   size, so that the trunk, which sets the insertion delay, stays strong.
+#. The branch alignment, measured at the slow corner on the sized tree,
+   delays each early branch (a gate, an SRAM or a register-tree leaf) with
+   sg13g2_buf_2, as high up the tree as every branch below is early, until
+   no branch is centred more than 0.05 ns ahead of the latest. A step is
+   one buffer (0.11 to 0.16 ns at the slow corner), so a branch can end up
+   to one step behind the one it was aligned to.
+#. Setup and hold are repaired at both corners.
 
-flow/post_cts.tcl runs these steps in this order, ahead of the timing
-repair (flow/clock_sizes.tcl, flow/clock_split.tcl). Release 1.1 was built
-with the tree builder's sizes, its delay chains and its dummy loads.
+The SDC sets no clock-path slew limit, so the slew aim serves sign-off's
+bar of 150 ps at the clock pins at the typical corner, where a clock pin
+reads 0.61 to 0.71 times its slow slew (run 51). The aim leaves about a
+third of the bar for the routed wires. Release 1.1 was built with the
+tree builder's sizes, its delay chains and its dummy loads.
 
 Power budget
 ~~~~~~~~~~~~
@@ -361,16 +367,18 @@ The budget of this release is:
      - 29.7 mW
 
 The clock budget comes from the parts of the 1.1 tree
-(runs/power_01_clock_network.rst). Its delay buffers and dummy loads take
+(runs/power_01_clock_network.rst). Its delay chains and dummy loads take
 5.2 mW, and the balancing they do costs about 1 mW in small alignment
-buffers. The leaf buffers and far-sink split buffers take 13.3 mW, 9.6 mW
-of it internal power in sg13g2_buf_16. A leaf of sg13g2_buf_2 or
-sg13g2_buf_4 has about a quarter of that internal power and a sixth of the
-input load, so at least half of the leaves' 13.3 mW can go. Together that
-is about 8.7 mW, which takes the clock networks from 29.7 to 21.0 mW and
-the block from 67.7 to 59.0 mW. The whole-block budget keeps 1.0 mW for
-hold and repair buffers that a new tree may add. Gating the registers that
-no gate covers is not part of this budget; the RTL stays as it is.
+buffers instead. The leaf and far-sink buffers take 13.3 mW, 9.6 mW of
+it internal power in sg13g2_buf_16. sg13g2_buf_2 has about a seventh of
+that internal power and sg13g2_buf_4 about a quarter, so the leaves' own
+power falls by about 7 mW, and their smaller input load saves about
+1.3 mW more on the nets that drive them. Together that is about 12 mW,
+for about 17.5 mW of clock power. The budget of 21.0 mW keeps about
+3.5 mW of that estimate in hand, and the whole-block budget of 60.0 mW
+is 67.7 mW less the clock budget's 8.7 mW, with 1.0 mW for hold and
+repair buffers that a new tree may add. Gating the registers that no
+gate covers is not part of this budget; the RTL stays as it is.
 
 Size
 ----
