@@ -45,6 +45,11 @@ if {![file exists $db_file]} {
 file mkdir $out
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Read the cells from the flow's platform, as the flow and sign-off do: the
+# kit's own folder holds a later revision of the cell Liberty, which read
+# the worst clk_cfg to clk_core hold of run 51 at 0.038 ns where sign-off
+# read 0.068 ns
+set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 # Corner: cell Liberty, SRAM Liberty suffix, name of signoff's SPEF
 set corner_libs {
   slow {sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib slow_1p08V_125C}
@@ -129,119 +134,115 @@ if {![dict exists $corner_libs $corner]} {
   exit 1
 }
 lassign [dict get $corner_libs $corner] cell_lib macro_suffix spef_name
-if {1} {
-  if {1} {
-    read_liberty $kit/sg13g2_stdcell/lib/$cell_lib
-    foreach macro $macros {
-      read_liberty $kit/sg13g2_sram/lib/${macro}${macro_suffix}
-    }
-    read_db $db_file
-    set ::clock_tree_built 1
-    source $sdc
-    if {$spef_dir ne ""} {
-      set spef $spef_dir/$spef_name.spef
-      if {![file exists $spef]} {
-        puts "clock_report: FAIL: $spef is missing"
-        exit 1
-      }
-      read_spef $spef
-      set wires "parasitics from $spef"
-    } else {
-      source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-      estimate_parasitics -placement
-      set wires "wires estimated from placement (no PMR_SPEF)"
-    }
-    set limit [clock_slew_limit $sdc]
-    say "== corner $corner, mode $mode: $wires"
-    if {$limit eq ""} {
-      say "   SDC sets no clock-path slew limit: slews are measured, not judged"
-    } else {
-      say "   SDC clock-path slew limit $limit ns"
-    }
+read_liberty $cell_dir/$cell_lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}${macro_suffix}
+}
+read_db $db_file
+set ::clock_tree_built 1
+source $sdc
+if {$spef_dir ne ""} {
+  set spef $spef_dir/$spef_name.spef
+  if {![file exists $spef]} {
+    puts "clock_report: FAIL: $spef is missing"
+    exit 1
+  }
+  read_spef $spef
+  set wires "parasitics from $spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set wires "wires estimated from placement (no PMR_SPEF)"
+}
+set limit [clock_slew_limit $sdc]
+say "== corner $corner, mode $mode: $wires"
+if {$limit eq ""} {
+  say "   SDC sets no clock-path slew limit: slews are measured, not judged"
+} else {
+  say "   SDC clock-path slew limit $limit ns"
+}
 
-    set tsv [open $out/clock_pins_${corner}_${mode}.tsv w]
-    set clock_sinks [dict create]
-    puts $tsv "clock\tpin\tslew_ns\tarrival_ns"
-    foreach clock {clk_core clk_cfg} {
-      lassign [clock_network $clock] pins sinks
-      dict set clock_sinks $clock $sinks
-      if {[llength $sinks] == 0} {
-        failure "$clock reaches no sink at $corner/$mode"
-        continue
-      }
-      set arrivals {}
-      foreach sink $sinks {
-        set arrival [get_property $sink arrival_max_rise]
-        if {![string is double -strict $arrival]} {
-          failure "$clock sink [get_full_name $sink] has no arrival at $corner/$mode"
-          continue
-        }
-        lappend arrivals $arrival
-      }
-      set worst_slew 0.0
-      set worst_pin ""
-      set over 0
-      foreach pin $pins {
-        set rise [get_property $pin slew_max_rise]
-        set fall [get_property $pin slew_max_fall]
-        if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-          failure "$clock pin [get_full_name $pin] has no slew at $corner/$mode"
-          continue
-        }
-        set slew [expr {max($rise, $fall)}]
-        set arrival [get_property $pin arrival_max_rise]
-        puts $tsv "$clock\t[get_full_name $pin]\t$slew\t$arrival"
-        if {$slew > $worst_slew} {
-          set worst_slew $slew
-          set worst_pin [get_full_name $pin]
-        }
-        if {$limit ne "" && $slew > $limit} {
-          if {$over < 10} {
-            failure "$clock pin [get_full_name $pin] slew $slew ns over $limit ns at $corner/$mode"
-          } else {
-            incr ::failures
-          }
-          incr over
-        }
-      }
-      set count [llength $arrivals]
-      set min [tcl::mathfunc::min {*}$arrivals]
-      set max [tcl::mathfunc::max {*}$arrivals]
-      set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / $count}]
-      say [format "   %-8s sinks %5d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" \
-        $clock $count $min $mean $max [expr {$max - $min}]]
-      say [format "   %-8s network pins %6d  worst slew %.3f ns at %s%s" $clock [llength $pins] \
-        $worst_slew $worst_pin [expr {$over ? ", $over pins over the limit" : ""}]]
+set tsv [open $out/clock_pins_${corner}_${mode}.tsv w]
+set clock_sinks [dict create]
+puts $tsv "clock\tpin\tslew_ns\tarrival_ns"
+foreach clock {clk_core clk_cfg} {
+  lassign [clock_network $clock] pins sinks
+  dict set clock_sinks $clock $sinks
+  if {[llength $sinks] == 0} {
+    failure "$clock reaches no sink at $corner/$mode"
+    continue
+  }
+  set arrivals {}
+  foreach sink $sinks {
+    set arrival [get_property $sink arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      failure "$clock sink [get_full_name $sink] has no arrival at $corner/$mode"
+      continue
     }
-    close $tsv
+    lappend arrivals $arrival
+  }
+  set worst_slew 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin $pins {
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      failure "$clock pin [get_full_name $pin] has no slew at $corner/$mode"
+      continue
+    }
+    set slew [expr {max($rise, $fall)}]
+    set arrival [get_property $pin arrival_max_rise]
+    puts $tsv "$clock\t[get_full_name $pin]\t$slew\t$arrival"
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$limit ne "" && $slew > $limit} {
+      if {$over < 10} {
+        failure "$clock pin [get_full_name $pin] slew $slew ns over $limit ns at $corner/$mode"
+      } else {
+        incr ::failures
+      }
+      incr over
+    }
+  }
+  set count [llength $arrivals]
+  set min [tcl::mathfunc::min {*}$arrivals]
+  set max [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / $count}]
+  say [format "   %-8s sinks %5d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" \
+    $clock $count $min $mean $max [expr {$max - $min}]]
+  say [format "   %-8s network pins %6d  worst slew %.3f ns at %s%s" $clock [llength $pins] \
+    $worst_slew $worst_pin [expr {$over ? ", $over pins over the limit" : ""}]]
+}
+close $tsv
 
-    # Paths between the two clocks' sinks (not ports): the worst setup and
-    # hold slack each way. They bound the skew that the top may leave between
-    # the clock pins.
-    foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
-      if {![dict exists $clock_sinks $from]} continue
-      foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -from [dict get $clock_sinks $from] -to [get_clocks $to] \
-          -path_delay $delay -group_path_count 200]
-        set path ""
-        foreach candidate $paths {
-          if {[get_property [get_property $candidate endpoint] is_port]} continue
-          set path $candidate
-          break
-        }
-        if {$path eq ""} {
-          failure "no $check path from $from to a $to sink at $corner/$mode"
-          continue
-        }
-        set slack [get_property $path slack]
-        if {![string is double -strict $slack]} {
-          failure "$check path from $from to $to has no slack at $corner/$mode"
-          continue
-        }
-        say [format "   %-8s to %-8s worst %-5s slack %.3f ns  %s -> %s" $from $to $check $slack \
-          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-      }
+# Paths between the two clocks' sinks (not ports): the worst setup and
+# hold slack each way. They bound the skew that the top may leave between
+# the clock pins.
+foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+  if {![dict exists $clock_sinks $from]} continue
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from [dict get $clock_sinks $from] -to [get_clocks $to] \
+      -path_delay $delay -group_path_count 200]
+    set path ""
+    foreach candidate $paths {
+      if {[get_property [get_property $candidate endpoint] is_port]} continue
+      set path $candidate
+      break
     }
+    if {$path eq ""} {
+      failure "no $check path from $from to a $to sink at $corner/$mode"
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      failure "$check path from $from to $to has no slack at $corner/$mode"
+      continue
+    }
+    say [format "   %-8s to %-8s worst %-5s slack %.3f ns  %s -> %s" $from $to $check $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
 

@@ -1,0 +1,76 @@
+Cross-clock hold in the clock report
+====================================
+
+On run 51, scripts/clock_report.tcl read the worst hold from clk_cfg to
+clk_core at the fast corner in func mode as 0.038 ns, and sign-off read
+0.068 ns on the same block. Both name the same path, from
+u_regs.cfg_gain[0] (clk_cfg, behind u_regs.u_gain_gate) to
+u_back.gen_lane[5].u_scale.gain[0] (clk_core).
+
+Cause
+-----
+
+The clock report read the cell Liberty from the kit's own folder
+($PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib, revision 0.1.4), while
+the flow, sign-off and the project's other scripts read the platform's copy
+($FLOW_HOME/platforms/ihp-sg13g2/lib, revision 0.1.3). The two revisions
+differ in delay tables and pin capacitance. The SRAM views, the database,
+the SPEF, the SDC, the number of corners and the delay calculator were the
+same. Sign-off runs on-chip-variation analysis with CRPR and the report a
+single analysis, which changes nothing here, because the two clocks enter
+at separate ports and share no clock path.
+
+OpenROAD sessions on run 51's final database and sign-off's fast SPEF, one
+setting of the clock report's set-up changed at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change from the clock report's set-up
+     - Hold slack (ns)
+   * - None
+     - 0.0381
+   * - SPEF read with sign-off's path divider
+     - 0.0381
+   * - SPEF also read before the SDC
+     - 0.0381
+   * - On-chip-variation analysis
+     - 0.0381
+   * - Cell Liberty from the platform
+     - 0.0682
+   * - All of sign-off's settings
+     - 0.0682
+
+.. list-table:: Where the difference lies on the path (ns)
+   :header-rows: 1
+
+   * - Part
+     - Kit Liberty
+     - Platform Liberty
+     - Slack change
+   * - Launch clock at cfg_gain[0]/CLK
+     - 0.4582
+     - 0.4699
+     - +0.0117
+   * - Clock to D
+     - 0.8141
+     - 0.8189
+     - +0.0048
+   * - Capture clock at gain[0]/CLK
+     - 1.3432
+     - 1.3301
+     - +0.0131
+   * - Library hold time
+     - -0.1590
+     - -0.1594
+     - +0.0004
+
+Fix
+---
+
+The clock report now reads the cell Liberty from the platform and the SRAM
+views from the kit, as sign-off does. On run 51's final database at the
+fast corner in func mode it reads the hold at 0.068 ns, the mean clk_core
+insertion at 1.247 ns (1.266 before) and the clk_core to clk_cfg hold at
+0.840 ns (0.803 before). The other five corner and mode reports of run 51
+were not run again; every figure of them moves by a similar amount.
