@@ -24,14 +24,14 @@ and run in flow/post_cts.tcl.
      - Settings
    * - Stock (run 51)
      - Release 1.1
-   * - Sizes
+   * - Sizes (run 54)
      - ``-dont_use_dummy_load``; leaf buffers sized for a slew of 150 ps at
        the slow corner (PMR_CLOCK_SLEW_AIM = 0.150); alignment with
        sg13g2_buf_4, up to 20 passes
-   * - Sizes, no chains
+   * - Sizes, no chains (run 55)
      - As sizes, and the delay chains taken out before the alignment
        (PMR_CLOCK_REMOVE_DELAY = 1), which then uses sg13g2_buf_2
-   * - Fewer copies
+   * - Fewer copies (run 56)
      - As sizes, no chains, and clock gates copied only past 800 um, with
        at least 8 registers a copy (PMR_CLOCK_GATE_SPAN = 800,
        PMR_CLOCK_GATE_MIN = 8)
