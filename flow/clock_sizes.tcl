@@ -99,9 +99,25 @@ proc pmr_size_clock_buffers {aim} {
     if {$kept ne [get_property $cell ref_name]} { replace_cell $cell $kept }
     if {$kept ne $current} { incr changed }
   }
-  # From the root down: size up where a load is over the aim
+  set raised [pmr_raise_clock_buffers $aim]
+  foreach entry $depths {
+    dict incr counts [get_property [lindex $entry 0] ref_name]
+  }
+  set summary {}
+  dict for {master count} $counts { lappend summary "$master $count" }
+  utl::info FLW 191 [format "Clock leaf buffers sized for a load slew of %.3f ns: %d made smaller, %d steps up again; now %s." \
+    $aim $changed $raised [join [lsort $summary] ", "]]
+}
+
+# Size up, from the root down and one step at a time, every clock buffer
+# whose load pins are over the aim (ns). After the sizing and alignment of
+# run 55, 101 steps were needed, up to 0.40 ns at the slow corner on a
+# register-tree buffer that drives four leaves and one register over
+# 365 um, so this runs again after the alignment.
+proc pmr_raise_clock_buffers {aim} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set raised 0
-  foreach entry [lsort -integer -increasing -index 1 $depths] {
+  foreach entry [lsort -integer -increasing -index 1 [pmr_clock_buffer_depths]] {
     lassign $entry cell depth net
     while {[pmr_load_slew $net] > $aim} {
       set index [lsearch -exact $sizes [get_property $cell ref_name]]
@@ -110,11 +126,5 @@ proc pmr_size_clock_buffers {aim} {
       incr raised
     }
   }
-  foreach entry $depths {
-    dict incr counts [get_property [lindex $entry 0] ref_name]
-  }
-  set summary {}
-  dict for {master count} $counts { lappend summary "$master $count" }
-  utl::info FLW 191 [format "Clock leaf buffers sized for a load slew of %.3f ns: %d made smaller, %d steps up again; now %s." \
-    $aim $changed $raised [join [lsort $summary] ", "]]
+  return $raised
 }

@@ -39,6 +39,14 @@ if {[info exists ::env(PMR_CLOCK_ALIGN_STEP)]} {
   estimate_parasitics -placement
 }
 
+# Size up clock buffers whose loads are over the slew aim after the
+# alignment, ahead of the repair
+if {[info exists ::env(PMR_CLOCK_SLEW_AIM)]} {
+  utl::info FLW 193 "Clock buffers sized up after the alignment: [pmr_raise_clock_buffers $::env(PMR_CLOCK_SLEW_AIM)] steps."
+  source $::env(PMR_ROOT)/flow/flow.sdc
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 

@@ -210,6 +210,39 @@ What failed
   (flow/clock_split.tcl). In run 51's tree the register root sits behind
   the chain, and the walk found all 315 gates and SRAMs.
 
+Routed
+------
+
+Run 55 was taken on in its folder through detailed route, fill and the
+final report (31 minutes of detailed routing on six threads, no
+violation, 3.18 m of wire). Sign-off's clocks and electrical checks on
+that block (``signoff run --only clocks,electrical``):
+
+- Port skew passes at every corner and mode (clk_core 0.205 ns at the slow
+  corner in func mode, at most 0.5). The mean clk_core arrival is 2.512 ns
+  at the slow corner (run 51: 2.698 ns).
+- Clock-pin slew at the typical corner fails: 13 of 6,708 pins over
+  150 ps, worst 204.7 ps at u_back.u_azimuth.gen_component[8]
+  .component_written. Each of them hangs on a sg13g2_buf_2 that the tree
+  builder had given a register as well as buffer loads, so the sizing took
+  it for a leaf. clkbuf_5_24_0_clk_core_regs, for one, drives four
+  buffers up to 365 um away and one register, and reads 0.400 ns at its
+  loads at the slow corner on the placement estimate of the finished
+  stage. Sized again in a session on that database, it takes
+  sg13g2_buf_8 (0.142 ns). In the stage, the sizing passed it as
+  sg13g2_buf_2; on the finished stage 97 buffers were over the aim. The
+  cause of the difference inside the stage was not found.
+- The electrical misses are those the limits stage takes (one SRAM input
+  slew, two capacitance misses), as in every run before it.
+
+The flow now sizes up, from the root down, every clock buffer whose loads
+are over the aim once more after the alignment, ahead of the repair
+(pmr_raise_clock_buffers, FLW-0193). On run 55's database after the
+alignment that takes 101 steps. Run 57 is run 55's set-up with that step
+at the end of the stage, after the repair: it took the same 101 steps and
+left setup at -0.05 ns and hold at -0.07 ns for global route's repair to
+take up, which is why the flow runs it before the repair.
+
 Not checked
 -----------
 
