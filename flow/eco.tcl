@@ -128,7 +128,18 @@ if {$limits_only} {
 if {!$limits_only && $incremental && [info exists ::env(PMR_ECO_GUIDE_REPAIR)] && $::env(PMR_ECO_GUIDE_REPAIR)} {
   remove_fillers
   estimate_parasitics -global_routing
-  pmr_eco_slack "on global-route estimates"
+  # With PMR_ECO_ESTIMATE = changed, read sign-off's wires back onto every
+  # net they cover, so that only new nets keep the global-route estimate:
+  # on run 48 the estimate read long kept nets 15 to 17% low and the round
+  # lost most of its repair when routed (runs/eco_02_reroute_loss.rst)
+  if {[info exists ::env(PMR_ECO_ESTIMATE)] && $::env(PMR_ECO_ESTIMATE) eq "changed"} {
+    dict for {corner file} $spefs {
+      read_spef -corner $corner $spef_dir/$file
+    }
+    pmr_eco_slack "on sign-off parasitics, new nets on global-route estimates"
+  } else {
+    pmr_eco_slack "on global-route estimates"
+  }
   repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
