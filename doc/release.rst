@@ -152,6 +152,34 @@ Limits of this release
 - The views have not been used in a top-level floorplan, and the models
   have not been compared with flat timing of a top.
 
+Rebuilding a release
+--------------------
+
+Each release is rebuilt by ``make signoff`` in a clean checkout of its
+commit, with the locked limits copied in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit to build
+     - Runs
+     - State
+   * - 1.1
+     - aa33bd4 (its flow and scripts equal those of 19da3a7)
+     - 51 (19da3a7), 53 (aa33bd4, uninterrupted, same final database)
+     - Current release, signed off
+   * - 1.0
+     - b753954
+     - 39
+     - Superseded, not signed off
+
+Release 1.2 is not made. The flow on main now builds the clock tree sized
+for power of doc/plan.rst, which has been judged at the tree stage and
+global route, and on one routed block without a whole sign-off run
+(runs/cts_05_power_tree.rst, runs/eco_03_estimate.rst). A block built by
+main is therefore not release 1.1; check out aa33bd4 to rebuild 1.1.
+
 Release 1.0
 -----------
 

@@ -243,13 +243,53 @@ at the end of the stage, after the repair: it took the same 101 steps and
 left setup at -0.05 ns and hold at -0.07 ns for global route's repair to
 take up, which is why the flow runs it before the repair.
 
+Run 57 is the flow of commit d5e73e3 with the size-up step at the end of
+the tree stage, after the repair (commit e6470ae moved it ahead of the
+repair). It was taken through detailed route, fill and the final report in
+its folder (four threads, 1 hour 20 minutes of detailed routing with the
+antenna rounds, no violation), and measured with ``signoff run --only
+clocks,slack,electrical``, before any ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 57, routed, no ECO
+     - Run 51 (release 1.1), final
+   * - Sign-off clocks check
+     - pass, 16 of 16
+     - pass
+   * - Clock-pin slew at typical (clock_slew_ps)
+     - 104.0 ps
+     - 55.1 ps
+   * - Mean clk_core arrival, slow / typical / fast (ns)
+     - 2.442 / 1.549 / 1.046
+     - 2.698 / 1.725 / 1.188
+   * - Clock skew, port skew (sign-off, ns)
+     - 0.736, 0.385
+     - 0.578, 0.403
+   * - Setup (slow), hold (fast), ns
+     - -1.137, -0.011 (before the ECO rounds)
+     - +0.145, +0.045 (run 51 before its ECO: -0.862, -0.003)
+   * - Clock networks, block (scripts/clock_power.tcl, mW)
+     - 14.00, 51.90
+     - 29.69, 67.65
+   * - Hold buffers (count, mW)
+     - 1,635, 0.48
+     - 1,624, 0.39
+
+The power figures use sign-off's typical extraction of each block with
+run 51's workload activity, and are estimates. Run 57's block has not been
+through the ECO rounds, so its setup and hold are those of the routed
+block before repair on sign-off's wires.
+
 Not checked
 -----------
 
-None of these trials has been routed in detail or extracted, so no
-sign-off check has run on the new tree. The third trial is being taken
-through detailed routing and the ECO rounds in its folder; its figures
-will go in a record of their own. Power uses one workload run's activity
+Runs 54 and 56 were not routed. Runs 55 and 57 were routed and measured
+by sign-off's clocks, slack and electrical checks only; run 55's ECO
+rounds are in runs/eco_03_estimate.rst, and run 57 had none. No run of
+the new tree has had a whole sign-off. Power uses one workload run's activity
 from run 51's netlist; the new tree's buffers take the activity of their
 source. Insertion was read on the placement estimate only. The spread
 was not broken down by branch.

@@ -51,7 +51,10 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 50,limits stage on a copy of run 48's block then sign-off,2092.32x1394.82,0.145,0,0.045,0,0,1133768,62.9,closure_05_free_sums.rst,"scripts/eco_limits.sh at e9e610a (9 drivers sized up, 5 buffers by SRAM pins, 40 nets rerouted), scripts/signoff.sh at c6cb473; SIGNOFF PASS, 29 checks passed; no electrical miss; 3.25 m of wire; 67.7 mW"
 51,whole sign-off for release 1.1 (make signoff in a clean clone),2092.32x1394.82,0.145,0,0.045,0,0,1133768,62.9,signoff_04_release.rst,"commit cafdd88; make eco stopped at the first eco_keep save on the routed block's failing slack run and went on in the same clone at 19da3a7; every stage as runs 48 and 50, final database equal to run 50's; signoff run --release: SIGNOFF PASS, 30 checks passed; 3.25 m of wire; 67.7 mW"
 52,whole run of 19da3a7 in a clean clone,2092.32x1394.82,,,,,,,,signoff_04_release.rst,"started beside run 51 at the same thread count; make eco ran without a stop, -0.862, -0.121 and +0.143 ns as run 51; in the limits stage when this was written, no verdict recorded"
-53,whole run of release 1.1's commit aa33bd4 in a clean clone,2092.32x1394.82,,,,,,,,signoff_04_release.rst,"make signoff NUM_CORES=7 from a clean clone; first slack run -0.862 ns as runs 51 and 52; in progress when this was written"
+53,whole run of release 1.1's commit aa33bd4 in a clean clone,2092.32x1394.82,0.145,0,0.045,0,0,1133768,62.9,signoff_04_release.rst,"make signoff NUM_CORES=7, uninterrupted, 4 h 32 min; ECO -0.862, -0.121, +0.143 ns and limits stage as run 51; 6_final.odb equal to run 51's; scripts/signoff.sh 8 passed, 0 failed; SIGNOFF PASS, 29 checks passed"
 54,tree and global route trial: leaves sized,2092.32x1394.82,0.212,,,0,,,,cts_05_power_tree.rst,"run 51's 3_place.odb; leaves sized for 150 ps at the slow corner, no dummy loads, delay chains kept, alignment with buf_4; clock 17.40 mW and block 55.21 mW at global route (stock 29.44 and 67.34)"
 55,tree and global route trial: leaves sized without delay chains,2092.32x1394.82,0.215,,,0,,,,cts_05_power_tree.rst,"as run 54 with the delay chains taken out and the alignment on buf_2; clock 13.64 mW, block 51.44 mW, 1,534 hold buffers at global route; the flow's tree since 360341a"
 56,tree trial: gate copies folded,2092.32x1394.82,0.21,,,,,,,cts_05_power_tree.rst,"as run 55 with PMR_CLOCK_GATE_SPAN 800 and PMR_CLOCK_GATE_MIN 8: 67 copies, clock 12.64 mW after the tree, wider spread (0.380 ns from 1% to 99%); not taken"
+55,power tree (run 55) taken on through detailed route and the ECO rounds,2092.32x1394.82,-1.033,,0.050,0,0,,,eco_03_estimate.rst,"in its trial folder from global route; sign-off before the ECO -1.082 ns; round 1 -0.291, round 2 (resize only) -1.033 ns with hold +0.050; clock-pin slew fails on 13 pins (worst 204.7 ps at typical); stopped in the limits stage"
+57,power tree with the clock buffers sized up after the repair,2092.32x1394.82,-1.137,,-0.011,0,0,,,cts_05_power_tree.rst,"run 55's set-up with pmr_raise_clock_buffers at the end of the tree stage; routed without ECO; sign-off clocks pass (clock-pin slew 104.0 ps at typical, port skew 0.385 ns); clock networks 14.00 mW and block 51.90 mW on sign-off's typical extraction with run 51's activity"
+58,first ECO round of run 55 with PMR_ECO_ESTIMATE=changed,2092.32x1394.82,,,,,,,,eco_03_estimate.rst,"copy of run 55's folder at the start of its first round; estimate before routing +0.229 ns (run 55: +0.177)"

@@ -105,9 +105,33 @@ What failed or went unchecked
 
 Run 51 is not one uninterrupted run. It stopped on the eco_keep fault and
 went on in the same clone at 19da3a7, which changes only eco_keep.py and
-its tests. The stages before the fault were not run again, and the final
-database equals run 50's. A clean whole run of 19da3a7 (run 52) was
-started beside it at 02:14 with the same thread count. Its make eco ran
-without a stop and read the same figures at each measurement (-0.862,
--0.121 and +0.143 ns), and it was in the limits stage when this record was
-written, so its verdict is not part of this release.
+its tests. A clean whole run of 19da3a7 (run 52) was started beside it;
+its make eco ran without a stop and read the same figures at each
+measurement (-0.862, -0.121 and +0.143 ns), but it ended in the limits
+stage with the session that ran it, so it has no verdict.
+
+Run 53 is the uninterrupted whole run of release 1.1: ``make signoff
+NUM_CORES=7`` in a clean clone of aa33bd4 (whose flow and scripts equal
+19da3a7's), started at 05:58 with the locked limits copied in, ended with
+exit code 0 after 4 hours 32 minutes, beside tree trials on the same
+machine. Every ECO measurement repeated run 51's (-0.862, -0.121 and
++0.143 ns), the limits stage took the electrical misses from 8 to 0 with
+setup +0.145 ns and hold +0.045 ns, and its 6_final.odb equals run 51's
+byte for byte (sha1 90429c65e4d9...). scripts/signoff.sh::
+
+   PASS  signoff run (both modes, every corner) (2251 s)
+   PASS  scan chain structure of the final database (10 s)
+   PASS  scan shift of the final netlist (368 s)
+   PASS  four-state reset of the final netlist (13 s)
+   PASS  clock insertion, skew, slew and utilization (421 s)
+   PASS  no TopMetal2 in the GDS (3 s)
+   PASS  hand-off views (138 s)
+   PASS  hand-off views against one another (15 s)
+   signoff.sh: 8 passed, 0 failed
+
+with ``SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``. The record step wrote its 17 figures to the
+clone's runs/signoff.csv, which then equalled the committed file. Every figure of its
+report.json equals run 51's except the RTL simulation time (5.98 s
+against 6.09 s). Release 1.1 therefore rests on an uninterrupted run
+as well.

@@ -45,3 +45,9 @@ run,stage,source,corner,wns_ns,tns_ns,note
 51,eco 1,sign-off (signoff run --only slack),slow,-0.121,-0.176,"after the first round; the repair's own estimate was +0.343 (as run 48)"
 51,eco 2,sign-off (signoff run --only slack),slow,0.143,0,"after the second round; the repair's own estimate was +0.211 (as run 48)"
 51,limits stage,sign-off (signoff run --only slack electrical),slow,0.145,0,"hold +0.045; electrical misses 8 to 0 (both modes); final database equal to run 50's"
+55,global route,global-route estimate after the repair,slow,0.215,,power tree; 105 hold buffers added at global route
+55,routed,sign-off (signoff run --only slack),slow,-1.082,,"before the ECO rounds; hold -0.030"
+55,eco 1,sign-off (signoff run --only slack),slow,-0.291,,"the round's own estimate before routing +0.177; hold -0.033"
+55,eco 2,sign-off (signoff run --only slack),slow,-1.033,,"resize-only round; its estimate before routing +0.352; hold +0.050"
+57,global route,global-route estimate after the repair,slow,0.089,,"clock buffers sized up after the tree's repair; 103 hold buffers added at global route"
+57,routed,sign-off (signoff run --only clocks slack electrical),slow,-1.137,,"before any ECO round; hold -0.011; clocks pass"

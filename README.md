@@ -19,19 +19,47 @@ column of seven accumulator banks with their Metal5 buses in the channels,
 the ground table at the north edge, output scaling east of the column, and
 the scan, reset and clock pins on the south edge.
 
-**Status: release 1.1 is signed off.** `signoff run signoff/pmr.toml
---release` gave `SIGNOFF PASS pmr: 30 passed; not applicable: frozen,
-rebuilt, levels, faults` on run 51's block, with signoff/pending empty
+**Status: release 1.1 is signed off and is the current release.**
+`signoff run signoff/pmr.toml --release` gave `SIGNOFF PASS pmr: 30
+passed; not applicable: frozen, rebuilt, levels, faults` on run 51's block
 (doc/release.rst). Setup is met at the slow corner with +0.145 ns and hold
 at the fast corner with +0.045 ns, with no slew, capacitance or fanout miss
 in either mode. Run 51 is `make signoff NUM_CORES=7` in a clean clone of
-commit cafdd88. Its make eco stopped at the first measurement, because
-scripts/eco_keep.py took the routed block's failing slack run for a broken
-one once signoff/pending was empty. Commit 19da3a7 fixes that parse and
-changes nothing else, and make signoff went on in the same clone from the
-first ECO round (runs/signoff_04_release.rst). Every stage repeated runs 48
-and 50 to the picosecond, and the final database equals run 50's byte for
-byte.
+commit cafdd88 that went on at 19da3a7 after a fault of scripts/eco_keep.py
+(runs/signoff_04_release.rst). Run 53, an uninterrupted `make signoff NUM_CORES=7` in a clean clone of
+aa33bd4, repeated it exactly: scripts/signoff.sh 8 passed, 0 failed,
+`SIGNOFF PASS pmr: 29 passed`, every sign-off figure equal to run 51's but
+the RTL simulation time, and the same final database byte for byte.
+
+**Release 1.2 is not made.** Its job is to recover clock power with every
+bar of 1.1 held. The flow on main now builds a tree sized for power
+(doc/plan.rst, Clock trees): no delay chains or dummy loads, leaf buffers
+sized for 150 ps at the slow corner, branches aligned with sg13g2_buf_2.
+On run 51's placed block, at global route, it takes the clock networks
+from 29.4 to 13.6 mW and the block from 67.3 to 51.4 mW on the workload,
+against budgets of 21.0 and 60.0 mW (runs/power_01_clock_network.rst,
+runs/cts_05_power_tree.rst). No block with this tree has been through a
+whole `make signoff`, so release 1.1 stays current, and signoff/pending
+lists the new tree's whole run and clock power as open. Two routed trials
+show what the next whole run must clear (runs/cts_05_power_tree.rst,
+runs/eco_03_estimate.rst):
+
+- Run 57 (the flow of d5e73e3 with the size-up step at the end of the
+  tree stage, which e6470ae moved ahead of the repair) passes sign-off's clocks check (clock-pin slew 104 ps at typical) and
+  reads 14.00 mW of clock and 51.90 mW for the block on sign-off's
+  extraction, but setup is -1.137 ns and hold -0.011 ns before any ECO
+  round (release 1.1's block: -0.862 ns).
+- Run 55's ECO rounds took setup to -0.291 ns and then, in the
+  resize-only second round, to -1.033 ns, behind a repair buffer on the
+  lanes' multiply clock-gate enable that drives 514 fF.
+
+| Figure | Release 1.1 (run 51 and 53) | Power tree, routed (run 57, no ECO) | Budget |
+|---|---|---|---|
+| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 14.00 mW | at most 21.0 mW |
+| Block on the workload | 67.7 mW (sign-off) | 51.9 mW (same script; estimate) | at most 60.0 mW |
+| Hold buffers | 1,624 (0.39 mW) | 1,635 (0.48 mW) | fewer |
+| Setup, hold | +0.145, +0.045 ns | -1.137, -0.011 ns before ECO | pass, no thinner |
+| Clock-pin slew at typical | 55.1 ps | 104.0 ps | 150 ps |
 
 ## Targets and results
 
@@ -66,6 +94,26 @@ A_ADDR[2] 0.641 ns, the ground table's A_DIN[31] 0.604 ns; 320.8 and
 320.5 fF against 300), as run 48's did. The SRAM figures of power rest on
 the kit's Liberty views, and the power figure is an estimate on the
 workload's activity at the typical corner.
+
+## Changes since release 1.1
+
+- Clock tree: the tree builder's delay chains and dummy loads are gone,
+  leaf buffers are sized for their load, the alignment balances with
+  sg13g2_buf_2 and sizes up any clock buffer left over the slew aim
+  (flow/clock_sizes.tcl, runs/cts_05_power_tree.rst). The alignment's
+  walk now keeps the register-tree flag per pin.
+- Power: scripts/clock_power.tcl splits the clock networks' power by part
+  on the workload (runs/power_01_clock_network.rst), scripts/signoff.sh
+  holds them to 21.0 mW, and signoff/pmr.toml holds the block to 60.0 mW.
+- scripts/clock_report.tcl reads the cell Liberty from the platform, as
+  sign-off does (runs/clock_report_01_liberty.rst).
+- scripts/gate_copies.tcl adds each gate's enable slack before it was
+  copied (runs/clock_gate_copies_51.tsv).
+- flow/eco.tcl can keep sign-off's wires on every kept net in the guide
+  repair (PMR_ECO_ESTIMATE = changed, off by default,
+  runs/eco_03_estimate.rst).
+- doc/design_review.rst: C1 to C4, the power tree read against the
+  requirements.
 
 ## What changed since run 39
 
@@ -118,6 +166,8 @@ scripts/signoff.sh:
 - scripts/clock_report.sh: insertion, skew, clock-network slew per clock,
   corner and mode, the worst setup and hold slack between the two clocks,
   and utilization;
+- scripts/clock_power.tcl: clock network power on sign-off's typical
+  extraction and activity, at most 21.0 mW;
 - scripts/check_topmetal2.py: no TopMetal2 or TopVia2 shape in the GDS;
 - `make handoff-views` and scripts/check_views.py: the hand-off views in
   build/handoff (GDS, abstract LEF, Liberty at the slow and fast corners,
@@ -141,7 +191,7 @@ for most of that time.
 | tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), test inputs (cases, fixtures) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage, the fitted layer RC, the hand-off view scripts |
-| scripts/ | Floorplan check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
+| scripts/ | Floorplan check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Interface, plan, design review, verification, integration notes, release |
 | runs/ | Table of runs, WNS by stage, and a record of each run that decided something |
