@@ -192,8 +192,9 @@ synchronizer. Both trees start at the clock pins on the south edge.
 
 The models contain no path between the two clocks, so the top must keep
 the skew between the two pins within what those paths allow. The clock
-report of run 51 (scripts/clock_report.sh, functional SDC) gives their
-worst slacks between register, latch and SRAM clock pins.
+report (scripts/clock_report.tcl, functional SDC, sign-off's parasitics)
+on run 51's block gives their worst slacks between register, latch and
+SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +203,18 @@ worst slacks between register, latch and SRAM clock pins.
      - Setup, slow corner (ns)
      - Hold, fast corner (ns)
    * - clk_cfg to clk_core
-     - 1.163
-     - 0.038
+     - 1.319
+     - 0.068
    * - clk_core to clk_cfg
-     - 0.645
-     - 0.803
+     - 0.816
+     - 0.840
 
-clk_cfg may therefore reach its pin up to 0.80 ns after clk_core and at most
-0.038 ns before it. Sign-off's own timing of the same block reads the worst
-clk_cfg to clk_core hold path at 0.068 ns, and the difference was not
-traced, so the lower figure stands here.
+clk_cfg may therefore reach its pin up to 0.81 ns after clk_core and at most
+0.068 ns before it. Sign-off reads the same worst clk_cfg to clk_core hold
+path at 0.068 ns. The report of the release run gave 0.038 ns, because it
+read a later revision of the cell Liberty than sign-off
+(runs/clock_report_01_liberty.rst); these figures are from the corrected
+report on the same block.
 
 Balance the top's registers on these ports against the block's insertion
 delay. The models give it as ``min_clock_tree_path`` and
@@ -230,19 +233,19 @@ pin.
    * - clk_core
      - slow
      - 2.36 to 2.99
-     - 2.677 / 2.865 / 3.281
+     - 2.651 / 2.834 / 3.258
    * - clk_core
      - fast
      - 1.08 to 1.39
-     - 1.191 / 1.266 / 1.508
+     - 1.174 / 1.247 / 1.493
    * - clk_cfg
      - slow
      - 0.98 to 1.21
-     - 1.185 / 1.255 / 1.379
+     - 1.168 / 1.239 / 1.368
    * - clk_cfg
      - fast
      - 0.45 to 0.55
-     - 0.525 / 0.555 / 0.606
+     - 0.515 / 0.545 / 0.599
 
 The models' clock-to-output and setup and hold values already include the
 block's own tree. Time the block with propagated clocks once the top's tree

@@ -69,8 +69,33 @@ Fix
 ---
 
 The clock report now reads the cell Liberty from the platform and the SRAM
-views from the kit, as sign-off does. On run 51's final database at the
-fast corner in func mode it reads the hold at 0.068 ns, the mean clk_core
-insertion at 1.247 ns (1.266 before) and the clk_core to clk_cfg hold at
-0.840 ns (0.803 before). The other five corner and mode reports of run 51
-were not run again; every figure of them moves by a similar amount.
+views from the kit, as sign-off does. On run 51's final database in func
+mode it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - clk_cfg to clk_core hold, fast (ns)
+     - 0.038
+     - 0.068
+   * - clk_core to clk_cfg hold, fast (ns)
+     - 0.803
+     - 0.840
+   * - clk_cfg to clk_core setup, slow (ns)
+     - 1.163
+     - 1.319
+   * - clk_core to clk_cfg setup, slow (ns)
+     - 0.645
+     - 0.816
+   * - clk_core insertion min / mean / max, slow (ns)
+     - 2.677 / 2.865 / 3.281
+     - 2.651 / 2.834 / 3.258
+   * - clk_core insertion min / mean / max, fast (ns)
+     - 1.191 / 1.266 / 1.508
+     - 1.174 / 1.247 / 1.493
+
+doc/integration.rst now gives the corrected figures. The typical corner
+and the shift mode were not run again.
