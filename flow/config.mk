@@ -220,6 +220,12 @@ export PMR_ECO_LIMIT_MARGIN = 0.10
 # -0.829 ns after the first repair, -0.025 ns after the second, on its own
 # estimates).
 export PMR_ECO_GUIDE_REPAIR = 1
+# That second repair keeps sign-off's wires on every net but those the
+# first repair added: estimating every net from the global routes read long
+# kept nets low, and on run 55's first round the reroute gave back
+# 0.468 ns of the estimate against 0.239 ns with this (run 58,
+# runs/eco_03_estimate.rst).
+export PMR_ECO_ESTIMATE = changed
 # Register duplication (flow/clone_registers.tcl) is off: in run 20 the
 # copies kept their register's leaf clock net, so their clock pins' slew
 # reached 1,027 ps and setup fell to -3.94 ns (runs/signoff_02_copies.rst).

@@ -45,14 +45,25 @@ sign-off extraction (setup -1.082 ns, hold -0.030 ns).
      - +0.352
    * - Sign-off after the reroute
      - -0.291 (hold -0.033)
-     - RUN58_SETUP
+     - -0.010 (hold -0.037)
      - -1.033 (hold +0.050)
    * - Loss from the last estimate to sign-off
      - 0.468
-     - RUN58_LOSS
+     - 0.239
      - 1.385
 
-RUN58_TEXT
+With sign-off's wires kept on every net the first repair did not add, the
+guide repair starts from +0.223 ns instead of +0.215 ns. Its design
+repair inserts 12 buffers and its setup repair 4 (stock round: 2 and 19,
+and 7 hold buffers), and it ends its estimate at +0.229 ns. Sign-off after the reroute
+reads -0.010 ns on one endpoint (a resampler lane's stage_valid[1] to
+difference[23]) and hold -0.037 ns on two scan-shift endpoints of bank 3,
+where the stock round read -0.291 ns on 6 and hold -0.033 ns. The loss
+from the round's last estimate to sign-off falls from 0.468 to 0.239 ns,
+and the round ends 0.281 ns better. The first repair on sign-off's wires
+is the same in both (+0.351 ns). Run 58's own measurement started on two
+threads and was run again on twelve; the run on two was stopped before
+it ended.
 
 Run 55's second round, which only resizes on sign-off's wires, took setup
 from -0.291 to -1.033 ns while it repaired hold (-0.033 to +0.050 ns).
@@ -69,5 +80,6 @@ Not checked
 
 Only one round was run with the option, and only on run 55's block. Its
 second round, the limits stage and a whole sign-off were not run, and
-neither was the option on release 1.1's block, so its effect on margins
-is known from one round only. The option stays off in flow/config.mk.
+neither was the option on release 1.1's block, so its effect is known
+from one round only. flow/config.mk sets it for the flow on main, which
+the next whole run will measure round by round.

@@ -57,4 +57,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 56,tree trial: gate copies folded,2092.32x1394.82,0.21,,,,,,,cts_05_power_tree.rst,"as run 55 with PMR_CLOCK_GATE_SPAN 800 and PMR_CLOCK_GATE_MIN 8: 67 copies, clock 12.64 mW after the tree, wider spread (0.380 ns from 1% to 99%); not taken"
 55,power tree (run 55) taken on through detailed route and the ECO rounds,2092.32x1394.82,-1.033,,0.050,0,0,,,eco_03_estimate.rst,"in its trial folder from global route; sign-off before the ECO -1.082 ns; round 1 -0.291, round 2 (resize only) -1.033 ns with hold +0.050; clock-pin slew fails on 13 pins (worst 204.7 ps at typical); stopped in the limits stage"
 57,power tree with the clock buffers sized up after the repair,2092.32x1394.82,-1.137,,-0.011,0,0,,,cts_05_power_tree.rst,"run 55's set-up with pmr_raise_clock_buffers at the end of the tree stage; routed without ECO; sign-off clocks pass (clock-pin slew 104.0 ps at typical, port skew 0.385 ns); clock networks 14.00 mW and block 51.90 mW on sign-off's typical extraction with run 51's activity"
-58,first ECO round of run 55 with PMR_ECO_ESTIMATE=changed,2092.32x1394.82,,,,,,,,eco_03_estimate.rst,"copy of run 55's folder at the start of its first round; estimate before routing +0.229 ns (run 55: +0.177)"
+58,first ECO round of run 55 with PMR_ECO_ESTIMATE=changed,2092.32x1394.82,-0.010,,-0.037,,,,,eco_03_estimate.rst,"copy of run 55's folder at the start of its first round; estimate before routing +0.229 ns (run 55: +0.177); sign-off after the reroute -0.010 ns on 1 endpoint, hold -0.037 ns (run 55: -0.291, -0.033)"

@@ -51,3 +51,4 @@ run,stage,source,corner,wns_ns,tns_ns,note
 55,eco 2,sign-off (signoff run --only slack),slow,-1.033,,"resize-only round; its estimate before routing +0.352; hold +0.050"
 57,global route,global-route estimate after the repair,slow,0.089,,"clock buffers sized up after the tree's repair; 103 hold buffers added at global route"
 57,routed,sign-off (signoff run --only clocks slack electrical),slow,-1.137,,"before any ECO round; hold -0.011; clocks pass"
+58,eco 1,sign-off (signoff run --only slack),slow,-0.010,,"PMR_ECO_ESTIMATE=changed; the round's own estimate before routing +0.229; hold -0.037"

@@ -109,9 +109,11 @@ workload's activity at the typical corner.
   sign-off does (runs/clock_report_01_liberty.rst).
 - scripts/gate_copies.tcl adds each gate's enable slack before it was
   copied (runs/clock_gate_copies_51.tsv).
-- flow/eco.tcl can keep sign-off's wires on every kept net in the guide
-  repair (PMR_ECO_ESTIMATE = changed, off by default,
-  runs/eco_03_estimate.rst).
+- flow/eco.tcl keeps sign-off's wires on every net but the new ones in the
+  guide repair (PMR_ECO_ESTIMATE = changed): on one first round of the
+  power tree the reroute gave back 0.239 ns of the estimate instead of
+  0.468 ns, and the round ended at -0.010 ns instead of -0.291 ns
+  (runs/eco_03_estimate.rst).
 - doc/design_review.rst: C1 to C4, the power tree read against the
   requirements.
 
