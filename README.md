@@ -51,7 +51,9 @@ runs/eco_03_estimate.rst):
   round (release 1.1's block: -0.862 ns).
 - Run 55's ECO rounds took setup to -0.291 ns and then, in the
   resize-only second round, to -1.033 ns, behind a repair buffer on the
-  lanes' multiply clock-gate enable that drives 514 fF.
+  lanes' multiply clock-gate enable that drives 514 fF. The same first
+  round with the guide repair keeping sign-off's wires on kept nets (run
+  58, now the flow's setting) reached -0.010 ns with hold -0.037 ns.
 
 | Figure | Release 1.1 (run 51 and 53) | Power tree, routed (run 57, no ECO) | Budget |
 |---|---|---|---|
@@ -215,10 +217,9 @@ written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
 and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching and its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
-an empty HOME and CI_CORES=1, beside two whole runs on 7 threads each,
-took 30 minutes in a clean clone of commit ae6340e (7 passed, 0 failed);
-with CI_CORES=4 beside one sign-off run it took 18 minutes on commit
-aa79b43.
+an empty HOME and CI_CORES=8 took 17 minutes in a clean clone of commit
+a8ed218 (7 passed, 0 failed); with CI_CORES=2, beside a sign-off run and
+two trial runs, it took 20 minutes on commit 8e416d7.
 
 | Command | Result |
 |---|---|
