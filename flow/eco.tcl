@@ -105,7 +105,17 @@ if {!$limits_only} {
     pmr_clone_registers
   }
 
-  # Repair on sign-off's wires
+  # Repair on sign-off's wires. Nets that the repair adds or changes have no
+  # extracted wires: without an estimate the timer reads them as bare pin
+  # loads. In run 55's second round repair_design split a fanout with one
+  # sg13g2_buf_1 whose new net spans 760 um; it read as passing, and routed
+  # it drove 441 fF at a 3.4 ns slew (setup -0.291 to -1.033 ns). So every
+  # net gets a placement estimate first, sign-off's wires are read back onto
+  # the nets they cover, and the repair re-estimates each net it changes.
+  estimate_parasitics -placement
+  dict for {corner file} $spefs {
+    read_spef -corner $corner $spef_dir/$file
+  }
   repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
@@ -145,6 +155,7 @@ if {!$limits_only && $incremental && [info exists ::env(PMR_ECO_GUIDE_REPAIR)] &
   repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
 }
 pmr_eco_slack "after repair, before routing"
+utl::info FLW 159 "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair, before routing."
 pmr_clone_report_after
 if {[info exists ::env(PMR_ECO_DRY_RUN)] && $::env(PMR_ECO_DRY_RUN)} {
   utl::info FLW 158 "ECO: dry run, nothing written."

@@ -58,3 +58,5 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 55,power tree (run 55) taken on through detailed route and the ECO rounds,2092.32x1394.82,-1.033,,0.050,0,0,,,eco_03_estimate.rst,"in its trial folder from global route; sign-off before the ECO -1.082 ns; round 1 -0.291, round 2 (resize only) -1.033 ns with hold +0.050; clock-pin slew fails on 13 pins (worst 204.7 ps at typical); stopped in the limits stage"
 57,power tree with the clock buffers sized up after the repair,2092.32x1394.82,-1.137,,-0.011,0,0,,,cts_05_power_tree.rst,"run 55's set-up with pmr_raise_clock_buffers at the end of the tree stage; routed without ECO; sign-off clocks pass (clock-pin slew 104.0 ps at typical, port skew 0.385 ns); clock networks 14.00 mW and block 51.90 mW on sign-off's typical extraction with run 51's activity"
 58,first ECO round of run 55 with PMR_ECO_ESTIMATE=changed,2092.32x1394.82,-0.010,,-0.037,,,,,eco_03_estimate.rst,"copy of run 55's folder at the start of its first round; estimate before routing +0.229 ns (run 55: +0.177); sign-off after the reroute -0.010 ns on 1 endpoint, hold -0.037 ns (run 55: -0.291, -0.033)"
+60,second ECO round of run 58 with flow/eco.tcl of 43a42f4,2092.32x1394.82,-0.911,,0.050,,,,,eco_04_new_nets.rst,"copy of run 58's folder; round's estimate +0.355 ns with the repair's new nets unestimated; sign-off after the reroute -0.911 ns behind new sg13g2_buf_1 repair buffers (fanout24765 531 fF)"
+61,second ECO round of run 58 with new nets estimated,2092.32x1394.82,0.255,,0.050,,,,,eco_04_new_nets.rst,"as run 60 with a placement estimate on every net and sign-off's SPEF read back before the repair; 18 cells resized against 10; one capacitance miss left (fanout24765 515 fF) for the limits stage"
