@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Hand-off views against one another"""
+import difflib
 import functools
 import os
 import re
@@ -8,10 +9,12 @@ import subprocess
 import sys
 import tempfile
 
-USAGE = """Usage: check_views.py [--self-test] FOLDER
+USAGE = """Usage: check_views.py [--self-test] [--project DIR] FOLDER
 
-FOLDER holds the views that make handoff writes. With --self-test, corrupted
-copies of them are checked first, and each must fail."""
+FOLDER holds the views that make handoff writes. DIR is the checkout whose
+constraints they came from (default: this script's checkout). With
+--self-test, corrupted copies of the views are checked first, and each must
+fail."""
 
 TOP = "pmr"
 SUPPLY_LAYER = "TopMetal1"
@@ -20,7 +23,11 @@ CHIP_LAYERS = {"TopVia2", "TopMetal2"}
 CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
 MODES = ("func", "shift")
 SRAMS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist")
-STA_TIMEOUT = 600
+SRAM_PREFIX = "RM_IHPSG13_1P_"
+TOOL_TIMEOUT = 600
+THREADS = 2
+MODEL_TOP = "pmr_model_top"
+MODEL_CLOCKS = {"clk_core": 10.0, "clk_cfg": 20.0}
 
 # Ports that need no setup, hold or clock-to-output arc in the functional model, and why
 UNCLOCKED = {
@@ -441,6 +448,34 @@ def kit_liberty():
     return files
 
 
+def kit_lef():
+    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    kit = os.environ.get("PDK_ROOT", "/opt/pdk")
+    files = [f"{flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", f"{flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+    files += [f"{kit}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{macro}.lef" for macro in SRAMS]
+    for file in files:
+        if not os.path.isfile(file):
+            raise ViewError(f"{file} is missing")
+    return files
+
+
+def run_tool(label, command, work, marker):
+    """The output of a tool run that ends with the marker line and gives no warning or error."""
+    if shutil.which(command[0]) is None:
+        raise ViewError(f"{label}: {command[0]} is not on the PATH")
+    try:
+        run = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=TOOL_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise ViewError(f"{label}: {command[0]} did not finish within {TOOL_TIMEOUT} s")
+    output = run.stdout + run.stderr
+    messages = [line.strip() for line in output.splitlines() if re.search(r"\b(warning|error)s?\b", line, flags=re.I)]
+    if messages:
+        raise ViewError(f"{label}: {messages[0][:200]} ({len(messages)} messages)")
+    if run.returncode != 0 or marker not in output.splitlines():
+        raise ViewError(f"{label}: {command[0]} stopped (exit {run.returncode}): {output.strip()[-200:]}")
+    return output
+
+
 def read_sdc_alone(sdc, netlist):
     """Clocks and port delays of the SDC as OpenSTA reads it on the netlist and the kit's slow Liberty."""
     return _read_sdc_alone(os.path.realpath(sdc), os.path.realpath(netlist))
@@ -465,9 +500,9 @@ def _read_sdc_alone(sdc, netlist):
             file.write('puts "views: sdc read complete"\n')
         try:
             run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], cwd=work,
-                                 capture_output=True, text=True, timeout=STA_TIMEOUT)
+                                 capture_output=True, text=True, timeout=TOOL_TIMEOUT)
         except subprocess.TimeoutExpired:
-            raise ViewError(f"{name}: OpenSTA did not finish within {STA_TIMEOUT} s")
+            raise ViewError(f"{name}: OpenSTA did not finish within {TOOL_TIMEOUT} s")
         output = run.stdout + run.stderr
         messages = [line for line in output.splitlines() if re.search(r"\b(Warning|Error)\b", line)]
         if messages:
@@ -481,17 +516,63 @@ def _read_sdc_alone(sdc, netlist):
     return clocks, delays
 
 
+def written_constraints(sdc, netlist, parasitics):
+    """The SDC as OpenROAD writes it back on the finished block at the slow corner, and the unannotated drivers."""
+    return _written_constraints(*(os.path.realpath(path) for path in (sdc, netlist, parasitics)))
+
+
+# Run OpenROAD with the kit's LEF, not OpenSTA: the sign-off helper leaves the
+# SRAMs out of the mean clock arrival only when it finds them as blocks in
+# the OpenROAD database, and OpenSTA alone picks other reference pins.
+@functools.lru_cache(maxsize=None)
+def _written_constraints(sdc, netlist, parasitics):
+    for path in (sdc, netlist, parasitics):
+        if not os.path.isfile(path):
+            raise ViewError(f"{path} is missing")
+    with tempfile.TemporaryDirectory(prefix="check_views_sdc_") as work:
+        written = os.path.join(work, "written.sdc")
+        script = os.path.join(work, "write.tcl")
+        with open(script, "w") as file:
+            # Drop the warning for each supply connection of the netlist, which no Liberty cell has a pin for
+            file.write("suppress_message STA 201\n")
+            for lef in kit_lef():
+                file.write(f"read_lef {{{lef}}}\n")
+            for liberty in kit_liberty():
+                file.write(f"read_liberty {{{liberty}}}\n")
+            file.write(f"read_verilog {{{netlist}}}\n")
+            file.write(f"link_design {TOP}\n")
+            file.write(f"read_spef {{{parasitics}}}\n")
+            file.write("report_parasitic_annotation\n")
+            file.write("set ::clock_tree_built 1\n")
+            file.write(f"read_sdc {{{sdc}}}\n")
+            file.write(f"write_sdc -no_timestamp {{{written}}}\n")
+            file.write('puts "views: sdc written"\n')
+        command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", script]
+        output = run_tool(f"{sdc} in OpenROAD", command, work, "views: sdc written")
+        unannotated = re.search(r"^Found (\d+) unannotated drivers", output, flags=re.M)
+        if unannotated is None:
+            raise ViewError(f"{sdc} in OpenROAD: no parasitic annotation report")
+        lines = [line.rstrip() for line in read_text(written).splitlines()]
+    lines = [line for line in lines if line and not line.lstrip().startswith("#")]
+    return lines, int(unannotated.group(1))
+
+
 # GDS layout
+
+def klayout():
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        raise ViewError("the klayout Python module is not available")
+    return kdb
+
 
 @cached
 def gds_box(path):
     """Top cell name and its bounding box in um."""
     if not os.path.isfile(path):
         raise ViewError(f"{path} is missing")
-    try:
-        import klayout.db as kdb
-    except ImportError:
-        raise ViewError("the klayout Python module is not available")
+    kdb = klayout()
     layout = kdb.Layout()
     layout.read(path)
     tops = layout.top_cells()
@@ -503,10 +584,168 @@ def gds_box(path):
     return tops[0].name, (box.left, box.bottom, box.right, box.top)
 
 
+def kit_sram_gds(macro):
+    kit = os.environ.get("PDK_ROOT", "/opt/pdk")
+    return f"{kit}/ihp-sg13g2/libs.ref/sg13g2_sram/gds/{macro}.gds"
+
+
+@cached
+def sram_differences(path):
+    """{SRAM cell placed in the top cell: (layers compared, {(layer, datatype): XOR shapes})}, each against the kit."""
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} is missing")
+    kdb = klayout()
+    layout = kdb.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ViewError(f"{path} has {len(tops)} top cells, not one")
+    placed = sorted({instance.cell.name for instance in tops[0].each_inst() if instance.cell.name.startswith(SRAM_PREFIX)})
+    for macro in SRAMS:
+        if macro not in placed:
+            raise ViewError(f"{path}: the top cell places no {macro}")
+    results = {}
+    for macro in placed:
+        kit_path = kit_sram_gds(macro)
+        if not os.path.isfile(kit_path):
+            raise ViewError(f"{kit_path} is missing")
+        kit = kdb.Layout()
+        kit.read(kit_path)
+        if not kit.has_cell(macro):
+            raise ViewError(f"{kit_path} has no cell {macro}")
+        if abs(kit.dbu - layout.dbu) > 1e-9:
+            raise ViewError(f"{kit_path} has a database unit of {kit.dbu} um, {path} one of {layout.dbu} um")
+        sides = ((kit, kit.cell(macro)), (layout, layout.cell(macro)))
+
+        # Find the layers drawn on either side
+        keys = set()
+        for source, cell in sides:
+            for index in source.layer_indexes():
+                shapes = cell.begin_shapes_rec(index)
+                shapes.shape_flags = kdb.Shapes.SRegions
+                if not shapes.at_end():
+                    info = source.get_info(index)
+                    keys.add((info.layer, info.datatype))
+
+        # XOR each layer
+        # Deep regions keep the hierarchy, which makes this many times faster
+        # than flat ones. Booleans merge their inputs, so a shape that the
+        # merge of the two macros' files doubled counts once. The result is
+        # merged too, since a XOR against an empty layer returns the other
+        # side unmerged.
+        store = kdb.DeepShapeStore()
+        store.threads = THREADS
+
+        def region(source, cell, key):
+            index = source.find_layer(*key)
+            if index is None:
+                return kdb.Region()
+            return kdb.Region(cell.begin_shapes_rec(index), store)
+
+        differences = {}
+        for key in sorted(keys):
+            count = (region(*sides[0], key) ^ region(*sides[1], key)).merged().count()
+            if count:
+                differences[key] = count
+        results[macro] = (len(keys), differences)
+    return results
+
+
+# Model in the tools
+
+def model_top(ports):
+    """Verilog of a top with one pmr instance, each port wired to a top port of its name."""
+    lines = [f"module {MODEL_TOP} ({', '.join(ports)});"]
+    for name, (direction, width, msb, lsb) in ports.items():
+        span = f" [{msb}:{lsb}]" if width is not None else ""
+        lines.append(f"  {direction}{span} {name};")
+    lines.append(f"  {TOP} block (")
+    lines.append(",\n".join(f"    .{name}({name})" for name in ports))
+    lines.append("  );")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def model_in_yosys(liberty, netlist):
+    return _model_in_yosys(os.path.realpath(liberty), os.path.realpath(netlist))
+
+
+@functools.lru_cache(maxsize=None)
+def _model_in_yosys(liberty, netlist):
+    name = os.path.basename(liberty)
+    top = model_top(parse_verilog(netlist))
+    with tempfile.TemporaryDirectory(prefix="check_views_yosys_") as work:
+        with open(os.path.join(work, "top.v"), "w") as file:
+            file.write(top)
+        commands = f"read_liberty -lib {liberty}; read_verilog top.v; hierarchy -check -top {MODEL_TOP}; log views: model linked"
+        output = run_tool(f"{name} in Yosys", ["yosys", "-p", commands], work, "views: model linked")
+    imported = re.search(r"^Imported (\d+) cell types from liberty file", output, flags=re.M)
+    if imported is None:
+        raise ViewError(f"{name} in Yosys: no count of imported cells")
+    return f"Yosys imports {imported.group(1)} cell and links {MODEL_TOP}"
+
+
+@cached
+def model_in_openroad(liberty):
+    name = os.path.basename(liberty)
+    with tempfile.TemporaryDirectory(prefix="check_views_openroad_") as work:
+        script = os.path.join(work, "read.tcl")
+        with open(script, "w") as file:
+            file.write(f"read_liberty {{{liberty}}}\n")
+            file.write('puts "views: model cells [llength [get_lib_cells *]]"\n')
+            file.write('puts "views: model read"\n')
+        command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", script]
+        output = run_tool(f"{name} in OpenROAD", command, work, "views: model read")
+    cells = re.search(r"^views: model cells (\d+)$", output, flags=re.M)
+    if cells is None or cells.group(1) == "0":
+        raise ViewError(f"{name} in OpenROAD: no cell read")
+    return f"OpenROAD reads {cells.group(1)} cell"
+
+
+def model_timed(liberty, netlist):
+    return _model_timed(os.path.realpath(liberty), os.path.realpath(netlist))
+
+
+@functools.lru_cache(maxsize=None)
+def _model_timed(liberty, netlist):
+    name = os.path.basename(liberty)
+    top = model_top(parse_verilog(netlist))
+    with tempfile.TemporaryDirectory(prefix="check_views_timing_") as work:
+        with open(os.path.join(work, "top.v"), "w") as file:
+            file.write(top)
+        script = os.path.join(work, "time.tcl")
+        with open(script, "w") as file:
+            file.write(f"read_liberty {{{liberty}}}\n")
+            file.write("read_verilog top.v\n")
+            file.write(f"link_design {MODEL_TOP}\n")
+            for clock, period in MODEL_CLOCKS.items():
+                file.write(f"create_clock -name {clock} -period {period} [get_ports {clock}]\n")
+            for clock in MODEL_CLOCKS:
+                file.write(f"set_input_delay 1 -clock {clock} -add_delay [all_inputs -no_clocks]\n")
+                file.write(f"set_output_delay 1 -clock {clock} -add_delay [all_outputs]\n")
+            for clock in MODEL_CLOCKS:
+                for delay in ("max", "min"):
+                    file.write(f'puts "views: paths {clock} {delay}"\n')
+                    file.write(f"report_checks -path_delay {delay} -from [get_clocks {clock}] -to [get_clocks {clock}] -format end\n")
+            file.write('puts "views: timing done"\n')
+        output = run_tool(f"{MODEL_TOP} on {name} in OpenSTA", ["sta", "-no_init", "-no_splash", "-exit", script], work,
+                          "views: timing done")
+    slacks = []
+    sections = re.split(r"^views: paths (\S+) (max|min)$", output, flags=re.M)
+    for clock, delay, report in zip(sections[1::3], sections[2::3], sections[3::3]):
+        slack = re.search(r"(-?\d+\.\d+) \((?:MET|VIOLATED)\)", report)
+        if slack is None:
+            raise ViewError(f"{MODEL_TOP} on {name} in OpenSTA: no {delay} slack to {clock}: {report.strip()[:100]}")
+        slacks.append(f"{clock} {'setup' if delay == 'max' else 'hold'} {slack.group(1)}")
+    if len(slacks) != 2 * len(MODEL_CLOCKS):
+        raise ViewError(f"{MODEL_TOP} on {name} in OpenSTA: {len(slacks)} slacks, not {2 * len(MODEL_CLOCKS)}")
+    return f"OpenSTA times {MODEL_TOP}, worst slacks (ns) {', '.join(slacks)}"
+
+
 # Checks
 
-def check(folder, quiet=False):
-    """Return the list of failures for the views in folder."""
+def check(folder, project, quiet=False):
+    """Return the list of failures for the views in folder, made from the checkout project."""
     failures = []
 
     def fail(line):
@@ -521,7 +760,14 @@ def check(folder, quiet=False):
     paths = {name: os.path.join(folder, name) for name in (
         "pmr.v", "pmr_logic.v", "pmr.lef", "pmr_slow.lib", "pmr_fast.lib", "pmr.gds",
         "pmr_slow.spef", "pmr_fast.spef", "pmr_func.sdc", "pmr_shift.sdc")}
+    compare_views(paths, fail, note)
+    compare_srams(paths, fail, note)
+    compare_constraints(paths, project, fail, note)
+    read_models(paths, fail, note)
+    return failures
 
+
+def compare_views(paths, fail, note):
     # Read every view
     try:
         ports = parse_verilog(paths["pmr_logic.v"])
@@ -536,7 +782,7 @@ def check(folder, quiet=False):
         read_text(paths["pmr_shift.sdc"])
     except ViewError as error:
         fail(str(error))
-        return failures
+        return
     if not clock_ports:
         fail("pmr_func.sdc creates no clock on a port")
     note(f"read {len(ports)} ports from pmr_logic.v, {len(lef['pins'])} LEF pins, clocks {', '.join(clock_ports)}")
@@ -677,7 +923,63 @@ def check(folder, quiet=False):
             fail(f"{name} names reference pins {sorted(named)}, OpenSTA read {sorted(referenced)}")
         note(f"{name}: reads alone in OpenSTA on pmr_logic.v, clocks {', '.join(sorted(clocks))}, "
              f"{len(delays)} port delays from reference pins {', '.join(sorted(referenced))}")
-    return failures
+
+
+def compare_srams(paths, fail, note):
+    try:
+        compared = sram_differences(paths["pmr.gds"])
+    except ViewError as error:
+        fail(str(error))
+        return
+    layers = shapes = 0
+    for macro, (count, differences) in sorted(compared.items()):
+        for (layer, datatype), found in sorted(differences.items()):
+            fail(f"pmr.gds: {macro} differs from the kit's GDS on layer {layer}/{datatype}: {found} XOR shapes")
+        layers += count
+        shapes += sum(differences.values())
+        note(f"pmr.gds: {macro} against the kit's GDS on {count} layers, {sum(differences.values())} XOR shapes")
+    note(f"pmr.gds: {len(compared)} SRAM cells, {layers} layers compared, {shapes} XOR shapes")
+
+
+def compare_constraints(paths, project, fail, note):
+    """Each hand-off SDC against the project's, both written back by OpenROAD on the block at the slow corner."""
+    for mode in MODES:
+        name = f"pmr_{mode}.sdc"
+        source = os.path.join(project, "constraints", name)
+        try:
+            # Run no SDC that reads other files; the stand-alone check fails it
+            if sdc_outside_reads(paths[name]):
+                fail(f"{name} is not compared with {source}, since it reads other files")
+                continue
+            expected, unannotated = written_constraints(source, paths["pmr.v"], paths["pmr_slow.spef"])
+            found, _ = written_constraints(paths[name], paths["pmr.v"], paths["pmr_slow.spef"])
+        except ViewError as error:
+            fail(str(error))
+            continue
+        changes = list(difflib.unified_diff(expected, found, lineterm="", n=0))[2:]
+        removed = [line[1:] for line in changes if line.startswith("-")] or ["nothing"]
+        added = [line[1:] for line in changes if line.startswith("+")] or ["nothing"]
+        if changes:
+            fail(f"{name} differs from {source} on {max(len(removed), len(added))} of {len(expected)} written lines; "
+                 f"first, {name} gives {added[0][:150]} and {source} {removed[0][:150]}")
+            continue
+        note(f"{name}: {len(found)} written lines, the same as {source}'s on pmr.v with pmr_slow.spef "
+             f"({unannotated} drivers unannotated)")
+
+
+def read_models(paths, fail, note):
+    for corner in CORNERS:
+        name = f"pmr_{corner}.lib"
+        liberty, netlist = paths[name], paths["pmr_logic.v"]
+        figures = []
+        for read, arguments in ((model_in_yosys, (liberty, netlist)), (model_in_openroad, (liberty,)),
+                                (model_timed, (liberty, netlist))):
+            try:
+                figures.append(read(*arguments))
+            except ViewError as error:
+                fail(str(error))
+        if len(figures) == 3:
+            note(f"{name}: {'; '.join(figures)}")
 
 
 # Self-test on corrupted copies
@@ -691,7 +993,28 @@ def corrupt(source, target, pattern, replacement, count=1):
         file.write(changed)
 
 
-def self_test(folder):
+def edit_sram(source, target, change):
+    """Write a copy of the GDS with one Metal2 shape added to or moved in an SRAM cell."""
+    kdb = klayout()
+    layout = kdb.Layout()
+    layout.read(source)
+    macro = SRAMS[-1]
+    if not layout.has_cell(macro):
+        raise ViewError(f"self-test: {os.path.basename(source)} has no cell {macro}")
+    cell = layout.cell(macro)
+    metal2 = layout.layer(10, 0)
+    shapes = cell.shapes(metal2)
+    if change == "add":
+        center = cell.dbbox().center()
+        shapes.insert(kdb.DBox(center.x - 0.5, center.y - 0.5, center.x + 0.5, center.y + 0.5))
+    elif shapes.is_empty():
+        raise ViewError(f"self-test: {macro} has no Metal2 shape of its own")
+    else:
+        next(iter(shapes.each())).transform(kdb.DTrans(1.0, 0.0))
+    layout.write(target)
+
+
+def self_test(folder, project):
     cases = [
         ("a LEF pin left out", "pmr.lef",
          r"  PIN s_axis_tdata\[5\]\n.*?END s_axis_tdata\[5\]\n", ""),
@@ -718,19 +1041,37 @@ def self_test(folder):
          r"(set core_arrival \[list [^\n]*-reference_pin \[get_pins \{)", r"\1missing."),
         ("a port budget from the clock edge", "pmr_func.sdc",
          r"(set cfg_arrival \[list -clock clk_cfg) -reference_pin \[get_pins \{[^}\n]*\}\]", r"\1"),
+        ("a port delay changed in the functional SDC", "pmr_func.sdc",
+         r"(-max )4\.7273( \$stream_inputs)", r"\g<1>4.8273\2", r"differs from"),
+        ("a Metal2 box added to an SRAM", "pmr.gds", edit_sram, "add", r"XOR shapes"),
+        ("a Metal2 shape moved in an SRAM", "pmr.gds", edit_sram, "move", r"XOR shapes"),
+        ("a syntax fault in the slow model", "pmr_slow.lib",
+         r'(pin\("scan_en"\) \{\s*direction) : input;', r"\1 input;", r"in (Yosys|OpenROAD|OpenSTA)"),
     ]
+    say(f"self-test: {len(cases)} corrupted copies, each of which must fail")
     passed = True
     with tempfile.TemporaryDirectory(prefix="check_views_") as work:
-        for label, name, pattern, replacement in cases:
+        for label, name, pattern, replacement, *expected in cases:
             copy = os.path.join(work, label.replace(" ", "_"))
             os.makedirs(copy)
             for other in os.listdir(folder):
                 if os.path.isfile(os.path.join(folder, other)) and other != name:
                     os.symlink(os.path.abspath(os.path.join(folder, other)), os.path.join(copy, other))
-            corrupt(os.path.join(folder, name), os.path.join(copy, name), pattern, replacement)
-            failures = check(copy, quiet=True)
-            if failures:
-                say(f"self-test: {label}: fails, as it must ({failures[0]})")
+            source, target = os.path.join(folder, name), os.path.join(copy, name)
+            if callable(pattern):
+                pattern(source, target, replacement)
+            else:
+                corrupt(source, target, pattern, replacement)
+            failures = check(copy, project, quiet=True)
+
+            # Require the failure of the check that a case names
+            meant = [failure for failure in failures if not expected or re.search(expected[0], failure)]
+            if meant:
+                more = f", and {len(meant) - 1} more" if expected and len(meant) > 1 else ""
+                say(f"self-test: {label}: fails, as it must ({meant[0]}{more})")
+            elif failures:
+                say(f"FAIL: self-test: {label}: fails on another check only ({failures[0]})")
+                passed = False
             else:
                 say(f"FAIL: self-test: {label}: passed")
                 passed = False
@@ -738,18 +1079,29 @@ def self_test(folder):
 
 
 def main(argv):
-    args = [arg for arg in argv[1:] if not arg.startswith("--")]
-    options = [arg for arg in argv[1:] if arg.startswith("--")]
-    if len(args) != 1 or any(option != "--self-test" for option in options):
+    args, options = [], []
+    project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    words = iter(argv[1:])
+    for word in words:
+        if word == "--project":
+            project = next(words, None)
+        elif word.startswith("--project="):
+            project = word.split("=", 1)[1]
+        elif word.startswith("--"):
+            options.append(word)
+        else:
+            args.append(word)
+    if len(args) != 1 or not project or any(option != "--self-test" for option in options):
         print(USAGE)
         say("FAIL: give one folder")
         return 1
     folder = args[0]
+    say(f"checking {folder} against the constraints in {project}")
     try:
-        if "--self-test" in options and not self_test(folder):
+        if "--self-test" in options and not self_test(folder, project):
             say("FAIL")
             return 1
-        failures = check(folder)
+        failures = check(folder, project)
     except ViewError as error:
         say(f"FAIL: {error}")
         return 1

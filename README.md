@@ -116,6 +116,15 @@ workload's activity at the typical corner.
   power tree the reroute gave back 0.239 ns of the estimate instead of
   0.468 ns, and the round ended at -0.010 ns instead of -0.291 ns
   (runs/eco_03_estimate.rst).
+- flow/eco.tcl estimates every net before the repair on sign-off's wires
+  and reads sign-off's SPEF back, so that the buffers the repair inserts
+  drive estimated nets instead of bare pin loads: the second round of run
+  58's block ended at +0.255 ns instead of -0.911 ns
+  (runs/eco_04_new_nets.rst).
+- scripts/check_views.py also compares each SRAM cell of pmr.gds with the
+  kit's GDS (XOR on every layer), each hand-off SDC with the project's SDC
+  written back by OpenROAD on the block at the slow corner, and reads both
+  timing models in Yosys, OpenROAD and OpenSTA with a test top.
 - doc/design_review.rst: C1 to C4, the power tree read against the
   requirements.
 
