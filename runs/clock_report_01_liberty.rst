@@ -97,5 +97,33 @@ mode it reads:
      - 1.191 / 1.266 / 1.508
      - 1.174 / 1.247 / 1.493
 
-doc/integration.rst now gives the corrected figures. The typical corner
-and the shift mode were not run again.
+doc/integration.rst now gives the corrected figures.
+
+The whole report, at three corners in both modes, was then run again by
+scripts/clock_report.sh on run 53's final database (byte for byte run
+51's) with sign-off's parasitics of run 53. It passed at every corner and
+mode, and the shift mode reads the same as the functional one:
+
+.. list-table:: clk_core on the platform's Liberty (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion min / mean / max
+     - Skew
+     - Worst network slew
+     - clk_cfg to clk_core hold
+   * - slow
+     - 2.651 / 2.834 / 3.258
+     - 0.607
+     - 0.471
+     - 0.416
+   * - typ
+     - 1.696 / 1.811 / 2.119
+     - 0.422
+     - 0.396
+     - 0.208
+   * - fast
+     - 1.174 / 1.247 / 1.493
+     - 0.319
+     - 0.344
+     - 0.068

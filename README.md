@@ -78,7 +78,7 @@ run 51's record.
 | Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.145 ns at the slow corner, no endpoint misses (typical +1.377, fast +1.703) | -0.141 ns, 3 of 14,387 endpoints, TNS -0.28 ns |
 | Hold | met at every corner, both modes | +0.045 ns (fast), both modes | +0.051 ns (fast), both modes |
 | Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.531 ns against 0.595, SRAM output 57.6 fF against 64 | 5 slew (SRAM A_ADDR) and 5 capacitance misses (SRAM A_DOUT, up to 69.2 fF against 64) |
-| Clock tree | fanout 8 | clk_core insertion 2.68 to 3.28 ns, skew 0.604 ns (slow); clock-pin slew 55.1 ps at typical | insertion 2.43 to 2.87 ns, skew 0.446 ns (slow); 265 copies |
+| Clock tree | fanout 8 | clk_core insertion 2.65 to 3.26 ns, skew 0.607 ns (slow, clock report on run 53's database); clock-pin slew 55.1 ps at typical | insertion 2.43 to 2.87 ns, skew 0.446 ns (slow); 265 copies |
 | Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops | 54,214 logic cells, 6,704 flip-flops; 73,097 placed |
 | Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 62.9% routed | 54.2% at synthesis, 63.1% routed |
 | Routing | Metal2 to Metal5, clean | 3.25 m of wire, 446,742 vias, no open, short or rule violation, antennas clean | 3.20 m of wire, 438,752 vias, clean |
