@@ -48,7 +48,8 @@ lassign [pmr_eco_slack "on sign-off parasitics"] setup hold
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 # The timer's own fanout count crashes here (CheckFanouts), so nets over
-# Liberty's fanout of 8 are counted from the database
+# Liberty's fanout of 8 are counted from the database, antenna diodes
+# aside as sign-off sets them
 proc pmr_eco_fanout_count {} {
   set over 0
   foreach net [[ord::get_db_block] getNets] {
@@ -58,7 +59,7 @@ proc pmr_eco_fanout_count {} {
       if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isInputSignal] && ![string match *antenna* [[$iterm getMTerm] getMaster] getName]]} { incr loads }
     }
     if {$loads > 8} { incr over }
   }
@@ -83,6 +84,7 @@ set incremental [grt::have_routes]
 if {$incremental} {
   global_route -start_incremental
 }
+set guide_repair [expr {$incremental && [info exists ::env(PMR_ECO_GUIDE_REPAIR)] && $::env(PMR_ECO_GUIDE_REPAIR)}]
 
 # With PMR_ECO_LIMITS_ONLY = 1 (make eco-limits) the round only sizes up or
 # buffers the drivers of pins at or near their slew and capacitance limits:
@@ -116,8 +118,19 @@ if {!$limits_only} {
   dict for {corner file} $spefs {
     read_spef -corner $corner $spef_dir/$file
   }
-  repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+  if {$guide_repair} {
+    repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+  } else {
+    # Without the guide repair, only resize and swap pins. In run 59's
+    # second round repair_design split nets near their limits, and over
+    # the fanout limit only by the reroute's antenna diodes, which sign-off
+    # sets aside, with sg13g2_buf_1 buffers that read as passing on their
+    # estimates and drove up to 211 fF routed (+0.002 to -0.586 ns). The
+    # limits stage sizes up what is left near a limit.
+    repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -verbose
+  }
   repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
   pmr_eco_slack "after repair on sign-off parasitics"
 }
@@ -135,7 +148,7 @@ if {$limits_only} {
 # On extracted parasitics the repair only resizes and swaps pins (run 36:
 # -2.479 to -0.829 ns with no buffer inserted). The fitted layer RC reads
 # the global routes within 0.02 ns of sign-off, so buffering is done there.
-if {!$limits_only && $incremental && [info exists ::env(PMR_ECO_GUIDE_REPAIR)] && $::env(PMR_ECO_GUIDE_REPAIR)} {
+if {!$limits_only && $guide_repair} {
   remove_fillers
   estimate_parasitics -global_routing
   # With PMR_ECO_ESTIMATE = changed, read sign-off's wires back onto every
