@@ -59,7 +59,7 @@ proc pmr_eco_fanout_count {} {
       if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match *antenna* [[$iterm getMTerm] getMaster] getName]]} { incr loads }
+      if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getMTerm] getMaster] getName]]} { incr loads }
     }
     if {$loads > 8} { incr over }
   }
