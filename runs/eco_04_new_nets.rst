@@ -79,10 +79,89 @@ also reaches five antenna diodes, and why it carries so much more wire
 than the estimate was not traced. That miss is left to the limits stage, which sizes up the drivers of such
 pins by name on sign-off's wires.
 
+Whole run 59
+------------
+
+Run 59 is ``make signoff NUM_CORES=7`` in a clean clone of 43a42f4, the
+first whole run of the power tree. Synthesis to detailed route took
+1 h 5 min. The routed block read -0.676 ns (TNS -7.02 ns) and hold
+-0.022 ns on sign-off's extraction, against -0.862 ns for release 1.1's
+block. The run was stopped at the start of make eco and went on in the
+same clone at 89253e6, which holds the fix above, so that the ECO rounds
+ran with it. Run 62, a clean clone of 7638348 started beside it with the
+same flow, routed to the same -0.676 ns and was stopped in its first round
+once run 59's second round had ended.
+
+.. list-table:: Run 59, slow corner (ns)
+   :header-rows: 1
+
+   * - Measurement
+     - Setup
+     - Hold
+   * - Routed, before any round
+     - -0.676
+     - -0.022
+   * - First round: estimate before routing, then sign-off
+     - +0.320, then +0.002
+     - +0.051, then -0.028
+   * - Second round: estimate before routing, then sign-off
+     - +0.279, then -0.586
+     - +0.051, then +0.047
+
+scripts/eco_keep.py kept the second round's state, the only one that
+passes hold, and the limits stage found no electrical miss to mend. The
+worst path runs from u_back.u_azimuth.read_written to a copy of bank 0's
+stored-word clock gate, through two sg13g2_buf_1 buffers that the second
+round's repair_design inserted (fanout24872 drives 211 fF at a 1.33 ns
+slew, fanout24871 177 fF at 1.12 ns). The estimate on every new net did
+not cover them: that repair_design found 18 slew, 6 capacitance and 9
+fanout violations with its 20% margins, where the block on sign-off's
+wires had none over the limits, and the ECO's own count had 10 nets over
+the fanout of 8 only because it counted antenna diodes, which sign-off
+sets aside.
+
+Second change
+-------------
+
+The round without the guide repair now runs no repair_design, and its
+setup repair neither buffers nor removes buffers, so that it only resizes
+and swaps pins as intended. Hold buffers are still inserted. What is left
+near a limit goes to the limits stage, which sizes drivers up by name on
+sign-off's wires and keeps only what passes. The ECO's fanout count sets
+antenna diodes aside. The first round is unchanged.
+
+Run 64 repeats runs 60 and 61 on run 58's block with this change (three
+threads). Its fanout count read 0 where runs 60 and 61 read 8. The setup
+repair resized 11 cells and swapped 9 pins, hold repair inserted 6
+buffers, and the estimate before routing read +0.322 ns with hold
++0.051 ns. The round changed 17 cells, against 35 and 43 in runs 60 and
+61. Sign-off after the reroute read +0.234 ns and hold +0.050 ns, with no
+slew or capacitance miss at the slow corner in func mode (the worst, bank
+6's A_DIN[39], at 0.589 ns against 0.595 ns).
+
+.. list-table:: Second round of run 58's block, sign-off after the reroute (ns)
+   :header-rows: 1
+
+   * - Run
+     - flow/eco.tcl
+     - Setup
+     - Hold
+   * - 60
+     - 43a42f4
+     - -0.911
+     - +0.050
+   * - 61
+     - new nets estimated (cb6fe91)
+     - +0.255
+     - +0.050
+   * - 64
+     - resize and pin swaps only (ddff46f)
+     - +0.234
+     - +0.050
+
 Not checked
 -----------
 
-Only the second round of one block was run with the change. The first
-round now also estimates before its repair on sign-off's wires, and its
-effect there, and on the limits stage, is known only from the next whole
-run.
+The first round's estimate on every new net was measured on run 59 only,
+and the second change on one second round of run 58's block. The whole
+run with both (run 63) measures them together.

@@ -60,3 +60,6 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 58,first ECO round of run 55 with PMR_ECO_ESTIMATE=changed,2092.32x1394.82,-0.010,,-0.037,,,,,eco_03_estimate.rst,"copy of run 55's folder at the start of its first round; estimate before routing +0.229 ns (run 55: +0.177); sign-off after the reroute -0.010 ns on 1 endpoint, hold -0.037 ns (run 55: -0.291, -0.033)"
 60,second ECO round of run 58 with flow/eco.tcl of 43a42f4,2092.32x1394.82,-0.911,,0.050,,,,,eco_04_new_nets.rst,"copy of run 58's folder; round's estimate +0.355 ns with the repair's new nets unestimated; sign-off after the reroute -0.911 ns behind new sg13g2_buf_1 repair buffers (fanout24765 531 fF)"
 61,second ECO round of run 58 with new nets estimated,2092.32x1394.82,0.255,,0.050,,,,,eco_04_new_nets.rst,"as run 60 with a placement estimate on every net and sign-off's SPEF read back before the repair; 18 cells resized against 10; one capacitance miss left (fanout24765 515 fF) for the limits stage"
+59,whole run (make signoff) of 43a42f4; ECO rounds at 89253e6,2092.32x1394.82,-0.586,,0.047,0,0,1066203,,eco_04_new_nets.rst,"first whole run of the power tree; routed -0.676 ns hold -0.022; stopped at make eco and went on in the same clone at 89253e6 (new nets estimated); round 1 +0.002 hold -0.028, round 2 -0.586 hold +0.047 (kept); SIGNOFF FAIL on slack alone, 28 checks pass; power 52.05 mW, clock-pin slew 104.3 ps; 1,669 hold buffers"
+62,whole run (make signoff) of 7638348,2092.32x1394.82,-0.676,,-0.022,,,,,eco_04_new_nets.rst,"same flow as run 59 up to the ECO; routed to the same -0.676 ns; stopped in its first round once run 59's second round had failed"
+64,second ECO round of run 58 with resizing and pin swaps only,2092.32x1394.82,0.234,,0.050,,,,,eco_04_new_nets.rst,"as runs 60 and 61 with flow/eco.tcl of ddff46f: no repair_design, no buffering in the setup repair; 17 cells changed; estimate +0.322 ns"

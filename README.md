@@ -31,37 +31,35 @@ aa33bd4, repeated it exactly: scripts/signoff.sh 8 passed, 0 failed,
 `SIGNOFF PASS pmr: 29 passed`, every sign-off figure equal to run 51's but
 the RTL simulation time, and the same final database byte for byte.
 
-**Release 1.2 is not made.** Its job is to recover clock power with every
-bar of 1.1 held. The flow on main now builds a tree sized for power
+**Release 1.2 is not made yet.** Its job is to recover clock power with
+every bar of 1.1 held. The flow on main builds a tree sized for power
 (doc/plan.rst, Clock trees): no delay chains or dummy loads, leaf buffers
-sized for 150 ps at the slow corner, branches aligned with sg13g2_buf_2.
-On run 51's placed block, at global route, it takes the clock networks
-from 29.4 to 13.6 mW and the block from 67.3 to 51.4 mW on the workload,
-against budgets of 21.0 and 60.0 mW (runs/power_01_clock_network.rst,
-runs/cts_05_power_tree.rst). No block with this tree has been through a
-whole `make signoff`, so release 1.1 stays current, and signoff/pending
-lists the new tree's whole run and clock power as open. Two routed trials
-show what the next whole run must clear (runs/cts_05_power_tree.rst,
-runs/eco_03_estimate.rst):
+sized for 150 ps at the slow corner, branches aligned with sg13g2_buf_2
+(runs/power_01_clock_network.rst, runs/cts_05_power_tree.rst). Its first
+whole run, run 59 (`make signoff NUM_CORES=7` in a clean clone of 43a42f4,
+going on from make eco at 89253e6), passed every sign-off check but slack:
+`SIGNOFF FAIL pmr (not signed off): 28 passed; failed: slack`, with setup
+at -0.586 ns and hold at +0.047 ns. The block draws 52.05 mW on the
+workload and its clock networks 14.15 mW, against budgets of 60.0 and
+21.0 mW, and every other bar of 1.1 holds, DRC and LVS included.
 
-- Run 57 (the flow of d5e73e3 with the size-up step at the end of the
-  tree stage, which e6470ae moved ahead of the repair) passes sign-off's clocks check (clock-pin slew 104 ps at typical) and
-  reads 14.00 mW of clock and 51.90 mW for the block on sign-off's
-  extraction, but setup is -1.137 ns and hold -0.011 ns before any ECO
-  round (release 1.1's block: -0.862 ns).
-- Run 55's ECO rounds took setup to -0.291 ns and then, in the
-  resize-only second round, to -1.033 ns, behind a repair buffer on the
-  lanes' multiply clock-gate enable that drives 514 fF. The same first
-  round with the guide repair keeping sign-off's wires on kept nets (run
-  58, now the flow's setting) reached -0.010 ns with hold -0.037 ns.
+The setup miss came from the ECO's second round, whose repair_design
+inserted weak sg13g2_buf_1 buffers on nets that read as passing before
+routing (runs/eco_04_new_nets.rst). That round now only resizes and swaps
+pins, and new nets are estimated: on one second round of run 58's block
+sign-off read +0.234 ns and hold +0.050 ns after the reroute, where the
+flow of 43a42f4 read -0.911 ns. Run 63, a clean whole run of ddff46f
+with both changes, has no verdict yet, so release 1.1 stays current and
+signoff/pending lists the release, the clock power and the hold buffers
+as open.
 
-| Figure | Release 1.1 (run 51 and 53) | Power tree, routed (run 57, no ECO) | Budget |
+| Figure | Release 1.1 (run 51 and 53) | Power tree, run 59 (whole run) | Budget |
 |---|---|---|---|
-| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 14.00 mW | at most 21.0 mW |
-| Block on the workload | 67.7 mW (sign-off) | 51.9 mW (same script; estimate) | at most 60.0 mW |
-| Hold buffers | 1,624 (0.39 mW) | 1,635 (0.48 mW) | fewer |
-| Setup, hold | +0.145, +0.045 ns | -1.137, -0.011 ns before ECO | pass, no thinner |
-| Clock-pin slew at typical | 55.1 ps | 104.0 ps | 150 ps |
+| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 14.15 mW | at most 21.0 mW |
+| Block on the workload (sign-off) | 67.7 mW | 52.05 mW | at most 60.0 mW |
+| Hold buffers (scripts/hold_buffers.tcl) | 1,624 (0.39 mW) | 1,669 (0.40 mW) | fewer |
+| Setup, hold | +0.145, +0.045 ns | -0.586, +0.047 ns | pass, no thinner |
+| Clock-pin slew at typical | 55.1 ps | 104.3 ps | 150 ps |
 
 ## Targets and results
 
