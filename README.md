@@ -50,8 +50,8 @@ pins, and new nets are estimated: on one second round of run 58's block
 sign-off read +0.234 ns and hold +0.050 ns after the reroute, where the
 flow of 43a42f4 read -0.911 ns. Run 63, a clean whole run of ddff46f
 with both changes, has no verdict yet, so release 1.1 stays current and
-signoff/pending lists the release, the clock power and the hold buffers
-as open.
+signoff/pending lists the release and the hold buffers as open. The clock
+network budget is met in run 59, measured by scripts/signoff.sh.
 
 | Figure | Release 1.1 (run 51 and 53) | Power tree, run 59 (whole run) | Budget |
 |---|---|---|---|
