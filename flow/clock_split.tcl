@@ -256,6 +256,18 @@ proc pmr_align_clock_branches {clock step} {
     if {[llength $pins]} { dict set sinks $root $pins }
   }
 
+  # With PMR_CLOCK_ALIGN_SRAMS = 0 the SRAMs keep their own arrival. Their
+  # 0.38 ns hold on A_DIN at the fast corner, behind a clock that the
+  # alignment holds back to the latest centre, takes most of the hold
+  # buffers, while their read paths bind at the slow corner.
+  if {[info exists ::env(PMR_CLOCK_ALIGN_SRAMS)] && !$::env(PMR_CLOCK_ALIGN_SRAMS)} {
+    dict for {root pins} $sinks {
+      if {[string match RM_* [get_property [get_cells -of_objects $root] ref_name]]} {
+        dict unset sinks $root
+      }
+    }
+  }
+
   # Find the latest branch centre
   set target 0.0
   set low_all 1e9

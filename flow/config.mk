@@ -169,6 +169,13 @@ export PMR_CLOCK_ALIGN_STEP = 0.05
 export PMR_CLOCK_REMOVE_DELAY = 1
 export PMR_CLOCK_ALIGN_CELL = sg13g2_buf_2
 export PMR_CLOCK_ALIGN_PASSES = 20
+# SRAM clock pins keep their own arrival instead of being aligned to the
+# latest branch. An SRAM holds A_DIN 0.38 ns after its clock at the fast
+# corner, so an aligned SRAM clock cost two delay cells on most data bits:
+# from run 59's placed block, hold buffers before routing fell from 1,648 to
+# 744 and the global-route repair met its 0.2 ns margin instead of stopping
+# at 0.145 ns (runs 65 and 66, runs/cts_06_sram_clocks.rst).
+export PMR_CLOCK_ALIGN_SRAMS = 0
 # Leaf clock buffers take the smallest size that keeps their clock pins'
 # slew within this (ns) at the slow corner on placement wires; the tree
 # builder made every one sg13g2_buf_16 (flow/clock_sizes.tcl). Sign-off
