@@ -333,11 +333,16 @@ flow/post_cts.tcl runs these steps in this order:
    (flow/clock_sizes.tcl). Buffers that drive only buffers keep their
    size, so that the trunk, which sets the insertion delay, stays strong.
 #. The branch alignment, measured at the slow corner on the sized tree,
-   delays each early branch (a gate, an SRAM or a register-tree leaf) with
+   delays each early branch (a gate or a register-tree leaf) with
    sg13g2_buf_2, as high up the tree as every branch below is early, until
    no branch is centred more than 0.05 ns ahead of the latest. A step is
    one buffer (0.11 to 0.16 ns at the slow corner), so a branch can end up
-   to one step behind the one it was aligned to.
+   to one step behind the one it was aligned to. The SRAM clock pins are
+   left out and keep the tree builder's arrival, ahead of their registers.
+   An SRAM holds A_DIN for 0.38 ns after its clock at the fast corner, so
+   an SRAM clock aligned to the latest branch needed two delay cells on
+   most data bits, while its read path, which binds at the slow corner,
+   gains the time (runs/cts_06_sram_clocks.rst).
 #. Setup and hold are repaired at both corners.
 
 The SDC sets no clock-path slew limit, so the slew aim serves sign-off's
