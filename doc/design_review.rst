@@ -868,7 +868,10 @@ every leaf buffer for a slew of 150 ps at the slow corner, and balances
 the branches with sg13g2_buf_2 (doc/plan.rst, Clock trees). It changes no
 RTL. The plan's Clock trees and Power budget sections were read against
 the requirements alone, apart from their writing, with cases worked from
-the Liberty tables and estimated wire lengths.
+the Liberty tables and estimated wire lengths. A later change leaves the
+SRAM clock pins out of the alignment (runs/cts_06_sram_clocks.rst), and
+rows C5 to C9 come from a reading of that change on the trial databases
+after the tree and global route.
 
 .. list-table::
    :header-rows: 1
@@ -926,9 +929,99 @@ the Liberty tables and estimated wire lengths.
        pins of run 51 read 0.61 to 0.71 times their slow slew.
      - Sign-off's clocks check (clock_slew_ps) and scripts/clock_report.sh
        in the next whole run
+   * - C5
+     - Left out of the alignment, the SRAM clocks arrive 0.65 to 1.06 ns
+       earlier at the slow corner (runs 65 and 66, same placement, wires
+       estimated from placement). The bank enables pay for it. A_MEN needs
+       0.39 to 0.61 ns of setup at the slow corner, where A_ADDR and A_DIN
+       need none, and bank 5's worst path runs 5.2 ns from fire_column in
+       the sequencer to the bank. On the global-route databases the seven
+       A_MEN pins have 0.34 to 0.68 ns of setup slack (1.03 to 1.29 ns
+       aligned) and rank 41st to 246th among the endpoints of clk_core.
+       This reading puts run 65's worst setup slack at 0.070 ns against
+       the flow's 0.200 ns, so it serves to compare the runs. Run 59 routed
+       the same paths 0.01 to 0.40 ns below the control's estimate, which
+       would leave banks 5 and 6 at about 0.1 ns. The table's A_MEN gains
+       (1.45 against 0.77 ns).
+     - minor
+     - No change to the setting before the next whole run. The plan should
+       name the bank enables as the paths that carry the SRAMs' lead. If
+       sign-off leaves an A_MEN short, the flow should delay that bank's
+       clock with alignment buffers, as far as its A_DIN hold allows,
+       rather than repair the enable path.
+     - Setup slack at A_MEN of every bank at the slow corner in run 67
+       (``make signoff`` of 082469b)
+   * - C6
+     - The SRAM pins are dropped from the branch count but stay in the
+       tree, so a buffer placed above an SRAM for the gates beside it
+       delays the SRAM too. In run 65 every SRAM clock passes one to four
+       alignment buffers (0.16 to 0.66 ns at the slow corner), against
+       eight to twelve in run 66. How far an SRAM moves depends on its
+       neighbours alone and is not reported, so in another placement an
+       SRAM can end at the latest centre or one step past it. In run 65
+       each bank's clock is still 0.33 to 0.69 ns ahead of the earliest
+       clk_core register that it exchanges data with.
+     - minor
+     - The plan should say that an SRAM clock takes the delay of any
+       alignment buffer above it, and the alignment should report each
+       SRAM's arrival against the latest centre after its last pass.
+     - Tree-stage log of run 67; setup and hold at the SRAM pins in its
+       sign-off
+   * - C7
+     - The ground table is clocked by clk_core, but its write data, write
+       enable and, while idle, its address come straight from clk_cfg
+       registers in pmr_regs (table_write_data, table_write,
+       table_address). The clk_cfg tree reaches them at 1.73 to 1.80 ns at
+       the slow corner, so the table's clock (2.14 ns in run 65, 2.94 ns
+       in run 66) is still 0.34 to 0.41 ns later than they are, and 0.16
+       to 0.19 ns at the fast corner. 63 hold buffers stay on its A_DIN
+       (97 aligned).
+     - note
+     - No change needed. The crossing is timed as synchronous, and the
+       change helps it. The worst clk_cfg to clk_core hold at the fast
+       corner is a register path in both trials (0.062 and 0.066 ns), and
+       setup from clk_cfg keeps at least 2.4 ns, so the table does not set
+       the skew allowed between the two clock pins in :doc:`integration`.
+     - Sign-off's slack check and scripts/clock_report.sh in run 67
+   * - C8
+     - Each SRAM launches its read data 0.27 to 0.43 ns earlier at the
+       fast corner, which takes the same amount off the hold slack from
+       A_DOUT to the read-data registers.
+     - note
+     - No change needed. The clock-to-output at the fast corner is about
+       1.9 ns (Liberty tables), and these paths keep 1.38 to 1.51 ns of
+       hold slack on the global-route database of run 65 (1.72 to 1.81 ns
+       in run 66). Run 59's routed 1.73 to 1.83 ns less the same lead leaves at
+       least 1.36 ns. Setup on the read paths at the slow corner gains
+       0.65 to 1.06 ns.
+     - Hold slack from A_DOUT at the fast corner in run 67
+   * - C9
+     - The clocks section of :doc:`integration` gives the insertion over
+       every register, latch and SRAM clock pin. Run 59's SRAM clocks
+       (2.70 to 3.12 ns at the slow corner) less the lead give 1.84 to
+       2.28 ns, so the clk_core minimum of the clock report would fall
+       from 2.220 ns to about 1.84 ns and be set by bank 2, which lies on
+       no port path. Whether the models' min_clock_tree_path follows was
+       not checked.
+     - note
+     - When the notes take the next whole run's figures, give the
+       insertion over the registers and list the SRAM clock pins apart.
+     - scripts/clock_report.sh in run 67; reading of the integration
+       notes
 
 The reading also worked through the typical-corner slew, the skew that
 mixed cell sizes add between corners (at most 16 ps at the fast corner),
 the port budgets, the fanout limit, the far-sink buffers, the SRAM clock
 pins, scan shift hold and the clk_cfg tree, and found no fault there.
+For the SRAM clocks left out of the alignment, the reading also worked
+through setup at A_ADDR, A_DIN, A_WEN and A_REN (2.7 ns or more on run
+65's global-route database, and 1.4 ns or more when run 59's routed slack is
+reduced by the lead), A_BM (tied, so not timed), hold at the SRAM inputs at
+both corners, scan shift (the SRAM paths have the same hold in both modes
+of run 59), sign-off's bar on port registers (no SRAM is a sink of the mean
+or a port register, and the mean moves by 1 ps), the clock-pin slew bar
+(SRAM clock pins are not counted, and bank 6's reads 132 ps at the slow
+corner on estimated wires) and the power budget (62 fewer sg13g2_buf_2 on
+clk_core, roughly 0.3 to 0.4 mW less by the typical Liberty tables), and
+found no fault there.
 

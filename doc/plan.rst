@@ -338,11 +338,14 @@ flow/post_cts.tcl runs these steps in this order:
    no branch is centred more than 0.05 ns ahead of the latest. A step is
    one buffer (0.11 to 0.16 ns at the slow corner), so a branch can end up
    to one step behind the one it was aligned to. The SRAM clock pins are
-   left out and keep the tree builder's arrival, ahead of their registers.
-   An SRAM holds A_DIN for 0.38 ns after its clock at the fast corner, so
-   an SRAM clock aligned to the latest branch needed two delay cells on
-   most data bits, while its read path, which binds at the slow corner,
-   gains the time (runs/cts_06_sram_clocks.rst).
+   not counted as branches, so they stay ahead of their registers and
+   take only the delay of alignment buffers placed above them for their
+   neighbours. An SRAM holds A_DIN for 0.38 ns after its clock at the fast
+   corner, so an SRAM clock aligned to the latest branch needed two delay
+   cells on most data bits, while its read path, which binds at the slow
+   corner, gains the time. The bank enables (A_MEN), which need 0.39 to
+   0.61 ns of setup at the slow corner, pay for the lead
+   (runs/cts_06_sram_clocks.rst, doc/design_review.rst C5 and C6).
 #. Setup and hold are repaired at both corners.
 
 The SDC sets no clock-path slew limit, so the slew aim serves sign-off's
