@@ -1,7 +1,208 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 51
+Release 1.2 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 63
+built it, with its hand-off views, its constraints and its documents. Its
+clock trees are sized for power, and it draws 52.05 mW on the workload
+against 67.7 mW in release 1.1. It meets 137.5 MHz at the slow corner with
++0.177 ns of setup slack and holds at the fast corner with +0.049 ns, both
+wider than in 1.1. Function, latency, outline and pins are those of 1.1.
+
+The block is signed off by its whole run: ``make signoff`` in a clean
+clone of ddff46f gave::
+
+   SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every step of scripts/signoff.sh passed. ``signoff run --release`` was
+not run, because signoff/pending lists one target of this release: the
+block has 1,669 hold buffers, against 1,624 in release 1.1.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, unchanged from release 1.1
+     - rtl/, design.json
+   * - Constraints of the functional and scan-shift modes
+     - constraints/
+   * - Flow settings and scripts, with the clock trees sized for power and
+       the ECO rounds of runs/eco_04_new_nets.rst
+     - flow/, Makefile, scripts/
+   * - Hand-off views: GDS with the SRAMs merged, abstract LEF, Liberty at
+       the slow and fast corners, the final netlist with and without
+       physical-only cells, sign-off's SPEF at both corners, both SDCs
+     - build/handoff of run 63 (not committed), rebuilt by ``make signoff``
+       or ``make handoff``
+   * - Interface, plan, integration notes, verification, design review
+     - doc/
+   * - Run records, WNS by stage and the sign-off figures
+     - runs/, runs/signoff.csv
+
+Run
+---
+
+Run 63 is ``make signoff NUM_CORES=7`` in a clean clone of commit ddff46f,
+uninterrupted, 2 h 27 min (runs/signoff_05_release.rst). Up to the routed
+block it equals run 59, the first whole run of the power tree, byte for
+byte. Run 59 missed setup (-0.586 ns) after its second ECO round, and
+ddff46f changes that round to resize and swap pins only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, run 63
+   * - signoff run --record (scripts/signoff.sh)
+     - SIGNOFF PASS: 29 checks pass, with all 862 DRC rules; the figures
+       are in runs/signoff.csv
+   * - Scan chains traced in the final database
+     - pass, 8 chains of 838
+   * - Scan shift of the final netlist
+     - pass through every chain, and a wrong chain length fails
+   * - Four-state reset of the final netlist
+     - pass
+   * - Clock report at three corners and both modes
+     - pass; clk_core skew 1.172 ns at slow, 0.541 ns at fast
+   * - Clock network power
+     - 14.14 mW, within the budget of 21.0 mW
+   * - No TopMetal2 in the GDS
+     - pass, and a TopMetal2 box in a test GDS fails
+   * - Hand-off views held to one another
+     - pass; both SRAM cells equal to the kit's GDS (44 layers, no XOR
+       shape), both SDCs equal to the project's as OpenROAD writes them
+       back, both models read in Yosys, OpenROAD and OpenSTA; each of the
+       16 corrupted copies of the self-test fails
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification or budget
+     - Run 63
+     - Release 1.1 (run 51)
+   * - Throughput
+     - 1 pixel every 2 core cycles
+     - 2.0 cycles per pixel
+     - 2.0
+   * - Latency
+     - at most 22 cycles, identical for every pixel
+     - exactly 18
+     - exactly 18
+   * - Setup
+     - 137.5 MHz at 1.08 V, 125 C
+     - +0.177 ns at the slow corner (typical +1.381, fast +1.717)
+     - +0.145 ns
+   * - Hold
+     - met at every corner, both modes
+     - +0.049 ns at the fast corner
+     - +0.045 ns
+   * - Electrical
+     - Liberty limits
+     - no slew, capacitance or fanout miss; worst SRAM input slew 0.536 ns
+       against 0.595
+     - none; 0.531 ns
+   * - Clock tree
+     - fanout 8; clock-pin slew at most 150 ps at typical
+     - clk_core insertion 2.22 to 3.39 ns, skew 1.172 ns (slow);
+       104.4 ps
+     - 2.65 to 3.26 ns, 0.607 ns; 55.1 ps
+   * - Outline
+     - 1.5:1, 54%
+     - core 2,092.32 x 1,394.82 um, 60.6% routed
+     - same core, 62.9% routed
+   * - Routing
+     - Metal2 to Metal5, clean
+     - 3.19 m of wire, 444,204 vias, clean
+     - 3.25 m, 446,742 vias, clean
+   * - Static IR drop
+     - 2% per rail
+     - 0.110% VDD, 0.084% VSS
+     - 0.143% VDD, 0.119% VSS
+   * - Power on the workload
+     - at most 60.0 mW (estimate)
+     - 52.05 mW (clock networks 14.14 mW, SRAMs 5.70 mW)
+     - 67.7 mW (29.7 mW, 5.7 mW)
+   * - Clock networks
+     - at most 21.0 mW
+     - 14.14 mW
+     - 29.69 mW
+   * - Hold buffers
+     - fewer than in 1.1
+     - 1,669 (0.40 mW), open
+     - 1,624 (0.39 mW)
+   * - Scan
+     - 8 chains within 10%
+     - 8 chains of 838
+     - 8 chains of 838
+   * - Coverage
+     - 90% of lines and branches
+     - 99.6% of lines, 98.7% of branches
+     - same
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 26 of 30, 20 of 20
+     - same
+
+The power figures are estimates on the workload's activity at the typical
+corner, and their SRAM part rests on the kit's Liberty views.
+
+Limits of this release
+----------------------
+
+- The hold-buffer target is missed by 45 buffers. Most sit on the azimuth
+  banks' A_DIN and A_ADDR, where the alignment holds the SRAM clocks back
+  against their launching registers (runs/cts_06_sram_clocks.rst).
+- The clock skew is wider than in 1.1 (1.172 against 0.607 ns at the slow
+  corner), and the worst clk_cfg to clk_core hold at the fast corner is
+  0.057 ns against 0.068 ns, so the top has 11 ps less for the skew
+  between the two clock pins (doc/integration.rst).
+- Four of the 30 mutants of sign-off's draw survive, as in 1.1
+  (doc/verification.rst, Known misses).
+- DRC and LVS treat the SRAMs as black boxes, and no density check ran.
+- The views have not been used in a top-level floorplan, and the models
+  have not been compared with flat timing of a top.
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt by ``make signoff`` in a clean checkout of its
+commit, with the locked limits copied in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit to build
+     - Runs
+     - State
+   * - 1.2
+     - ddff46f
+     - 63 (uninterrupted)
+     - Current release, signed off by its whole run; the release run waits
+       for the hold-buffer target
+   * - 1.1
+     - aa33bd4 (its flow and scripts equal those of 19da3a7)
+     - 51 (19da3a7), 53 (aa33bd4, uninterrupted, same final database)
+     - Superseded, signed off by ``signoff run --release``
+   * - 1.0
+     - b753954
+     - 39
+     - Superseded, not signed off
+
+main after ddff46f leaves the SRAM clock pins out of the alignment
+(082469b), so a block built from main is not release 1.2.
+
+Release 1.1
+-----------
+
+Release 1.1 was the hard block ``pmr`` on IHP SG13G2 as run 51
 built it, with its hand-off views, its constraints and its documents. The
 block is signed off. ``signoff run signoff/pmr.toml --release`` gave the
 following on run 51's block, with signoff/pending empty::
@@ -12,7 +213,7 @@ It meets 137.5 MHz at the slow corner with +0.145 ns of setup slack and
 holds at the fast corner with +0.045 ns.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +243,7 @@ power, clocks, resets, scan, budgets and latency that a top needs, from
 run 51's views.
 
 Run
----
+~~~
 
 Run 51 is ``make signoff NUM_CORES=7`` in a clean clone of commit cafdd88.
 Its make eco stopped at the first measurement, because scripts/eco_keep.py
@@ -81,7 +282,7 @@ and the final database equals run 50's byte for byte
        the GDS; each of the 12 corrupted copies of the self-test fails
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +337,7 @@ The power figure is an estimate on the workload's activity at the typical
 corner, and its SRAM part rests on the kit's Liberty views.
 
 Limits of this release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Four of the 30 mutants of sign-off's draw survive (26 caught, against a
   bar of 26). doc/verification.rst (Known misses) answers each one.
@@ -151,34 +352,6 @@ Limits of this release
   as black boxes in DRC and LVS.
 - The views have not been used in a top-level floorplan, and the models
   have not been compared with flat timing of a top.
-
-Rebuilding a release
---------------------
-
-Each release is rebuilt by ``make signoff`` in a clean checkout of its
-commit, with the locked limits copied in.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Commit to build
-     - Runs
-     - State
-   * - 1.1
-     - aa33bd4 (its flow and scripts equal those of 19da3a7)
-     - 51 (19da3a7), 53 (aa33bd4, uninterrupted, same final database)
-     - Current release, signed off
-   * - 1.0
-     - b753954
-     - 39
-     - Superseded, not signed off
-
-Release 1.2 is not made. The flow on main now builds the clock tree sized
-for power of doc/plan.rst, which has been judged at the tree stage and
-global route, and on one routed block without a whole sign-off run
-(runs/cts_05_power_tree.rst, runs/eco_03_estimate.rst). A block built by
-main is therefore not release 1.1; check out aa33bd4 to rebuild 1.1.
 
 Release 1.0
 -----------

@@ -65,3 +65,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 64,second ECO round of run 58 with resizing and pin swaps only,2092.32x1394.82,0.234,,0.050,,,,,eco_04_new_nets.rst,"as runs 60 and 61 with flow/eco.tcl of ddff46f: no repair_design, no buffering in the setup repair; 17 cells changed; estimate +0.322 ns"
 65,tree and global route trial: SRAM clocks not aligned,2092.32x1394.82,0.200,,,0,,,,cts_06_sram_clocks.rst,"run 59's 3_place.odb with PMR_CLOCK_ALIGN_SRAMS=0 (four threads); 401 alignment buffers (463); 667 hold buffers at the tree and 77 at global route (1,534 and 114); global-route repair met its 0.2 ns margin; wire 4.221 m"
 66,tree and global route trial: control of run 65,2092.32x1394.82,0.145,,,0,,,,cts_06_sram_clocks.rst,"run 59's 3_place.odb with the flow of ddff46f (four threads); equals run 59's tree stage (1,534 hold buffers) and global route (114; repair stopped at 0.145 ns); wire 4.266 m"
+63,whole run (make signoff) of ddff46f; release 1.2,2092.32x1394.82,0.177,0,0.049,0,0,1066065,60.6,signoff_05_release.rst,"clean clone, uninterrupted, 2 h 27 min on 7 threads; routed -0.676 ns as run 59; round 1 +0.002 hold -0.028, round 2 +0.177 hold +0.049 (kept), limits stage unchanged; SIGNOFF PASS pmr: 29 passed; scripts/signoff.sh 9 passed; power 52.05 mW, clock networks 14.14 mW; 1,669 hold buffers"

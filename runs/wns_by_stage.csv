@@ -52,3 +52,8 @@ run,stage,source,corner,wns_ns,tns_ns,note
 57,global route,global-route estimate after the repair,slow,0.089,,"clock buffers sized up after the tree's repair; 103 hold buffers added at global route"
 57,routed,sign-off (signoff run --only clocks slack electrical),slow,-1.137,,"before any ECO round; hold -0.011; clocks pass"
 58,eco 1,sign-off (signoff run --only slack),slow,-0.010,,"PMR_ECO_ESTIMATE=changed; the round's own estimate before routing +0.229; hold -0.037"
+63,global route,global-route estimate after the repair,slow,0.145,,"repair stopped short of its 0.2 ns margin on one endpoint; 1,534 hold buffers after the tree and 114 at global route"
+63,routed,sign-off (signoff run --only slack),slow,-0.676,-7.024,"before any ECO round; hold -0.022; equal to run 59"
+63,eco 1,sign-off (signoff run --only slack),slow,0.002,,"the round's own estimate before routing +0.320; hold -0.028"
+63,eco 2,sign-off (signoff run --only slack),slow,0.177,,"resizing and pin swaps only; the round's estimate +0.351; hold +0.049; kept"
+63,final,sign-off (signoff run --record),slow,0.177,,"SIGNOFF PASS; typical +1.381, fast +1.717; hold +0.049"

@@ -10,92 +10,76 @@ sends each scaled matrix as two 128-bit beats exactly 18 core cycles after
 the input beat that completes it. It is one flat hard block on IHP SG13G2 at
 137.5 MHz, with an AXI4-Lite control port on a 68.75 MHz clock.
 
-![Routed block, run 51](doc/images/pmr_routed.png)
+![Routed block, run 63](doc/images/pmr_routed.png)
 
-The picture shows the routed block of run 51, drawn from run 50's
-database, which equals it byte for byte (signal and clock wiring on
-Metal2 to Metal5, supply straps hidden): the front end in the west, the
-column of seven accumulator banks with their Metal5 buses in the channels,
-the ground table at the north edge, output scaling east of the column, and
-the scan, reset and clock pins on the south edge.
+The picture shows the routed block of run 63, release 1.2 (signal and
+clock wiring on Metal2 to Metal5, supply straps hidden): the front end in
+the west, the column of seven accumulator banks with their Metal5 buses
+in the channels, the ground table at the north edge, output scaling east
+of the column, and the scan, reset and clock pins on the south edge.
 
-**Status: release 1.1 is signed off and is the current release.**
-`signoff run signoff/pmr.toml --release` gave `SIGNOFF PASS pmr: 30
-passed; not applicable: frozen, rebuilt, levels, faults` on run 51's block
-(doc/release.rst). Setup is met at the slow corner with +0.145 ns and hold
-at the fast corner with +0.045 ns, with no slew, capacitance or fanout miss
-in either mode. Run 51 is `make signoff NUM_CORES=7` in a clean clone of
-commit cafdd88 that went on at 19da3a7 after a fault of scripts/eco_keep.py
-(runs/signoff_04_release.rst). Run 53, an uninterrupted `make signoff NUM_CORES=7` in a clean clone of
-aa33bd4, repeated it exactly: scripts/signoff.sh 8 passed, 0 failed,
-`SIGNOFF PASS pmr: 29 passed`, every sign-off figure equal to run 51's but
-the RTL simulation time, and the same final database byte for byte.
+**Status: release 1.2 is the current release, signed off by its whole
+run.** Run 63 is `make signoff NUM_CORES=7` in a clean clone of commit
+ddff46f, uninterrupted (2 h 27 min). Its sign-off run gave `SIGNOFF PASS
+pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+and scripts/signoff.sh `9 passed, 0 failed` (runs/signoff_05_release.rst,
+doc/release.rst). Setup is met at the slow corner with +0.177 ns and hold
+at the fast corner with +0.049 ns, both wider than 1.1's, with no slew,
+capacitance or fanout miss in either mode. The clock trees are sized for
+power (doc/plan.rst, Clock trees), and the block draws 52.05 mW on the
+workload against 67.7 mW in release 1.1, of which the clock networks take
+14.14 mW against 29.69 mW.
 
-**Release 1.2 is not made yet.** Its job is to recover clock power with
-every bar of 1.1 held. The flow on main builds a tree sized for power
-(doc/plan.rst, Clock trees): no delay chains or dummy loads, leaf buffers
-sized for 150 ps at the slow corner, branches aligned with sg13g2_buf_2
-(runs/power_01_clock_network.rst, runs/cts_05_power_tree.rst). Its first
-whole run, run 59 (`make signoff NUM_CORES=7` in a clean clone of 43a42f4,
-going on from make eco at 89253e6), passed every sign-off check but slack:
-`SIGNOFF FAIL pmr (not signed off): 28 passed; failed: slack`, with setup
-at -0.586 ns and hold at +0.047 ns. The block draws 52.05 mW on the
-workload and its clock networks 14.15 mW, against budgets of 60.0 and
-21.0 mW, and every other bar of 1.1 holds, DRC and LVS included.
+One target of this release is open: the block has 1,669 hold buffers,
+45 more than release 1.1, so signoff/pending lists it and the release run
+(`signoff run --release`) was not made. Leaving the SRAM clock pins out of
+the alignment cut the hold buffers before routing from 1,648 to 744 on the
+same placed block (runs/cts_06_sram_clocks.rst). main sets it since
+082469b, and run 67, a whole run of that commit, has no verdict yet.
 
-The setup miss came from the ECO's second round, whose repair_design
-inserted weak sg13g2_buf_1 buffers on nets that read as passing before
-routing (runs/eco_04_new_nets.rst). That round now only resizes and swaps
-pins, and new nets are estimated: on one second round of run 58's block
-sign-off read +0.234 ns and hold +0.050 ns after the reroute, where the
-flow of 43a42f4 read -0.911 ns. Run 63, a clean whole run of ddff46f
-with both changes, has no verdict yet, so release 1.1 stays current and
-signoff/pending lists the release and the hold buffers as open. The clock
-network budget is met in run 59, measured by scripts/signoff.sh.
+Release 1.1 (run 51, commit aa33bd4 to rebuild) stays buildable and was
+signed off by `signoff run --release`; run 53 repeated it exactly.
 
-| Figure | Release 1.1 (run 51 and 53) | Power tree, run 59 (whole run) | Budget |
+| Figure | Release 1.1 (run 51 and 53) | Release 1.2 (run 63) | Budget of 1.2 |
 |---|---|---|---|
-| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 14.15 mW | at most 21.0 mW |
+| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 14.14 mW | at most 21.0 mW |
 | Block on the workload (sign-off) | 67.7 mW | 52.05 mW | at most 60.0 mW |
-| Hold buffers (scripts/hold_buffers.tcl) | 1,624 (0.39 mW) | 1,669 (0.40 mW) | fewer |
-| Setup, hold | +0.145, +0.045 ns | -0.586, +0.047 ns | pass, no thinner |
-| Clock-pin slew at typical | 55.1 ps | 104.3 ps | 150 ps |
+| Hold buffers (scripts/hold_buffers.tcl) | 1,624 (0.39 mW) | 1,669 (0.40 mW) | fewer (open) |
+| Setup, hold | +0.145, +0.045 ns | +0.177, +0.049 ns | pass, no thinner |
+| Clock-pin slew at typical | 55.1 ps | 104.4 ps | 150 ps |
 
 ## Targets and results
 
-Run 51's figures come from scripts/signoff.sh at the end of its `make
-signoff` (runs/signoff_04_release.rst), those of run 39 from `make signoff`
-in a clean clone of b753954 (runs/signoff_03_closure.rst). Sign-off's
-figures are on its own extraction at three corners. runs/signoff.csv holds
-run 51's record.
+Run 63's figures come from scripts/signoff.sh at the end of its `make
+signoff` in a clean clone of ddff46f (runs/signoff_05_release.rst), run
+51's from the same script on release 1.1 (runs/signoff_04_release.rst).
+Sign-off's figures are on its own extraction at three corners.
+runs/signoff.csv holds run 63's record. Release 1.0 (run 39) is in
+doc/release.rst.
 
-| Target | Specification | Run 51 (release 1.1) | Run 39 (release 1.0) |
+| Target | Specification | Run 63 (release 1.2) | Run 51 (release 1.1) |
 |---|---|---|---|
-| Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0, RTL and final netlist |
-| Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | 18 |
-| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.145 ns at the slow corner, no endpoint misses (typical +1.377, fast +1.703) | -0.141 ns, 3 of 14,387 endpoints, TNS -0.28 ns |
-| Hold | met at every corner, both modes | +0.045 ns (fast), both modes | +0.051 ns (fast), both modes |
-| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.531 ns against 0.595, SRAM output 57.6 fF against 64 | 5 slew (SRAM A_ADDR) and 5 capacitance misses (SRAM A_DOUT, up to 69.2 fF against 64) |
-| Clock tree | fanout 8 | clk_core insertion 2.65 to 3.26 ns, skew 0.607 ns (slow, clock report on run 53's database); clock-pin slew 55.1 ps at typical | insertion 2.43 to 2.87 ns, skew 0.446 ns (slow); 265 copies |
-| Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops | 54,214 logic cells, 6,704 flip-flops; 73,097 placed |
-| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 62.9% routed | 54.2% at synthesis, 63.1% routed |
-| Routing | Metal2 to Metal5, clean | 3.25 m of wire, 446,742 vias, no open, short or rule violation, antennas clean | 3.20 m of wire, 438,752 vias, clean |
-| DRC | kit deck clean | clean (862 rules) | clean |
+| Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0 cycles per pixel |
+| Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | exactly 18 (spread 0) |
+| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.177 ns at the slow corner, no endpoint misses (typical +1.381, fast +1.717) | +0.145 ns (typical +1.377, fast +1.703) |
+| Hold | met at every corner, both modes | +0.049 ns (fast), both modes | +0.045 ns (fast), both modes |
+| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.536 ns against 0.595, SRAM output 50.0 fF against 64 | none; 0.531 ns, 57.6 fF |
+| Clock tree | fanout 8 | clk_core insertion 2.22 to 3.39 ns, skew 1.172 ns (slow); clock-pin slew 104.4 ps at typical | insertion 2.65 to 3.26 ns, skew 0.607 ns (slow, clock report on run 53's database); 55.1 ps |
+| Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops, 74,047 placed | 56,054 logic cells, 6,704 flip-flops |
+| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 60.6% routed | same core; 62.9% routed |
+| Routing | Metal2 to Metal5, clean | 3.19 m of wire, 444,204 vias, no open, short or rule violation, antennas clean | 3.25 m, 446,742 vias, clean |
+| DRC | kit deck clean | clean (862 rules) | clean (862 rules) |
 | LVS | clean | pass | pass |
-| Static IR drop | 2% per rail | 0.143% VDD (1.71 mV), 0.119% VSS | 0.188% VDD |
-| Power | estimate | 67.7 mW on the workload (clock network 29.7 mW, SRAMs 5.7 mW) | 70.7 mW on the workload (clock 32.9 mW) |
-| Scan | 8 chains within 10%, lockups, shift | 8 chains of 838; shift passes through all chains of the final netlist | 8 chains of 838, 5 lockup latches; shift passes |
+| Static IR drop | 2% per rail | 0.110% VDD (1.33 mV), 0.084% VSS | 0.143% VDD, 0.119% VSS |
+| Power | estimate | 52.05 mW on the workload (clock network 14.14 mW, SRAMs 5.70 mW) | 67.7 mW (clock 29.7 mW, SRAMs 5.7 mW) |
+| Scan | 8 chains within 10%, lockups, shift | 8 chains of 838; shift passes through all chains of the final netlist | same |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | 25 of 30 (open), 20 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | same |
 
-Before the limits stage, run 51's block read setup +0.143 ns, hold
-+0.046 ns and 2 slew and 2 capacitance misses at the slow corner (bank 4's
-A_ADDR[2] 0.641 ns, the ground table's A_DIN[31] 0.604 ns; 320.8 and
-320.5 fF against 300), as run 48's did. The SRAM figures of power rest on
-the kit's Liberty views, and the power figure is an estimate on the
-workload's activity at the typical corner.
+The SRAM figures of power rest on the kit's Liberty views, and the power
+figure is an estimate on the workload's activity at the typical corner.
 
-## Changes since release 1.1
+## Changes in release 1.2
 
 - Clock tree: the tree builder's delay chains and dummy loads are gone,
   leaf buffers are sized for their load, the alignment balances with
@@ -108,7 +92,7 @@ workload's activity at the typical corner.
 - scripts/clock_report.tcl reads the cell Liberty from the platform, as
   sign-off does (runs/clock_report_01_liberty.rst).
 - scripts/gate_copies.tcl adds each gate's enable slack before it was
-  copied (runs/clock_gate_copies_51.tsv).
+  copied (runs/clock_gate_copies_51.tsv, runs/clock_gate_copies_63.tsv).
 - flow/eco.tcl keeps sign-off's wires on every net but the new ones in the
   guide repair (PMR_ECO_ESTIMATE = changed): on one first round of the
   power tree the reroute gave back 0.239 ns of the estimate instead of
@@ -119,12 +103,31 @@ workload's activity at the typical corner.
   drive estimated nets instead of bare pin loads: the second round of run
   58's block ended at +0.255 ns instead of -0.911 ns
   (runs/eco_04_new_nets.rst).
+- The ECO's second round, which has no guide repair, runs no
+  repair_design and its setup repair neither buffers nor removes buffers.
+  In run 59 that round's repair buffers took setup from +0.002 to
+  -0.586 ns; on run 58's block the changed round read +0.234 ns
+  (runs/eco_04_new_nets.rst). The ECO's fanout count sets antenna diodes
+  aside, as sign-off does.
 - scripts/check_views.py also compares each SRAM cell of pmr.gds with the
   kit's GDS (XOR on every layer), each hand-off SDC with the project's SDC
   written back by OpenROAD on the block at the slow corner, and reads both
   timing models in Yosys, OpenROAD and OpenSTA with a test top.
 - doc/design_review.rst: C1 to C4, the power tree read against the
   requirements.
+
+## On main after release 1.2
+
+A block built from main is not release 1.2; check out ddff46f to rebuild
+it.
+
+- From 082469b on, the alignment leaves the SRAM clock pins out
+  (PMR_CLOCK_ALIGN_SRAMS = 0). From release 1.2's placed block, hold
+  buffers before routing fall from 1,648 to 744 and the global-route
+  repair meets its 0.2 ns margin (runs/cts_06_sram_clocks.rst).
+  doc/design_review.rst C5 to C9 read the change: the bank enables (A_MEN)
+  carry the SRAMs' lead. Run 67, a whole `make signoff` of 082469b, has no
+  verdict yet.
 
 ## What changed since run 39
 
@@ -182,15 +185,16 @@ scripts/signoff.sh:
 - scripts/check_topmetal2.py: no TopMetal2 or TopVia2 shape in the GDS;
 - `make handoff-views` and scripts/check_views.py: the hand-off views in
   build/handoff (GDS, abstract LEF, Liberty at the slow and fast corners,
-  netlists, SPEF, SDC), held to one another.
+  netlists, SPEF, SDC), held to one another, the SRAM cells XORed with the
+  kit's GDS, the SDCs against the project's, and the models read in
+  Yosys, OpenROAD and OpenSTA.
 
-Run 51 took 1 h 13 min on 7 threads from synthesis to the routed
-block's final report (detailed route done after 67 minutes), 57 and 41
-minutes for the two ECO rounds with their measurements, 33 minutes for the
-limits stage and 59 minutes for scripts/signoff.sh, whose sign-off run took
-41 minutes, most of it in the DRC decks. The release run beside it took 18
-minutes. A second whole run shared the machine at the same thread count
-for most of that time.
+Run 63 (release 1.2) took 2 h 27 min on 7 threads: 55 minutes from
+synthesis to the routed block, 30 and 18 minutes for the two ECO rounds
+with their measurements, one minute for the limits stage and 36 minutes
+for scripts/signoff.sh, whose sign-off run took 25 minutes, most of it in
+the DRC decks. A second whole run shared the machine at the same thread
+count for the first hour.
 
 ## Repository
 
