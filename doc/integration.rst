@@ -6,11 +6,11 @@ processor's top level. It sits between the azimuth focuser (west) and the
 downlink formatter (east), with its control port towards the north. This page
 gives what you need to place, power, clock and time it at the top.
 
-Release 1.1 is run 51's block, which is signed off (doc/release.rst). The
-views are built from its routed database by ``make signoff``, and
-scripts/check_views.py passed on them. Every figure below names the run it
-comes from, and those marked "run 19's database" or "run 39's database"
-have not been measured again since.
+Release 1.2 is run 63's block. It is signed off by its whole run, in which
+sign-off reported ``SIGNOFF PASS pmr: 29 passed`` and every later step of
+``make signoff`` passed (doc/release.rst). The views were built from its
+routed database in the same run, and scripts/check_views.py passed on them.
+Every figure below names the run it comes from.
 
 Views
 -----
@@ -61,14 +61,15 @@ from the clock pin of one register, the one nearest its clock's mean arrival
 (``-reference_pin``). The first lines of each file name the database that it
 was resolved for. These pins are inside the block, so the files serve flat
 timing of pmr.v with the SPEF, not the Liberty models. The slow corner is used
-because the port budgets are set against the period there. On run 39's
-database the hand-off files give the same constraints as sign-off's session at
-the slow corner (compared by ``write_sdc``). At the fast corner the clk_core
-register lies 3.2 ps before that corner's mean, so the clk_core ports' slacks
-differ by 3 ps from those of the project's SDC, while clk_cfg has the same
-register at both corners. scripts/check_views.py rejects an SDC that reads another file or
-calls the helper, and reads each one in OpenSTA on pmr_logic.v and the kit's
-slow Liberty.
+because the port budgets are set against the period there, and at that
+corner the hand-off files give the same constraints as the project's (see
+"What was checked"). At the fast corner the registers named in run 63's
+files lie 2.5 ps after (clk_core) and 1.8 ps before (clk_cfg) that corner's
+mean. Sign-off's fast-corner timing counts from registers nearer that mean,
+so the ports' slacks there differ by up to 2.5 ps from those of the
+project's SDC. scripts/check_views.py rejects an SDC that reads another
+file or calls the helper, and reads each one in OpenSTA on pmr_logic.v and
+the kit's slow Liberty.
 
 Each model is written in an OpenROAD session that loads only its own corner,
 because with several corners loaded the fast model gets the slow corner's
@@ -85,8 +86,10 @@ runs it: every port of the netlists is a pin of the LEF and of both models
 with the same direction and width, the LEF's size equals the GDS's, the
 supply pins are on TopMetal1 alone, and each model has setup and hold arcs
 for every registered input and a clock-to-output arc for every registered
-output. Its ``--self-test`` first checks corrupted copies of the views, and
-each must fail.
+output. It also compares the SRAM cells of the GDS with the kit's and the
+hand-off SDCs with the project's, and reads both models in Yosys, OpenROAD
+and OpenSTA, as described under "What was checked". Its ``--self-test``
+first checks corrupted copies of the views, and each must fail.
 
 The two SPEF files hold one extraction. The slow one states its capacitance
 unit as 1.12 pF and the fast one as 0.88 pF (``*C_UNIT``), so your reader must
@@ -97,7 +100,7 @@ Outline and pins
 
 The block is 2,111.52 x 1,417.50 um with its origin at the lower left
 corner. The pins are 0.20 x 0.72 um and lie on the die edge. Positions are
-pin centres from pmr.lef of run 51. The pin placer runs after global
+pin centres from pmr.lef of run 63. The pin placer runs after global
 placement, so positions along each edge move from run to run while edges
 and layers stay. Take the exact positions from the pmr.lef that comes with
 the views.
@@ -169,18 +172,20 @@ every strap and may drop at most the rest at the straps.
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (run 51)
+     - Block's own drop (run 63)
      - Left to the chip
    * - VDD
-     - 0.143% (1.71 mV)
-     - 1.857% (22.3 mV)
+     - 0.110% (1.33 mV)
+     - 1.890% (22.7 mV)
    * - VSS
-     - 0.119% (1.43 mV)
-     - 1.881% (22.6 mV)
+     - 0.084% (1.01 mV)
+     - 1.916% (23.0 mV)
 
-The block takes 67.7 mW on the workload at the typical corner (run 51,
-sign-off's power check), of which the clock networks take 29.7 mW and the
-SRAMs 5.7 mW. This is an estimate from the workload's activity. The SRAM figure rests on the kit's Liberty views.
+The block takes 52.0 mW on the workload at the typical corner (run 63,
+sign-off's power check), against 67.7 mW in release 1.1, because its clock
+networks are sized for power. The clock networks take 14.1 mW of it and the
+SRAMs 5.7 mW. This is an estimate from the workload's activity. The SRAM
+figure rests on the kit's Liberty views.
 
 Clocks
 ------
@@ -193,7 +198,7 @@ synchronizer. Both trees start at the clock pins on the south edge.
 The models contain no path between the two clocks, so the top must keep
 the skew between the two pins within what those paths allow. The clock
 report (scripts/clock_report.tcl, functional SDC, sign-off's parasitics)
-on run 51's block gives their worst slacks between register, latch and
+on run 63's block gives their worst slacks between register, latch and
 SRAM clock pins.
 
 .. list-table::
@@ -203,23 +208,21 @@ SRAM clock pins.
      - Setup, slow corner (ns)
      - Hold, fast corner (ns)
    * - clk_cfg to clk_core
-     - 1.319
-     - 0.068
+     - 2.406
+     - 0.057
    * - clk_core to clk_cfg
-     - 0.816
-     - 0.840
+     - 1.356
+     - 0.556
 
-clk_cfg may therefore reach its pin up to 0.81 ns after clk_core and at most
-0.068 ns before it. Sign-off reads the same worst clk_cfg to clk_core hold
-path at 0.068 ns. The report of the release run gave 0.038 ns, because it
-read a later revision of the cell Liberty than sign-off
-(runs/clock_report_01_liberty.rst); these figures are from the corrected
-report on the same block.
+clk_cfg may therefore reach its pin up to 0.556 ns after clk_core and at
+most 0.057 ns before it. Sign-off reads the same worst clk_cfg to clk_core
+hold path at 0.057 ns. It runs from the lockup latch of chain 3 to the scan
+input of the next flip-flop, which is timed in functional mode as well.
 
 Balance the top's registers on these ports against the block's insertion
 delay. The models give it as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, from an ideal edge at the pin and without derates.
-The clock report of run 51 gives it with the SDC's clock driver
+The clock report of run 63 gives it with the SDC's clock driver
 (sg13g2_buf_8) and the 5% derate, over every register, latch and SRAM clock
 pin.
 
@@ -228,24 +231,24 @@ pin.
 
    * - Clock
      - Corner
-     - Models, min to max (ns), run 51
-     - Clock report, min / mean / max (ns), run 51
+     - Models, min to max (ns), run 63
+     - Clock report, min / mean / max (ns), run 63
    * - clk_core
      - slow
-     - 2.36 to 2.99
-     - 2.651 / 2.834 / 3.258
+     - 1.96 to 3.16
+     - 2.220 / 2.580 / 3.392
    * - clk_core
      - fast
-     - 1.08 to 1.39
-     - 1.174 / 1.247 / 1.493
+     - 0.86 to 1.42
+     - 0.952 / 1.107 / 1.492
    * - clk_cfg
      - slow
-     - 0.98 to 1.21
-     - 1.168 / 1.239 / 1.368
+     - 1.08 to 1.41
+     - 1.304 / 1.406 / 1.555
    * - clk_cfg
      - fast
-     - 0.45 to 0.55
-     - 0.515 / 0.545 / 0.599
+     - 0.48 to 0.62
+     - 0.553 / 0.600 / 0.660
 
 The models' clock-to-output and setup and hold values already include the
 block's own tree. Time the block with propagated clocks once the top's tree
@@ -293,7 +296,7 @@ period for the route.
 In the models every registered input has setup and hold arcs and every
 registered output a clock-to-output arc to its clock. The chains are
 stitched by location, so which scan_in ports start on clk_cfg registers
-follows the placement. In release 1.1's models (run 51) the arcs of
+follows the placement. In release 1.2's models (run 63) the arcs of
 scan_in[1] to scan_in[4] are to clk_cfg and those of scan_in[0] and
 scan_in[5] to scan_in[7] to clk_core. The models of each release are the
 reference. The reset ports carry a setup arc only. scan_en and scan_mode,
@@ -330,10 +333,11 @@ Latency
 -------
 
 The first beat of every matrix leaves exactly 18 core cycles after the input
-beat that completes it (16 + P in general, see :doc:`interface`), in every
-run of the bench on the RTL and the final netlist of run 19, and in
-sign-off's bench runs of run 51 (18 to 18 cycles). The formatter
-can attach its annotations at that fixed offset.
+beat that completes it (16 + P in general, see :doc:`interface`). The bench
+fails on any other latency. Sign-off of run 63 measured 18 cycles in every
+bench run, the 11 tests on the RTL and the same tests on the final netlist
+from four initial register states each (44 runs). The formatter can attach
+its annotations at that fixed offset.
 
 Test
 ----
@@ -344,14 +348,14 @@ inactive inside the wrappers.
 
 The chains are stitched by placement (flow/scan_stitch.tcl): the 6,704
 flip-flops are split into eight columns of equal count, so chains hold 838
-flip-flops each (run 51). In each column the clk_cfg flip-flops come first
+flip-flops each (run 63). In each column the clk_cfg flip-flops come first
 and the clk_core ones after them. Where a chain passes from clk_cfg to
 clk_core a lockup latch (sg13g2_dllrq_1, open while clk_cfg is low) keeps
 half a cycle of hold and adds no shift cycle. Chains 1 to 4 have one
-(run 51). Both clocks must be driven from the same tester edge during shift. No chain
-ends on a reset synchronizer's first stage. The list of chains, cell by
-cell, is written with the layout (scan_chains.txt) and traced again in the
-final database by scripts/scan_chains.tcl.
+(run 63). Both clocks must be driven from the same tester edge during
+shift. No chain ends on a reset synchronizer's first stage. The list of
+chains, cell by cell, is written with the layout (scan_chains.txt) and
+traced again in the final database by scripts/scan_chains.tcl.
 
 In functional mode scan_out carries the Q of each chain's last flip-flop,
 which is datapath data without reset. Do not read it as a control signal.
@@ -360,13 +364,39 @@ Gate-level simulation shows it unknown after reset.
 What was checked
 ----------------
 
-The views of run 51 were built by ``make signoff`` and passed
-scripts/check_views.py, whose self-test saw each of its 12 corrupted
-copies fail. The checks below were made on run 19's database. In their GDS
-each SRAM cell, flattened, equals the kit's GDS on every
-layer (a KLayout XOR). The library cells that both SRAM macros use were
-merged from both macros' files, so they hold each shape twice, in the same
-place. OpenROAD and Yosys read both models without a warning, and a test top
-holding one instance was timed with each of them in OpenROAD. The views have
-not been used in a top-level floorplan, and the models have not been
-compared with flat timing of a top.
+The views of run 63 were built by ``make signoff`` and passed
+scripts/check_views.py, whose self-test saw each of its 16 corrupted copies
+fail. Besides the checks listed under "Views", it made the following
+comparisons on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Method
+     - Result, run 63
+   * - SRAM layout
+     - Each SRAM cell placed in pmr.gds, with all the cells below it, is
+       XORed in KLayout with the kit's GDS of its macro on every layer that
+       either side draws. Each layer is merged first.
+     - 2 cells, 44 layers (22 each), 0 XOR shapes
+   * - Constraints
+     - Each hand-off SDC and the project's SDC of the same mode are read
+       in OpenROAD on pmr.v with the kit's LEF and slow Liberty and
+       pmr_slow.spef, written back by ``write_sdc`` and compared line by
+       line.
+     - The same, 1,033 lines in functional mode and 1,034 in shift mode
+   * - Models
+     - Each model is read in Yosys with a test top that holds one pmr
+       instance, read alone in OpenROAD, and read in OpenSTA, which times
+       the test top with both clocks (10 and 20 ns) and 1 ns on every port.
+       Any warning or error fails.
+     - Both models read without a warning in all three tools, and OpenROAD
+       finds their one cell. OpenSTA meets setup and hold on both clocks
+       with at least 1.25 ns of slack (clk_cfg hold, fast model).
+
+The library cells that both SRAM macros use were merged from both macros'
+files, so they hold each shape twice, in the same place. Because the XOR
+merges each layer first, such shapes count once. The views have not been
+used in a top-level floorplan, and the models have not been compared with
+flat timing of a top.
