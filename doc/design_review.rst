@@ -1025,3 +1025,10 @@ corner on estimated wires) and the power budget (62 fewer sg13g2_buf_2 on
 clk_core, roughly 0.3 to 0.4 mW less by the typical Liberty tables), and
 found no fault there.
 
+Run 67, the whole run with the SRAMs left out, covered C5 to C8 at
+sign-off: its worst setup path at the slow corner lies inside lane 5's
+output scaling (+0.198 ns), so no bank enable binds, and its worst hold
+path at the fast corner (+0.051 ns) runs from bank 0's sum[13] into its
+SRAM (runs/signoff_06_release.rst). C6's report of the SRAM arrivals is
+not in the flow yet.
+

@@ -1,21 +1,19 @@
 Release 1.2
 ===========
 
-Release 1.2 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 63
+Release 1.2 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 67
 built it, with its hand-off views, its constraints and its documents. Its
-clock trees are sized for power, and it draws 52.05 mW on the workload
-against 67.7 mW in release 1.1. It meets 137.5 MHz at the slow corner with
-+0.177 ns of setup slack and holds at the fast corner with +0.049 ns, both
-wider than in 1.1. Function, latency, outline and pins are those of 1.1.
+clock trees are sized for power and its SRAM clocks lead their registers,
+so it draws 51.62 mW on the workload against 67.7 mW in release 1.1 and
+has 787 hold buffers against 1,624. Function, latency, outline and pins
+are those of 1.1. The block is signed off. ``signoff run signoff/pmr.toml
+--release`` gave the following on run 67's block, with signoff/pending
+empty::
 
-The block is signed off by its whole run: ``make signoff`` in a clean
-clone of ddff46f gave::
+   SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-   SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-and every step of scripts/signoff.sh passed. ``signoff run --release`` was
-not run, because signoff/pending lists one target of this release: the
-block has 1,669 hold buffers, against 1,624 in release 1.1.
+It meets 137.5 MHz at the slow corner with +0.198 ns of setup slack and
+holds at the fast corner with +0.051 ns, both wider than in 1.1.
 
 Contents
 --------
@@ -29,33 +27,44 @@ Contents
      - rtl/, design.json
    * - Constraints of the functional and scan-shift modes
      - constraints/
-   * - Flow settings and scripts, with the clock trees sized for power and
-       the ECO rounds of runs/eco_04_new_nets.rst
+   * - Flow settings and scripts, with the clock trees sized for power, the
+       SRAM clocks left out of the alignment and the ECO rounds of
+       runs/eco_04_new_nets.rst
      - flow/, Makefile, scripts/
    * - Hand-off views: GDS with the SRAMs merged, abstract LEF, Liberty at
        the slow and fast corners, the final netlist with and without
        physical-only cells, sign-off's SPEF at both corners, both SDCs
-     - build/handoff of run 63 (not committed), rebuilt by ``make signoff``
+     - build/handoff of run 67 (not committed), rebuilt by ``make signoff``
        or ``make handoff``
    * - Interface, plan, integration notes, verification, design review
      - doc/
    * - Run records, WNS by stage and the sign-off figures
      - runs/, runs/signoff.csv
 
+The integration notes (doc/integration.rst) give the pins, supplies, drop,
+power, clocks, resets, scan, budgets and latency that a top needs, from
+run 67's views.
+
 Run
 ---
 
-Run 63 is ``make signoff NUM_CORES=7`` in a clean clone of commit ddff46f,
-uninterrupted, 2 h 27 min (runs/signoff_05_release.rst). Up to the routed
-block it equals run 59, the first whole run of the power tree, byte for
-byte. Run 59 missed setup (-0.586 ns) after its second ECO round, and
-ddff46f changes that round to resize and swap pins only.
+Run 67 is ``make signoff NUM_CORES=7`` in a clean clone of commit 082469b,
+run without a stop (runs/signoff_06_release.rst). The release run was made
+on its block in a clean clone of 8620e45, which empties signoff/pending and
+otherwise changes only documents and records, beside scripts/signoff.sh.
+Run 63, a whole run of ddff46f with the SRAM clocks aligned, had passed the
+same sign-off with 1,669 hold buffers and was made release 1.2 at d7106c9
+without the release run; run 67 replaced it once it met the hold-buffer
+target (runs/signoff_05_release.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result, run 63
+     - Result, run 67
+   * - signoff run --release
+     - SIGNOFF PASS: 30 checks pass (9.5 minutes on 7 threads, 590 DRC
+       rules)
    * - signoff run --record (scripts/signoff.sh)
      - SIGNOFF PASS: 29 checks pass, with all 862 DRC rules; the figures
        are in runs/signoff.csv
@@ -66,16 +75,17 @@ ddff46f changes that round to resize and swap pins only.
    * - Four-state reset of the final netlist
      - pass
    * - Clock report at three corners and both modes
-     - pass; clk_core skew 1.172 ns at slow, 0.541 ns at fast
+     - pass at every corner and mode; clk_core registers 2.19 to 2.94 ns and
+       SRAMs 1.73 to 2.16 ns at slow
    * - Clock network power
-     - 14.14 mW, within the budget of 21.0 mW
+     - 13.80 mW, within the budget of 21.0 mW
    * - No TopMetal2 in the GDS
      - pass, and a TopMetal2 box in a test GDS fails
    * - Hand-off views held to one another
-     - pass; both SRAM cells equal to the kit's GDS (44 layers, no XOR
-       shape), both SDCs equal to the project's as OpenROAD writes them
-       back, both models read in Yosys, OpenROAD and OpenSTA; each of the
-       16 corrupted copies of the self-test fails
+     - pass; both SRAM cells equal to the kit's GDS, both SDCs equal to
+       the project's as OpenROAD writes them back, both models read in
+       Yosys, OpenROAD and OpenSTA; each of the 16 corrupted copies of the
+       self-test fails
 
 Figures
 -------
@@ -85,7 +95,7 @@ Figures
 
    * - Figure
      - Specification or budget
-     - Run 63
+     - Run 67
      - Release 1.1 (run 51)
    * - Throughput
      - 1 pixel every 2 core cycles
@@ -97,45 +107,45 @@ Figures
      - exactly 18
    * - Setup
      - 137.5 MHz at 1.08 V, 125 C
-     - +0.177 ns at the slow corner (typical +1.381, fast +1.717)
+     - +0.198 ns at the slow corner (typical +1.381, fast +1.717)
      - +0.145 ns
    * - Hold
      - met at every corner, both modes
-     - +0.049 ns at the fast corner
+     - +0.051 ns at the fast corner
      - +0.045 ns
    * - Electrical
      - Liberty limits
-     - no slew, capacitance or fanout miss; worst SRAM input slew 0.536 ns
-       against 0.595
-     - none; 0.531 ns
+     - no slew, capacitance or fanout miss; worst SRAM input slew 0.584 ns
+       against 0.595, SRAM output 62.5 fF against 64
+     - none; 0.531 ns, 57.6 fF
    * - Clock tree
      - fanout 8; clock-pin slew at most 150 ps at typical
-     - clk_core insertion 2.22 to 3.39 ns, skew 1.172 ns (slow);
-       104.4 ps
+     - clk_core insertion 2.19 to 2.94 ns at the registers, 1.73 to
+       2.16 ns at the SRAMs (slow); 103.3 ps
      - 2.65 to 3.26 ns, 0.607 ns; 55.1 ps
    * - Outline
      - 1.5:1, 54%
-     - core 2,092.32 x 1,394.82 um, 60.6% routed
+     - core 2,092.32 x 1,394.82 um, 60.1% routed
      - same core, 62.9% routed
    * - Routing
      - Metal2 to Metal5, clean
-     - 3.19 m of wire, 444,204 vias, clean
+     - 3.16 m of wire, 438,479 vias, clean
      - 3.25 m, 446,742 vias, clean
    * - Static IR drop
      - 2% per rail
-     - 0.110% VDD, 0.084% VSS
+     - 0.118% VDD, 0.081% VSS
      - 0.143% VDD, 0.119% VSS
    * - Power on the workload
      - at most 60.0 mW (estimate)
-     - 52.05 mW (clock networks 14.14 mW, SRAMs 5.70 mW)
+     - 51.62 mW (clock networks 13.80 mW, SRAMs 5.70 mW)
      - 67.7 mW (29.7 mW, 5.7 mW)
    * - Clock networks
      - at most 21.0 mW
-     - 14.14 mW
+     - 13.80 mW
      - 29.69 mW
    * - Hold buffers
      - fewer than in 1.1
-     - 1,669 (0.40 mW), open
+     - 787 (0.29 mW)
      - 1,624 (0.39 mW)
    * - Scan
      - 8 chains within 10%
@@ -156,16 +166,15 @@ corner, and their SRAM part rests on the kit's Liberty views.
 Limits of this release
 ----------------------
 
-- The hold-buffer target is missed by 45 buffers. Most sit on the azimuth
-  banks' A_DIN and A_ADDR, where the alignment holds the SRAM clocks back
-  against their launching registers (runs/cts_06_sram_clocks.rst).
-- The clock skew is wider than in 1.1 (1.172 against 0.607 ns at the slow
-  corner), and the worst clk_cfg to clk_core hold at the fast corner is
-  0.057 ns against 0.068 ns, so the top has 11 ps less for the skew
-  between the two clock pins (doc/integration.rst).
+- The SRAM pins sit close to their electrical limits at the slow corner:
+  bank 1's A_DIN[4] reads a slew of 0.584 ns against 0.595 ns and the
+  ground table's A_DOUT[11] 62.5 fF against 64 fF.
 - Four of the 30 mutants of sign-off's draw survive, as in 1.1
   (doc/verification.rst, Known misses).
-- DRC and LVS treat the SRAMs as black boxes, and no density check ran.
+- The release run left out the kit's extra DRC rules at this size (590
+  rules ran); the sign-off run of scripts/signoff.sh ran all 862 on the
+  same GDS. Neither checked density, and both treat the SRAMs as black
+  boxes in DRC and LVS.
 - The views have not been used in a top-level floorplan, and the models
   have not been compared with flat timing of a top.
 
@@ -183,21 +192,21 @@ commit, with the locked limits copied in.
      - Runs
      - State
    * - 1.2
-     - ddff46f
-     - 63 (uninterrupted)
-     - Current release, signed off by its whole run; the release run waits
-       for the hold-buffer target
+     - 082469b (the later commits change documents, records and
+       signoff/pending only)
+     - 67 (uninterrupted); release run at 8620e45
+     - Current release, signed off
    * - 1.1
      - aa33bd4 (its flow and scripts equal those of 19da3a7)
      - 51 (19da3a7), 53 (aa33bd4, uninterrupted, same final database)
-     - Superseded, signed off by ``signoff run --release``
+     - Superseded, signed off
    * - 1.0
      - b753954
      - 39
      - Superseded, not signed off
 
-main after ddff46f leaves the SRAM clock pins out of the alignment
-(082469b), so a block built from main is not release 1.2.
+Run 63 (ddff46f) passed sign-off with the SRAM clocks aligned and is not a
+release.
 
 Release 1.1
 -----------

@@ -67,9 +67,49 @@ flow of ddff46f as it stands and repeats run 59's tree stage exactly.
      - 0, 4.266 m
      - 0, 4.221 m
 
+Whole run 67
+------------
+
+Run 67 is ``make signoff NUM_CORES=7`` in a clean clone of 082469b, which
+sets PMR_CLOCK_ALIGN_SRAMS = 0, run without a stop. Its tree stage and
+global route repeat run 65 (667 and 77 hold buffers). It became release
+1.2 (runs/signoff_06_release.rst).
+
+.. list-table:: Sign-off at the slow corner (ns), against run 63 (SRAMs aligned)
+   :header-rows: 1
+
+   * - Step
+     - Run 63
+     - Run 67
+   * - Routed, setup / hold
+     - -0.676 / -0.022
+     - -0.779 / -0.053
+   * - First ECO round
+     - +0.002 / -0.028
+     - +0.192 / -0.018
+   * - Second ECO round (kept)
+     - +0.177 / +0.049
+     - +0.198 / +0.051
+   * - Hold buffers in the final block
+     - 1,669
+     - 787
+   * - Clock skew, port skew (sign-off, slow)
+     - 1.116, 0.773
+     - 0.716, 0.338
+   * - Clock networks, block (mW)
+     - 14.14, 52.05
+     - 13.80, 51.62
+
+The routed block starts further from closure (its worst paths are in lane
+5's output scaling, not at the SRAMs), but both ECO rounds end better. The
+bank enables did not bind: the worst setup path of the final block runs
+inside lane 5's output scaling (+0.198 ns). The SRAM pins sit closer to
+their electrical limits than in run 63: bank 1's A_DIN[4] reads a slew of
+0.584 ns against 0.595 ns, and the ground table's A_DOUT[11] 62.5 fF
+against 64 fF, both at the slow corner.
+
 Not checked
 -----------
 
-Neither run was routed. Detailed routing, the ECO rounds, sign-off's
-clocks check and the final hold-buffer count come from the next whole run
-with the setting. Port skew and the SRAMs' input setup were not measured.
+The SRAMs' arrival against the latest centre is still not reported by the
+alignment (doc/design_review.rst C6).

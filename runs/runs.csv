@@ -66,3 +66,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 65,tree and global route trial: SRAM clocks not aligned,2092.32x1394.82,0.200,,,0,,,,cts_06_sram_clocks.rst,"run 59's 3_place.odb with PMR_CLOCK_ALIGN_SRAMS=0 (four threads); 401 alignment buffers (463); 667 hold buffers at the tree and 77 at global route (1,534 and 114); global-route repair met its 0.2 ns margin; wire 4.221 m"
 66,tree and global route trial: control of run 65,2092.32x1394.82,0.145,,,0,,,,cts_06_sram_clocks.rst,"run 59's 3_place.odb with the flow of ddff46f (four threads); equals run 59's tree stage (1,534 hold buffers) and global route (114; repair stopped at 0.145 ns); wire 4.266 m"
 63,whole run (make signoff) of ddff46f; release 1.2,2092.32x1394.82,0.177,0,0.049,0,0,1066065,60.6,signoff_05_release.rst,"clean clone, uninterrupted, 2 h 27 min on 7 threads; routed -0.676 ns as run 59; round 1 +0.002 hold -0.028, round 2 +0.177 hold +0.049 (kept), limits stage unchanged; SIGNOFF PASS pmr: 29 passed; scripts/signoff.sh 9 passed; power 52.05 mW, clock networks 14.14 mW; 1,669 hold buffers"
+67,whole run (make signoff) of 082469b; release 1.2,2092.32x1394.82,0.198,0,0.051,0,0,1051341,60.1,signoff_06_release.rst,"SRAM clocks left out of the alignment; clean clone, uninterrupted, 2 h 13 min on 7 threads; routed -0.779 ns hold -0.053; round 1 +0.192 hold -0.018, round 2 +0.198 hold +0.051 (kept); SIGNOFF PASS pmr: 29 passed, scripts/signoff.sh 9 passed; signoff run --release PASS (30) at 8620e45; 51.62 mW, clock networks 13.80 mW; 787 hold buffers"

@@ -2,17 +2,17 @@ name,figure,value
 pmr,bench_cycles_per_pixel,2
 pmr,bench_latency_max_cycles,18
 pmr,bench_latency_min_cycles,18
-pmr,cell_area_um2,1.06607e+06
+pmr,cell_area_um2,1.05134e+06
 pmr,core_area_um2,2.91841e+06
 pmr,die_area_um2,2.99308e+06
 pmr,excepted_endpoints,14
 pmr,exceptions,7
-pmr,hold_slack_ns,0.049306
+pmr,hold_slack_ns,0.050841
 pmr,latency_spread_cycles,0
 pmr,max_delays_ns,7.2727
 pmr,period_ns,7.2727
-pmr,power_mw,52.0466
-pmr,setup_slack_ns,0.176816
+pmr,power_mw,51.6245
+pmr,setup_slack_ns,0.197633
 pmr,synth_cells,108838
 pmr,timed_endpoints,28952
-pmr,wire_length_um,3.19015e+06
+pmr,wire_length_um,3.16125e+06

@@ -1,5 +1,5 @@
-Whole sign-off for release 1.2 (run 63)
-=======================================
+Whole sign-off of run 63, first candidate for release 1.2
+========================================================
 
 Run 63 is ``make signoff NUM_CORES=7`` in a clean clone of commit ddff46f
 on this machine, started at 14:15 UTC and ended at 16:42 with exit 0,
@@ -8,8 +8,6 @@ without a stop (2 h 27 min). Its clock trees are sized for power
 branches), and its ECO rounds are those of runs/eco_04_new_nets.rst: the
 first estimates every net its repair adds, and the second only resizes
 and swaps pins.
-
-.. image:: ../doc/images/pmr_routed.png
 
 Stages
 ------
@@ -56,7 +54,10 @@ ended::
    SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with all 862 DRC rules, in 25 minutes. ``signoff run --release`` was not
-run, because signoff/pending lists the hold-buffer target of this release.
+run, because signoff/pending listed the hold-buffer target. Run 63 was
+made release 1.2 at d7106c9 with that target open. Run 67, with the SRAM
+clocks left out of the alignment, met the target an hour later, passed
+the release run and replaced it (runs/signoff_06_release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +150,8 @@ launching registers (runs/cts_06_sram_clocks.rst).
 What failed or went unchecked
 -----------------------------
 
-- The hold-buffer target (fewer than 1.1) is missed by 45 and stays in
-  signoff/pending, so the release run was not made.
+- The hold-buffer target (fewer than 1.1) is missed by 45, so the release
+  run was not made.
 - The clock skew and the spread of insertion are wider than in 1.1 (slow
   skew 1.172 against 0.607 ns), and the worst clk_cfg to clk_core hold at
   the fast corner is 0.057 ns (a scan lockup latch to a clk_core register)

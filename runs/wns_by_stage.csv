@@ -57,3 +57,8 @@ run,stage,source,corner,wns_ns,tns_ns,note
 63,eco 1,sign-off (signoff run --only slack),slow,0.002,,"the round's own estimate before routing +0.320; hold -0.028"
 63,eco 2,sign-off (signoff run --only slack),slow,0.177,,"resizing and pin swaps only; the round's estimate +0.351; hold +0.049; kept"
 63,final,sign-off (signoff run --record),slow,0.177,,"SIGNOFF PASS; typical +1.381, fast +1.717; hold +0.049"
+67,global route,global-route estimate after the repair,slow,0.200,,"repair met its 0.2 ns margin; 667 hold buffers after the tree and 77 at global route"
+67,routed,sign-off (signoff run --only slack),slow,-0.779,-6.196,"before any ECO round; hold -0.053"
+67,eco 1,sign-off (signoff run --only slack),slow,0.192,,"the round's own estimate before routing +0.205; hold -0.018"
+67,eco 2,sign-off (signoff run --only slack),slow,0.198,,"resizing and pin swaps only; the round's estimate +0.351; hold +0.051; kept"
+67,final,sign-off (signoff run --release),slow,0.198,,"SIGNOFF PASS; typical +1.381, fast +1.717; hold +0.051"

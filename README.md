@@ -10,68 +10,65 @@ sends each scaled matrix as two 128-bit beats exactly 18 core cycles after
 the input beat that completes it. It is one flat hard block on IHP SG13G2 at
 137.5 MHz, with an AXI4-Lite control port on a 68.75 MHz clock.
 
-![Routed block, run 63](doc/images/pmr_routed.png)
+![Routed block, run 67](doc/images/pmr_routed.png)
 
-The picture shows the routed block of run 63, release 1.2 (signal and
+The picture shows the routed block of run 67, release 1.2 (signal and
 clock wiring on Metal2 to Metal5, supply straps hidden): the front end in
 the west, the column of seven accumulator banks with their Metal5 buses
 in the channels, the ground table at the north edge, output scaling east
 of the column, and the scan, reset and clock pins on the south edge.
 
-**Status: release 1.2 is the current release, signed off by its whole
-run.** Run 63 is `make signoff NUM_CORES=7` in a clean clone of commit
-ddff46f, uninterrupted (2 h 27 min). Its sign-off run gave `SIGNOFF PASS
-pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-and scripts/signoff.sh `9 passed, 0 failed` (runs/signoff_05_release.rst,
-doc/release.rst). Setup is met at the slow corner with +0.177 ns and hold
-at the fast corner with +0.049 ns, both wider than 1.1's, with no slew,
-capacitance or fanout miss in either mode. The clock trees are sized for
-power (doc/plan.rst, Clock trees), and the block draws 52.05 mW on the
-workload against 67.7 mW in release 1.1, of which the clock networks take
-14.14 mW against 29.69 mW.
+**Status: release 1.2 is signed off and is the current release.**
+`signoff run signoff/pmr.toml --release` gave `SIGNOFF PASS pmr: 30
+passed; not applicable: frozen, rebuilt, levels, faults` on run 67's block
+with signoff/pending empty (doc/release.rst). Run 67 is `make signoff
+NUM_CORES=7` in a clean clone of commit 082469b, uninterrupted; its own
+sign-off run gave `SIGNOFF PASS pmr: 29 passed` and scripts/signoff.sh
+passed every step (runs/signoff_06_release.rst). Setup is met at the slow
+corner with +0.198 ns and hold at the fast corner with +0.051 ns, both
+wider than 1.1's, with no slew, capacitance or fanout miss in either mode.
+The clock trees are sized for power and the SRAM clocks lead their
+registers (doc/plan.rst, Clock trees). The block draws 51.62 mW on the
+workload against 67.7 mW in release 1.1, its clock networks 13.80 mW
+against 29.69 mW, and it has 787 hold buffers against 1,624.
 
-One target of this release is open: the block has 1,669 hold buffers,
-45 more than release 1.1, so signoff/pending lists it and the release run
-(`signoff run --release`) was not made. Leaving the SRAM clock pins out of
-the alignment cut the hold buffers before routing from 1,648 to 744 on the
-same placed block (runs/cts_06_sram_clocks.rst). main sets it since
-082469b, and run 67, a whole run of that commit, has no verdict yet.
+Run 63 (ddff46f, the SRAM clocks aligned) passed the same sign-off an
+hour earlier with 1,669 hold buffers and was release 1.2 until run 67 met
+the hold-buffer target (runs/signoff_05_release.rst). Release 1.1 (commit
+aa33bd4) stays buildable.
 
-Release 1.1 (run 51, commit aa33bd4 to rebuild) stays buildable and was
-signed off by `signoff run --release`; run 53 repeated it exactly.
-
-| Figure | Release 1.1 (run 51 and 53) | Release 1.2 (run 63) | Budget of 1.2 |
+| Figure | Release 1.1 (run 51 and 53) | Release 1.2 (run 67) | Budget of 1.2 |
 |---|---|---|---|
-| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 14.14 mW | at most 21.0 mW |
-| Block on the workload (sign-off) | 67.7 mW | 52.05 mW | at most 60.0 mW |
-| Hold buffers (scripts/hold_buffers.tcl) | 1,624 (0.39 mW) | 1,669 (0.40 mW) | fewer (open) |
-| Setup, hold | +0.145, +0.045 ns | +0.177, +0.049 ns | pass, no thinner |
-| Clock-pin slew at typical | 55.1 ps | 104.4 ps | 150 ps |
+| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 13.80 mW | at most 21.0 mW |
+| Block on the workload (sign-off) | 67.7 mW | 51.62 mW | at most 60.0 mW |
+| Hold buffers (scripts/hold_buffers.tcl) | 1,624 (0.39 mW) | 787 (0.29 mW) | fewer |
+| Setup, hold | +0.145, +0.045 ns | +0.198, +0.051 ns | pass, no thinner |
+| Clock-pin slew at typical | 55.1 ps | 103.3 ps | 150 ps |
 
 ## Targets and results
 
-Run 63's figures come from scripts/signoff.sh at the end of its `make
-signoff` in a clean clone of ddff46f (runs/signoff_05_release.rst), run
+Run 67's figures come from scripts/signoff.sh at the end of its `make
+signoff` in a clean clone of 082469b (runs/signoff_06_release.rst), run
 51's from the same script on release 1.1 (runs/signoff_04_release.rst).
 Sign-off's figures are on its own extraction at three corners.
-runs/signoff.csv holds run 63's record. Release 1.0 (run 39) is in
+runs/signoff.csv holds run 67's record. Release 1.0 (run 39) is in
 doc/release.rst.
 
-| Target | Specification | Run 63 (release 1.2) | Run 51 (release 1.1) |
+| Target | Specification | Run 67 (release 1.2) | Run 51 (release 1.1) |
 |---|---|---|---|
 | Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0 cycles per pixel |
 | Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | exactly 18 (spread 0) |
-| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.177 ns at the slow corner, no endpoint misses (typical +1.381, fast +1.717) | +0.145 ns (typical +1.377, fast +1.703) |
-| Hold | met at every corner, both modes | +0.049 ns (fast), both modes | +0.045 ns (fast), both modes |
-| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.536 ns against 0.595, SRAM output 50.0 fF against 64 | none; 0.531 ns, 57.6 fF |
-| Clock tree | fanout 8 | clk_core insertion 2.22 to 3.39 ns, skew 1.172 ns (slow); clock-pin slew 104.4 ps at typical | insertion 2.65 to 3.26 ns, skew 0.607 ns (slow, clock report on run 53's database); 55.1 ps |
-| Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops, 74,047 placed | 56,054 logic cells, 6,704 flip-flops |
-| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 60.6% routed | same core; 62.9% routed |
-| Routing | Metal2 to Metal5, clean | 3.19 m of wire, 444,204 vias, no open, short or rule violation, antennas clean | 3.25 m, 446,742 vias, clean |
+| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.198 ns at the slow corner, no endpoint misses (typical +1.381, fast +1.717) | +0.145 ns (typical +1.377, fast +1.703) |
+| Hold | met at every corner, both modes | +0.051 ns (fast), both modes | +0.045 ns (fast), both modes |
+| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.584 ns against 0.595, SRAM output 62.5 fF against 64 (slow) | none; 0.531 ns, 57.6 fF |
+| Clock tree | fanout 8 | clk_core insertion 2.19 to 2.94 ns at the registers and 1.73 to 2.16 ns at the SRAMs (slow, clock report); clock-pin slew 103.3 ps at typical | insertion 2.65 to 3.26 ns, skew 0.607 ns (slow, clock report on run 53's database); 55.1 ps |
+| Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops, 73,128 placed | 56,054 logic cells, 6,704 flip-flops |
+| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 60.1% routed | same core; 62.9% routed |
+| Routing | Metal2 to Metal5, clean | 3.16 m of wire, 438,479 vias, no open, short or rule violation, antennas clean | 3.25 m, 446,742 vias, clean |
 | DRC | kit deck clean | clean (862 rules) | clean (862 rules) |
 | LVS | clean | pass | pass |
-| Static IR drop | 2% per rail | 0.110% VDD (1.33 mV), 0.084% VSS | 0.143% VDD, 0.119% VSS |
-| Power | estimate | 52.05 mW on the workload (clock network 14.14 mW, SRAMs 5.70 mW) | 67.7 mW (clock 29.7 mW, SRAMs 5.7 mW) |
+| Static IR drop | 2% per rail | 0.118% VDD (1.41 mV), 0.081% VSS | 0.143% VDD, 0.119% VSS |
+| Power | estimate | 51.62 mW on the workload (clock network 13.80 mW, SRAMs 5.70 mW) | 67.7 mW (clock 29.7 mW, SRAMs 5.7 mW) |
 | Scan | 8 chains within 10%, lockups, shift | 8 chains of 838; shift passes through all chains of the final netlist | same |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | same |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | same |
@@ -113,21 +110,12 @@ figure is an estimate on the workload's activity at the typical corner.
   kit's GDS (XOR on every layer), each hand-off SDC with the project's SDC
   written back by OpenROAD on the block at the slow corner, and reads both
   timing models in Yosys, OpenROAD and OpenSTA with a test top.
+- The alignment leaves the SRAM clock pins out (PMR_CLOCK_ALIGN_SRAMS =
+  0), so the SRAMs' 0.38 ns A_DIN hold no longer needs delay cells on most
+  data bits: 787 hold buffers in run 67 against 1,669 in run 63
+  (runs/cts_06_sram_clocks.rst).
 - doc/design_review.rst: C1 to C4, the power tree read against the
-  requirements.
-
-## On main after release 1.2
-
-A block built from main is not release 1.2; check out ddff46f to rebuild
-it.
-
-- From 082469b on, the alignment leaves the SRAM clock pins out
-  (PMR_CLOCK_ALIGN_SRAMS = 0). From release 1.2's placed block, hold
-  buffers before routing fall from 1,648 to 744 and the global-route
-  repair meets its 0.2 ns margin (runs/cts_06_sram_clocks.rst).
-  doc/design_review.rst C5 to C9 read the change: the bank enables (A_MEN)
-  carry the SRAMs' lead. Run 67, a whole `make signoff` of 082469b, has no
-  verdict yet.
+  requirements, and C5 to C9, the SRAM clocks left out of the alignment.
 
 ## What changed since run 39
 
@@ -189,12 +177,12 @@ scripts/signoff.sh:
   kit's GDS, the SDCs against the project's, and the models read in
   Yosys, OpenROAD and OpenSTA.
 
-Run 63 (release 1.2) took 2 h 27 min on 7 threads: 55 minutes from
-synthesis to the routed block, 30 and 18 minutes for the two ECO rounds
-with their measurements, one minute for the limits stage and 36 minutes
-for scripts/signoff.sh, whose sign-off run took 25 minutes, most of it in
-the DRC decks. A second whole run shared the machine at the same thread
-count for the first hour.
+Run 67 (release 1.2) took 2 h 13 min on 7 threads: 45 minutes from
+synthesis to the routed block, 30 and 19 minutes for the two ECO rounds
+with their measurements, one minute for the limits stage and 33 minutes
+for scripts/signoff.sh, whose sign-off run took 24 minutes, most of it in
+the DRC decks. The release run beside it took 10 minutes. A second whole
+run shared the machine at the same thread count for the first hour.
 
 ## Repository
 
