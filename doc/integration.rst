@@ -6,10 +6,12 @@ processor's top level. It sits between the azimuth focuser (west) and the
 downlink formatter (east), with its control port towards the north. This page
 gives what you need to place, power, clock and time it at the top.
 
-Release 1.2 is run 63's block. It is signed off by its whole run, in which
-sign-off reported ``SIGNOFF PASS pmr: 29 passed`` and every later step of
-``make signoff`` passed (doc/release.rst). The views were built from its
-routed database in the same run, and scripts/check_views.py passed on them.
+Release 1.2 is the block of run 67, a whole ``make signoff`` in a clean
+clone. In that run sign-off reported ``SIGNOFF PASS pmr: 29 passed`` and
+every later step of ``make signoff`` passed. The block is signed off for
+release by ``signoff run --release``, which reported
+``SIGNOFF PASS pmr: 30 passed`` (:doc:`release`). The views were built from
+its routed database in run 67, and scripts/check_views.py passed on them.
 Every figure below names the run it comes from.
 
 Views
@@ -56,20 +58,21 @@ The project's own SDC files take the reference of every port budget from the
 installed sign-off helper (/opt/signoff/sdc.tcl), which is not part of the
 hand-off. flow/handoff_sdc.tcl applies each of them to the finished block at
 the slow corner, with sign-off's parasitics and the routed clock trees, and
-writes the helper's answer in place of each call. Every port delay then counts
-from the clock pin of one register, the one nearest its clock's mean arrival
-(``-reference_pin``). The first lines of each file name the database that it
-was resolved for. These pins are inside the block, so the files serve flat
-timing of pmr.v with the SPEF, not the Liberty models. The slow corner is used
-because the port budgets are set against the period there, and at that
-corner the hand-off files give the same constraints as the project's (see
-"What was checked"). At the fast corner the registers named in run 63's
-files lie 2.5 ps after (clk_core) and 1.8 ps before (clk_cfg) that corner's
-mean. Sign-off's fast-corner timing counts from registers nearer that mean,
-so the ports' slacks there differ by up to 2.5 ps from those of the
-project's SDC. scripts/check_views.py rejects an SDC that reads another
-file or calls the helper, and reads each one in OpenSTA on pmr_logic.v and
-the kit's slow Liberty.
+writes the helper's answer in place of each call. Every port delay then
+counts from the clock pin of one register or latch, the one nearest its
+clock's mean arrival (``-reference_pin``). In run 67's files the clk_cfg
+ports count from the gate of a scan lockup latch (scan_lockup_4_3/GATE_N).
+The first lines of each file name the database that it was resolved for.
+These pins are inside the block, so the files serve flat timing of pmr.v with
+the SPEF, not the Liberty models. The slow corner is used because the port
+budgets are set against the period there, and at that corner the hand-off
+files give the same constraints as the project's (see "What was checked"). At
+the fast corner the pins named in run 67's files lie 0.5 ps after (clk_core)
+and 7.6 ps before (clk_cfg) that corner's mean. Sign-off's fast-corner timing
+counts from registers nearer that mean, so the ports' slacks there differ by
+up to 8 ps from those of the project's SDC. scripts/check_views.py rejects an
+SDC that reads another file or calls the helper, and reads each one in
+OpenSTA on pmr_logic.v and the kit's slow Liberty.
 
 Each model is written in an OpenROAD session that loads only its own corner,
 because with several corners loaded the fast model gets the slow corner's
@@ -100,7 +103,7 @@ Outline and pins
 
 The block is 2,111.52 x 1,417.50 um with its origin at the lower left
 corner. The pins are 0.20 x 0.72 um and lie on the die edge. Positions are
-pin centres from pmr.lef of run 63. The pin placer runs after global
+pin centres from pmr.lef of run 67. The pin placer runs after global
 placement, so positions along each edge move from run to run while edges
 and layers stay. Take the exact positions from the pmr.lef that comes with
 the views.
@@ -172,18 +175,18 @@ every strap and may drop at most the rest at the straps.
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (run 63)
+     - Block's own drop (run 67)
      - Left to the chip
    * - VDD
-     - 0.110% (1.33 mV)
-     - 1.890% (22.7 mV)
+     - 0.118% (1.41 mV)
+     - 1.882% (22.6 mV)
    * - VSS
-     - 0.084% (1.01 mV)
-     - 1.916% (23.0 mV)
+     - 0.081% (0.98 mV)
+     - 1.919% (23.0 mV)
 
-The block takes 52.0 mW on the workload at the typical corner (run 63,
+The block takes 51.6 mW on the workload at the typical corner (run 67,
 sign-off's power check), against 67.7 mW in release 1.1, because its clock
-networks are sized for power. The clock networks take 14.1 mW of it and the
+networks are sized for power. The clock networks take 13.8 mW of it and the
 SRAMs 5.7 mW. This is an estimate from the workload's activity. The SRAM
 figure rests on the kit's Liberty views.
 
@@ -198,7 +201,7 @@ synchronizer. Both trees start at the clock pins on the south edge.
 The models contain no path between the two clocks, so the top must keep
 the skew between the two pins within what those paths allow. The clock
 report (scripts/clock_report.tcl, functional SDC, sign-off's parasitics)
-on run 63's block gives their worst slacks between register, latch and
+on run 67's block gives their worst slacks between register, latch and
 SRAM clock pins.
 
 .. list-table::
@@ -208,47 +211,60 @@ SRAM clock pins.
      - Setup, slow corner (ns)
      - Hold, fast corner (ns)
    * - clk_cfg to clk_core
-     - 2.406
-     - 0.057
+     - 2.404
+     - 0.053
    * - clk_core to clk_cfg
-     - 1.356
-     - 0.556
+     - 1.330
+     - 0.549
 
-clk_cfg may therefore reach its pin up to 0.556 ns after clk_core and at
-most 0.057 ns before it. Sign-off reads the same worst clk_cfg to clk_core
-hold path at 0.057 ns. It runs from the lockup latch of chain 3 to the scan
-input of the next flip-flop, which is timed in functional mode as well.
+clk_cfg may therefore reach its pin up to 0.549 ns after clk_core and at
+most 0.053 ns before it. Sign-off reads the same worst clk_cfg to clk_core
+hold path at 0.053 ns. It runs from the shift setting of the control
+registers (u_regs.cfg_shift[0]) to the register of lane 4 that takes it
+(u_back.gen_lane[4].u_scale.shift[0]).
 
 Balance the top's registers on these ports against the block's insertion
 delay. The models give it as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, from an ideal edge at the pin and without derates.
-The clock report of run 63 gives it with the SDC's clock driver
-(sg13g2_buf_8) and the 5% derate, over every register, latch and SRAM clock
-pin.
+The clock report of run 67 gives it with the SDC's clock driver
+(sg13g2_buf_8) and the 5% derate. The tree leaves the eight SRAM clock pins
+(A_CLK) out of its branch alignment, so they are reached ahead of their
+registers (:doc:`plan`, "Clock trees"). The report counts them with the
+registers, so the table gives the two apart. Both were taken from the arrival
+at each clock pin that the report writes for the functional mode
+(build/clock_report/clock_pins_*_func.tsv), and together they give the
+report's own figures (clk_core 1.734 / 2.569 / 2.937 ns at the slow corner
+and 0.760 / 1.102 / 1.349 ns at the fast corner). The models' minimum for
+clk_core is set by the SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Models, min to max (ns), run 63
-     - Clock report, min / mean / max (ns), run 63
+     - Models, min to max (ns), run 67
+     - Clock report, registers and latches, min / mean / max (ns), run 67
+     - Clock report, SRAM clock pins, min to max (ns), run 67
    * - clk_core
      - slow
-     - 1.96 to 3.16
-     - 2.220 / 2.580 / 3.392
+     - 1.53 to 2.73
+     - 2.185 / 2.570 / 2.937
+     - 1.734 to 2.157
    * - clk_core
      - fast
-     - 0.86 to 1.42
-     - 0.952 / 1.107 / 1.492
+     - 0.69 to 1.27
+     - 0.941 / 1.103 / 1.349
+     - 0.760 to 1.024
    * - clk_cfg
      - slow
-     - 1.08 to 1.41
-     - 1.304 / 1.406 / 1.555
+     - 1.08 to 1.40
+     - 1.309 / 1.421 / 1.549
+     - none
    * - clk_cfg
      - fast
-     - 0.48 to 0.62
-     - 0.553 / 0.600 / 0.660
+     - 0.48 to 0.61
+     - 0.554 / 0.604 / 0.658
+     - none
 
 The models' clock-to-output and setup and hold values already include the
 block's own tree. Time the block with propagated clocks once the top's tree
@@ -296,7 +312,7 @@ period for the route.
 In the models every registered input has setup and hold arcs and every
 registered output a clock-to-output arc to its clock. The chains are
 stitched by location, so which scan_in ports start on clk_cfg registers
-follows the placement. In release 1.2's models (run 63) the arcs of
+follows the placement. In release 1.2's models (run 67) the arcs of
 scan_in[1] to scan_in[4] are to clk_cfg and those of scan_in[0] and
 scan_in[5] to scan_in[7] to clk_core. The models of each release are the
 reference. The reset ports carry a setup arc only. scan_en and scan_mode,
@@ -334,7 +350,7 @@ Latency
 
 The first beat of every matrix leaves exactly 18 core cycles after the input
 beat that completes it (16 + P in general, see :doc:`interface`). The bench
-fails on any other latency. Sign-off of run 63 measured 18 cycles in every
+fails on any other latency. Sign-off of run 67 measured 18 cycles in every
 bench run, the 11 tests on the RTL and the same tests on the final netlist
 from four initial register states each (44 runs). The formatter can attach
 its annotations at that fixed offset.
@@ -348,11 +364,11 @@ inactive inside the wrappers.
 
 The chains are stitched by placement (flow/scan_stitch.tcl): the 6,704
 flip-flops are split into eight columns of equal count, so chains hold 838
-flip-flops each (run 63). In each column the clk_cfg flip-flops come first
+flip-flops each (run 67). In each column the clk_cfg flip-flops come first
 and the clk_core ones after them. Where a chain passes from clk_cfg to
 clk_core a lockup latch (sg13g2_dllrq_1, open while clk_cfg is low) keeps
 half a cycle of hold and adds no shift cycle. Chains 1 to 4 have one
-(run 63). Both clocks must be driven from the same tester edge during
+(run 67). Both clocks must be driven from the same tester edge during
 shift. No chain ends on a reset synchronizer's first stage. The list of
 chains, cell by cell, is written with the layout (scan_chains.txt) and
 traced again in the final database by scripts/scan_chains.tcl.
@@ -364,7 +380,7 @@ Gate-level simulation shows it unknown after reset.
 What was checked
 ----------------
 
-The views of run 63 were built by ``make signoff`` and passed
+The views of run 67 were built by ``make signoff`` and passed
 scripts/check_views.py, whose self-test saw each of its 16 corrupted copies
 fail. Besides the checks listed under "Views", it made the following
 comparisons on them.
@@ -374,7 +390,7 @@ comparisons on them.
 
    * - Check
      - Method
-     - Result, run 63
+     - Result, run 67
    * - SRAM layout
      - Each SRAM cell placed in pmr.gds, with all the cells below it, is
        XORed in KLayout with the kit's GDS of its macro on every layer that
@@ -393,7 +409,7 @@ comparisons on them.
        Any warning or error fails.
      - Both models read without a warning in all three tools, and OpenROAD
        finds their one cell. OpenSTA meets setup and hold on both clocks
-       with at least 1.25 ns of slack (clk_cfg hold, fast model).
+       with at least 1.23 ns of slack (clk_cfg hold, fast model).
 
 The library cells that both SRAM macros use were merged from both macros'
 files, so they hold each shape twice, in the same place. Because the XOR
