@@ -76,7 +76,7 @@ the release run and replaced it (runs/signoff_06_release.rst).
      - none
    * - Clock-pin slew at typical, clock skew, port skew
      - 104.4 ps, 1.116 ns, 0.773 ns
-     - 55.1 ps, 0.604 ns
+     - 55.1 ps, 0.578 ns, 0.403 ns (run 53, the same block)
    * - Wire, vias
      - 3.1901 m, 444,204
      - 3.2486 m, 446,742

@@ -78,7 +78,7 @@ this size)::
      - none
    * - Clock-pin slew at typical, clock skew, port skew
      - 103.3 ps, 0.716 ns, 0.338 ns
-     - 55.1 ps, 0.604 ns, not recorded
+     - 55.1 ps, 0.578 ns, 0.403 ns (run 53, the same block)
    * - Wire, vias
      - 3.1613 m, 438,479
      - 3.2486 m, 446,742
