@@ -216,9 +216,9 @@ written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
 and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching and its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
-an empty HOME and CI_CORES=8 took 17 minutes in a clean clone of commit
-a8ed218 (7 passed, 0 failed); with CI_CORES=2, beside a sign-off run and
-two trial runs, it took 20 minutes on commit 8e416d7.
+an empty HOME took 11 minutes with CI_CORES=8 in a clean clone of commit
+d7106c9 beside a whole run, and 10 minutes with CI_CORES=12 on dc5cdc6
+(7 passed, 0 failed each).
 
 | Command | Result |
 |---|---|
