@@ -10,7 +10,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
+.PHONY: eco-src ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 handoff handoff-views signoff clean
 
 # Synthesis, with the cell count and the outline it needs
@@ -165,6 +165,24 @@ handoff: handoff-views
 # before it failed, and the target fails if any did.
 signoff: eco-limits
 	bash scripts/signoff.sh
+
+# Release 1.3 ECO sources: the frozen RTL, model and testbench copied to
+# build/eco/src with eco/*.patch applied. The copy is replaced only when its
+# content changes, so later stages keep their dates.
+ECO_SRC := build/eco/src
+
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl model tb $(ECO_SRC).new/
+	for part in rtl model tb; do \
+	  [ ! -s eco/$$part.patch ] || patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < eco/$$part.patch || exit 1; \
+	done
+	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
+	  rm -rf $(ECO_SRC).new; \
+	else \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
+	fi
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

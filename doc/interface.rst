@@ -8,6 +8,12 @@ and sends each averaged matrix as two 128-bit beats. This page states what you
 see at the ports and in the registers. It is the reference for the testbench
 and for the reference model in ``model/``.
 
+It describes release 1.3 (ID 0x504D5202), which adds output saturation
+reporting: STATUS.SAT and SAT_COUNT (see `Output saturation`_). Release 1.2
+(ID 0x504D5201) lacks both: there STATUS bit 4 reads zero and ignores writes,
+and 0x028 is unmapped (reads return zero with SLVERR, writes complete with
+SLVERR). Everything else is the same in both releases.
+
 In this page a *core cycle* is one period of clk_core and an *edge* is a rising
 edge of clk_core. The clk_cfg clock runs at half that rate and every clk_cfg
 rising edge coincides with a clk_core rising edge.
@@ -321,6 +327,22 @@ to give ``p``. For ``SHIFT = 0`` the result is ``p``. Otherwise it is
 with ties away from zero. The result is saturated to the 16-bit range
 -32768 to 32767.
 
+Output saturation
+~~~~~~~~~~~~~~~~~
+
+A component *saturates* when its scaled value, after rounding and before the
+saturation above, lies outside -32768 to 32767: 32767 and -32768 do not
+saturate, 32768 and -32769 do. A value can saturate only by rounding (p =
+65535 with SHIFT = 1 gives 32768), and a value whose floor lies outside the
+range can be brought inside by rounding (p = -131073 with SHIFT = 2 gives
+-32768, which does not saturate). With GAIN = 0 nothing saturates.
+
+A matrix *saturates* when at least one of its 16 components does. When a
+saturated matrix is sent, STATUS.SAT is set and SAT_COUNT counts one, both at
+the edge at which beat 1 of that matrix is on m_axis. Filler matrices never
+count. A matrix that a reset stops before its beat 1 is on m_axis does not
+count.
+
 Output beats
 ~~~~~~~~~~~~
 
@@ -425,8 +447,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x504D5201
-     - Block identifier and version
+     - 0x504D5202
+     - Block identifier and version (release 1.3; 0x504D5201 in 1.2)
    * - 0x004
      - CTRL
      - RW
@@ -436,7 +458,8 @@ Register map
      - STATUS
      - RO, W1C
      - 0x1
-     - [0] IDLE (RO); [1] DROP, [2] ORDER, [3] SHORT (write 1 to clear)
+     - [0] IDLE (RO); [1] DROP, [2] ORDER, [3] SHORT, [4] SAT (write 1
+       to clear)
    * - 0x00C
      - DROP_COUNT
      - RO, write clears
@@ -472,16 +495,22 @@ Register map
      - RO
      - see field
      - [3:0] NUM_UNITS; [15:8] L
+   * - 0x028
+     - SAT_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] saturated matrices sent, saturating at 65535; any write clears
+       it (1.3 only)
    * - 0x400 + 4 g
      - TABLE[g]
      - RW
      - not reset
      - entry g of the ground table, g = 0 to 255
 
-Unused bits read as zero, and writes to CTRL, STATUS and DROP_COUNT ignore
-them. Address bits [1:0] are ignored. A CTRL write with ABORT set clears
-ENABLE, whatever bit 0 holds. Writes to CTRL, STATUS and DROP_COUNT are accepted at
-any time.
+Unused bits read as zero, and writes to CTRL, STATUS, DROP_COUNT and
+SAT_COUNT ignore them. Address bits [1:0] are ignored. A CTRL write with ABORT
+set clears ENABLE, whatever bit 0 holds. Writes to CTRL, STATUS, DROP_COUNT
+and SAT_COUNT are accepted at any time.
 
 Writes to RANGE_LOOKS, AZIMUTH_LOOKS, TILE_LENGTH, GAIN, SHIFT and the table
 are accepted only while ENABLE is clear and STATUS.IDLE is high, and only with
@@ -499,10 +528,10 @@ order of acceptance.
 Status flags
 ~~~~~~~~~~~~
 
-DROP, ORDER, SHORT and DROP_COUNT live in the core domain. Each STATUS or
-DROP_COUNT write becomes a single clear pulse in the core domain. When a clear
-and an event meet in one core cycle, the event wins: the flag stays set, and
-DROP_COUNT becomes 1.
+DROP, ORDER, SHORT, SAT, DROP_COUNT and SAT_COUNT live in the core domain.
+Each STATUS, DROP_COUNT or SAT_COUNT write becomes a single clear pulse in the
+core domain. When a clear and an event meet in one core cycle, the event
+wins: the flag stays set, and the count becomes 1.
 
 Resets
 ------
@@ -521,7 +550,7 @@ reset clears the ground table or the accumulator banks.
      - Registers to their reset values (ENABLE clear), control port idle with
        any pending response lost, and the core domain reset as by rst_core_n.
    * - rst_core_n alone
-     - Datapath, sequencer, status flags and DROP_COUNT reset. Registers,
+     - Datapath, sequencer, status flags, DROP_COUNT and SAT_COUNT reset. Registers,
        ENABLE and the table are kept. If ENABLE is set, the core restarts in
        SYNC when the reset ends.
 

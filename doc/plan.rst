@@ -509,3 +509,52 @@ hot spot. The Metal1 rails then drop about 0.16 mV between TopMetal1
 straps, the via stacks about 0.04 mV and the bank straps about 0.16 mV, so
 the block's own drop is well under 1 mV of the 24 mV allowed per rail.
 These are hand estimates in flow/pdn.tcl; the drop has not been measured.
+
+Release 1.3: output saturation
+------------------------------
+
+Release 1.3 adds STATUS.SAT and SAT_COUNT (:doc:`interface`, Output
+saturation). Release 1.2 is frozen, so the change is made as an ECO on its
+routed database, and the RTL, model and testbench changes are kept as
+patches in ``eco/`` that make applies to a copy in ``build/eco/``. Release
+1.2 lacks both registers, and its ID reads 0x504D5201.
+
+Each scaling lane flags its component as saturated from the registers of its
+round stage. Inside the range the only case is 32767 rounded up, which the
+lane's existing overflow term detects. Outside the range every value
+saturates except -32769 rounded up to -32768, so the lane gains one register
+behind its round gate, ``upper_ones``, which holds whether bits 35 to 16 of
+the shifted product are all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - New registers
+   * - pmr_scale (8 lanes)
+     - ``saturated`` output, ``upper_ones``
+     - 8
+   * - pmr_back
+     - Beat 1 of a matrix follows beat 0 on the next edge, so beat 0's flag
+       is held one cycle and the matrix is reported with beat 1 as a
+       one-cycle ``saturation`` event
+     - 4
+   * - pmr_status
+     - SAT flag (set wins), SAT_COUNT behind its own clock gate, two more
+       strobe edge detectors
+     - 21
+   * - pmr_regs
+     - Address 0x028, STATUS bit 4, two clear strobes, ID 0x504D5202
+     - 2
+
+The event register is loaded at the edge that puts beat 1 into the output
+registers, and the flag and count change one edge later, which is the edge
+at which beat 1 is on m_axis. A filler never passes the lanes, so it never
+counts. A clear strobe from clk_cfg takes two core cycles to reach the flag,
+exactly as for DROP, so a clear and an event can meet in any core cycle of
+the write and the event wins.
+
+The ECO adds 35 scan flip-flops and one clock gate. They are stitched into
+the chain of the nearest register of the same clock, so no chain gains a
+lockup latch, and the chains stay within 10% of one another.
