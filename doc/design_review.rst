@@ -1032,3 +1032,201 @@ path at the fast corner (+0.051 ns) runs from bank 0's sum[13] into its
 SRAM (runs/signoff_06_release.rst). C6's report of the SRAM arrivals is
 not in the flow yet.
 
+Release 1.3: output saturation
+------------------------------
+
+The change that release 1.3 makes as an ECO (STATUS.SAT, SAT_COUNT and ID
+0x504D5202, :doc:`interface`) was read against the requirements and
+:doc:`interface` before its patch was written, working the concrete cases
+below cycle by cycle. The fixes to the documents are in :doc:`interface`
+(Output saturation, Status flags, Scan) and :doc:`plan` (Release 1.3).
+The covering tests are cases of the bench run ``saturation``, named by what
+they test: ``sat_components`` (each component alone at the output limits),
+``sat_rounding`` (rounding across a limit and back, GAIN 0), ``sat_clear``
+(clears against a saturated matrix), ``sat_count`` (counting to 65535) and
+``sat_filler`` (filler after a short last line). ``sat_reset_core`` and
+``sat_reset_cfg`` are the saturating-traffic cases of the runs
+``reset_core`` and ``reset_cfg``, and ``regs`` was extended too
+(:doc:`verification`). The review's figure of 35 new registers became 44
+when the lane flags were registered for timing (:doc:`plan`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The interface says that the event wins when a clear and an event
+       meet in one core cycle, but it does not say at which edge a write's
+       clear acts, so a bench cannot tell which event meets it. By the
+       plan, a STATUS or SAT_COUNT write whose handshake is at clk_cfg edge
+       w loads its strobe at w, and the clear reaches the flag and the
+       count two core cycles later, at w + 2. A saturated matrix whose beat
+       1 is on m_axis at w or w + 1 is then cleared (SAT 0, SAT_COUNT 0).
+       One at w + 2 meets the clear (SAT 1, SAT_COUNT 1), and one at w + 3
+       counts after it. The clear always acts on a clk_cfg edge, so it can
+       meet an event on that parity only. The plan's sentence that a clear
+       and an event can meet in any core cycle of the write and the event
+       wins is wrong for the event at w + 1, which is erased although it
+       comes after the handshake. DROP, ORDER and SHORT share the gap, and
+       for them the interface does not give the edge at which the event is
+       set either.
+     - serious
+     - State in Status flags, with the offset taken from the RTL, that a
+       write whose handshake is at edge w clears at edge w + 2, that an
+       event at w + 2 or later is kept and that an event at w + 1 or
+       earlier is cleared. Give the edge at which DROP, ORDER and SHORT are
+       set, counted from the beat that causes them. Correct the plan's
+       sentence to the same timing. No change to the design is needed.
+     - ``sat_clear``: STATUS writes with bit 4 and SAT_COUNT writes with
+       beat 1 of a saturated matrix on m_axis at each edge from w - 1 to
+       w + 3
+   * - S2
+     - The interface does not say which edge's value a register read
+       returns. A SAT_COUNT read whose address handshake is at clk_cfg edge
+       a, with beat 1 of a saturated matrix on m_axis at a - 1 or at a, can
+       return N or N + 1, and nothing in the documents decides which. The
+       same holds for STATUS and DROP_COUNT, and for a read accepted in the
+       one clk_cfg cycle after the core's reset asserts. That read
+       completes normally, but it may return the count from before the
+       reset or zero.
+     - minor
+     - State, with the offset taken from the RTL, that a read accepted at
+       edge a returns the flags and counts as they stand after edge a - 1,
+       and say what the read in the cycle after the core reset asserts
+       returns. Otherwise state a window of edges in which an event or a
+       reset may or may not be seen, and have the model refuse events
+       there. No change to the design is needed.
+     - ``sat_clear`` and ``sat_count`` with reads around events from a - 2
+       to a + 1, and ``sat_reset_core`` with a read accepted in the cycle
+       after the core reset asserts
+   * - S3
+     - Status flags says that when a clear and an event meet, "the flag
+       stays set, and the count becomes 1". Now that there are two counts
+       and STATUS also clears SAT, this can be read as a STATUS write with
+       bit 4 that meets a saturated matrix setting SAT_COUNT to 1, or as a
+       SAT_COUNT write clearing SAT. The register map also says that any
+       write clears SAT_COUNT, while a write with partial strobes has no
+       effect.
+     - minor
+     - Say which clear acts on what. A STATUS write clears the flags whose
+       bits it sets, a DROP_COUNT write clears DROP_COUNT and a SAT_COUNT
+       write clears SAT_COUNT, and no write touches anything else. When a
+       clear meets an event of what it clears, a flag stays set and a count
+       becomes 1. In the register map, write "any write with all byte
+       strobes set clears it" for both counts.
+     - ``sat_clear``: a STATUS write with bit 4 meeting a saturated matrix
+       with SAT_COUNT at 5, and a SAT_COUNT write with SAT set. ``regs``:
+       partial strobes at 0x028
+   * - S4
+     - The plan says that a filler never counts because it never passes the
+       lanes. That does not follow. The round stage is behind a clock gate,
+       so after a saturated matrix its registers keep that matrix's beat 1
+       components, and the lanes keep flagging them until the next column
+       fires. When the TLAST beat of a short last line also completes its
+       last fired column at edge n, that matrix's beats are on m_axis at
+       n + L and n + L + 1 and the filler's at n + L + 2 and n + L + 3. If
+       the event is qualified by the output's beat count or by
+       m_axis_tvalid, the filler counts as a second saturated matrix.
+     - minor
+     - State in the plan that the saturation event is qualified by the
+       matrix valid that travels with the column from fire through the
+       lanes, and never by the output beat or the filler path.
+     - ``sat_filler``: a saturated last matrix followed by the filler back
+       to back (TLAST on the completing beat) and some cycles later, with
+       SAT_COUNT read after each group
+   * - S5
+     - The plan puts SAT_COUNT behind a clock gate of its own but does not
+       give the gate's enable. Every register takes its reset through its
+       data input, so a gated register is reset only while its gate is
+       open. If the enable is the event or the clear alone, rst_core_n in
+       mid-traffic with SAT_COUNT at 5 and no event or clear during the
+       reset leaves the count at 5, and the first read after the reset
+       returns 5 instead of 0. rst_cfg_n fails in the same way.
+     - minor
+     - Give the enable in the plan as the saturation event, the SAT_COUNT
+       clear pulse or the synchronized core reset, with scan_en on the
+       gate's test enable as on every other gate.
+     - ``sat_reset_core`` and ``sat_reset_cfg``: a nonzero count before the
+       reset, no event during it, and a SAT_COUNT read in the first cycle
+       after it ends
+   * - S6
+     - ``sat_components`` is planned with each of the 16 components
+       saturating alone at both signs. Components 0 to 3 are sums of
+       squares and GAIN is unsigned, so they are never negative and never
+       reach -32769. At one azimuth look the magnitude of an off-diagonal
+       component never exceeds the larger of its two diagonal components,
+       because the interpolated 2x2 matrix is positive semidefinite and
+       both roundings keep that order. At one look an off-diagonal
+       component therefore saturates only together with a diagonal one.
+       From two looks on it can saturate alone through the resampler's
+       rounding. With RANGE_LOOKS 2, TILE_LENGTH 1, entry 0 at index 0 and
+       fraction 65, column 0 zero and one nonzero pixel in column 1 of each
+       line, real HH and HV of (2, 1), (1, 2), (4, 4) and (22, 22) over
+       four azimuth looks give C00 = C11 = 128 and Re C01 = 129. GAIN 255
+       with SHIFT 0 then gives 32640, 32640 and 32895, so component 4
+       saturates alone. With HV negated, Re C01 is -129.
+     - minor
+     - No change to the design. Plan ``sat_components`` as components 0 to
+       3 at the positive sign with one channel driven, and components 4 to
+       15 alone at both signs with inputs built as above. The other pairs
+       use other channels, the imaginary parts take the second channel
+       multiplied by j or -j, and the exact boundaries use GAIN 1 with
+       larger sums.
+     - ``sat_components``
+   * - S7
+     - Output saturation says "A value can saturate only by rounding (p =
+       65535 with SHIFT = 1 gives 32768)". Read plainly, this says that
+       rounding is the only way to saturate, which is false, since p =
+       32768 with SHIFT = 0 saturates. The phrase "a value whose floor lies
+       outside the range" does not say floor of what. Read as p / 2^SHIFT
+       rounded toward zero, the example p = -131073 with SHIFT = 2 has a
+       floor of -32768, which is inside the range.
+     - note
+     - Write "Rounding alone can make a value saturate" and "a value for
+       which p / 2^SHIFT rounded down lies outside the range". The rule
+       itself compares the rounded value and is exact.
+     - ``sat_rounding``: p = 65535 and p = -65537 (-32768.5, which rounds
+       to -32769) with SHIFT 1, p = -131073 with SHIFT 2, results of
+       exactly 32767 and -32768, and GAIN 0 with the largest sums
+   * - S8
+     - The Scan section of the interface still gives eight chains of 838
+       flip-flops (6,704 in all), and its opening says that everything else
+       is the same in both releases. The ECO adds 35 scan flip-flops to the
+       nearest chains, so release 1.3 has 6,739 in chains of unequal
+       length, up to 873 if one chain takes them all. A tester program for
+       1.3 built from the interface shifts too few cycles on the longer
+       chains.
+     - minor
+     - Give the chain lengths of 1.3 in the Scan section, from the ECO's
+       chain list, and limit "Everything else is the same" to the ports and
+       registers. The Test section of doc/integration.rst needs the same
+       change.
+     - Scan shift simulation through every chain of the ECO's final
+       netlist, and scripts/scan_chains.tcl on its database
+
+The review also worked through the following and found no fault. The
+plan's detection gives the interface's rule at 32767 and 32768 and at
+-32768 and -32769, with SHIFT 0 and with SHIFT above 0, including 32767
+rounded up, -32769 rounded up to -32768 through ``upper_ones`` and the tie
+at -32768.5. GAIN 0 sets no flag, because p is zero. SAT_COUNT at 65534 and
+65535 with an event, with a clear alone and with a clear that meets an event
+(which gives 1) is defined and matches the plan. A read that follows a clear
+is accepted at w + 4 at the earliest, after the clear at w + 2, so it sees
+the clear as the control port promises. A count read after STATUS.IDLE reads
+high includes every matrix sent, after an abort too, because IDLE rises only
+with the pipeline empty and the count moves with the last beat 1. Matrices
+sent after an abort count, and no filler follows one. DROP_COUNT and
+SAT_COUNT have separate strobes and do not disturb each other. Both resets
+clear SAT and SAT_COUNT, and the first access after either reset reads zero
+from both or clears normally. Apart from the read in S2, a matrix cut by a
+reset leaves nothing to see, since the count is cleared and the port takes
+no transfer during the reset. Software tells the releases apart by ID
+(0x504D5201 against 0x504D5202), and a 1.2 block answers 0x028 with zero and
+SLVERR and reads STATUS bit 4 as zero. The 35 registers add up from the
+plan's table (8, 4, 21 and 2), and the event path branches off the lanes, so
+the output data, the beats and the latency of 18 stay as they are.

@@ -10,9 +10,11 @@ and for the reference model in ``model/``.
 
 It describes release 1.3 (ID 0x504D5202), which adds output saturation
 reporting: STATUS.SAT and SAT_COUNT (see `Output saturation`_). Release 1.2
-(ID 0x504D5201) lacks both: there STATUS bit 4 reads zero and ignores writes,
+(ID 0x504D5201) lacks both. There STATUS bit 4 reads zero and ignores writes,
 and 0x028 is unmapped (reads return zero with SLVERR, writes complete with
-SLVERR). Everything else is the same in both releases.
+SLVERR). The ports and every other register are the same in both releases,
+and so are the output data, the latency and the rate. The scan chains of 1.3
+are longer (see `Scan`_).
 
 In this page a *core cycle* is one period of clk_core and an *edge* is a rising
 edge of clk_core. The clk_cfg clock runs at half that rate and every clk_cfg
@@ -332,10 +334,11 @@ Output saturation
 
 A component *saturates* when its scaled value, after rounding and before the
 saturation above, lies outside -32768 to 32767: 32767 and -32768 do not
-saturate, 32768 and -32769 do. A value can saturate only by rounding (p =
-65535 with SHIFT = 1 gives 32768), and a value whose floor lies outside the
-range can be brought inside by rounding (p = -131073 with SHIFT = 2 gives
--32768, which does not saturate). With GAIN = 0 nothing saturates.
+saturate, 32768 and -32769 do. Rounding alone can make a value saturate (p =
+65535 with SHIFT = 1 gives 32768). A value for which p / 2^SHIFT rounded down
+lies outside the range can be brought inside by rounding (p = -131073 with
+SHIFT = 2 gives -32768, which does not saturate). With GAIN = 0 nothing
+saturates.
 
 A matrix *saturates* when at least one of its 16 components does. When a
 saturated matrix is sent, STATUS.SAT is set and SAT_COUNT counts one, both at
@@ -499,8 +502,8 @@ Register map
      - SAT_COUNT
      - RO, write clears
      - 0
-     - [15:0] saturated matrices sent, saturating at 65535; any write clears
-       it (1.3 only)
+     - [15:0] saturated matrices sent, saturating at 65535; any write with
+       all byte strobes set clears it (1.3 only)
    * - 0x400 + 4 g
      - TABLE[g]
      - RW
@@ -529,9 +532,17 @@ Status flags
 ~~~~~~~~~~~~
 
 DROP, ORDER, SHORT, SAT, DROP_COUNT and SAT_COUNT live in the core domain.
-Each STATUS, DROP_COUNT or SAT_COUNT write becomes a single clear pulse in the
-core domain. When a clear and an event meet in one core cycle, the event
-wins: the flag stays set, and the count becomes 1.
+A STATUS write clears the flags whose bits it sets, a DROP_COUNT write clears
+DROP_COUNT and a SAT_COUNT write clears SAT_COUNT. No write touches anything
+else. A write whose handshake is at edge ``w`` clears at edge ``w + 2``. An
+event at edge ``w + 2`` meets the clear, and the event wins: the flag stays
+set, and the count becomes 1. Events up to edge ``w + 1`` are cleared, and
+events from edge ``w + 3`` on count after the clear.
+
+A register read whose address handshake is at edge ``a`` returns the flags
+and counts as they stand after edge ``a - 1``. A read accepted in the clk_cfg
+cycle after the core's synchronized reset asserts (see `Resets`_) may return
+them from before the reset or zero.
 
 Resets
 ------

@@ -533,13 +533,13 @@ the shifted product are all ones.
      - Change
      - New registers
    * - pmr_scale (8 lanes)
-     - ``saturated`` output, ``upper_ones``
-     - 8
+     - ``upper_ones`` and the registered ``saturated`` flag
+     - 16
    * - pmr_back
      - Beat 1 of a matrix follows beat 0 on the next edge, so beat 0's flag
        is held one cycle and the matrix is reported with beat 1 as a
        one-cycle ``saturation`` event
-     - 4
+     - 5
    * - pmr_status
      - SAT flag (set wins), SAT_COUNT behind its own clock gate, two more
        strobe edge detectors
@@ -548,13 +548,21 @@ the shifted product are all ones.
      - Address 0x028, STATUS bit 4, two clear strobes, ID 0x504D5202
      - 2
 
-The event register is loaded at the edge that puts beat 1 into the output
-registers, and the flag and count change one edge later, which is the edge
-at which beat 1 is on m_axis. A filler never passes the lanes, so it never
-counts. A clear strobe from clk_cfg takes two core cycles to reach the flag,
-exactly as for DROP, so a clear and an event can meet in any core cycle of
-the write and the event wins.
+The rounding carry arrives late in the cycle, so each lane registers its
+flag together with the output beat, and pmr_back forms the event while beat
+1 is in the output registers. The flag and count change one edge later,
+which is the edge at which beat 1 is on m_axis. The event is qualified by
+the matrix valid that travels with the column from fire through the lanes
+(``round_valid``, registered as ``sent_valid``), never by m_axis_tvalid or
+the filler path. So a filler never counts, although the lanes keep flagging
+the last matrix's components behind their round gates.
 
-The ECO adds 35 scan flip-flops and one clock gate. They are stitched into
+A clear strobe from clk_cfg takes two core cycles to reach the flag, exactly
+as for DROP: a write whose handshake is at edge ``w`` clears at ``w + 2``, and
+an event at ``w + 2`` wins. The counter's gate opens for the event, the clear
+pulse and the synchronized core reset, with scan_en on its test enable as on
+every other gate, so both resets clear the count.
+
+The ECO adds 44 scan flip-flops and one clock gate. They are stitched into
 the chain of the nearest register of the same clock, so no chain gains a
 lockup latch, and the chains stay within 10% of one another.

@@ -69,6 +69,64 @@ The model refuses beats inside the windows that the interface leaves open
 (within four core cycles of an ABORT, or of an ENABLE change that decides a
 group boundary), and the bench never drives one there.
 
+Release 1.3
+~~~~~~~~~~~
+
+For release 1.3 the bench and the model are patched with the RTL
+(``eco/tb.patch``, ``eco/model.patch``), and ``eco/design.json`` runs the
+eleven runs above and one more. The model predicts STATUS.SAT and SAT_COUNT
+at the edge at which beat 1 of a saturated matrix is on m_axis, holds the
+count at 65535 and drops pending events at a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``+test=saturation``
+     - Each component alone at the output limits (112 one-matrix groups):
+       components 0 to 3 at 32767 and 32768, since they are never negative,
+       and components 4 to 15 at 32767, 32768, -32768 and -32769, each at
+       SHIFT 0 and at a SHIFT of 2 to 6. An off-diagonal component can only
+       saturate alone through the resampler's rounding over several lines,
+       which the inputs use. Rounding across a limit and back (p = 65535 and
+       65534 at SHIFT 1, -131073 and -131074 at SHIFT 2), GAIN 0 on
+       full-scale pixels, saturated and unsaturated matrices back to back. A
+       STATUS bit 4 clear and a SAT_COUNT clear each swept against beat 1 of
+       a saturated matrix from 4 edges before to 9 after the write's
+       handshake. SAT_COUNT counting to 65535 and holding through 257 more
+       matrices (2 range looks, 256 entries, lines of 514 pixels). Fillers
+       after a short last line, directly behind a saturated matrix and
+       alone.
+   * - ``+test=regs`` (extended)
+     - ID 0x504D5202, SAT_COUNT at 0x028 and its reset value, partial
+       strobes on SAT_COUNT and STATUS bit 4, STATUS writes without bit 4,
+       DROP_COUNT and SAT_COUNT writes clearing only their own count,
+       address bits [1:0] ignored, both clears while ENABLE is set.
+   * - ``+test=reset_core``, ``+test=reset_cfg`` (extended)
+     - Each reset alone in mid-line with saturating traffic, on both clk_cfg
+       phases, and a SAT_COUNT read in the first clk_cfg cycle after it ends,
+       which must return 0 with SAT clear. The pipeline reset sweeps use
+       full-scale pixels and read SAT_COUNT and STATUS after each reset.
+
+On the patched RTL the twelve runs take 5.9 s of simulation together, the
+``saturation`` run 2.5 s (300,097 core cycles). Coverage reaches 99.6% of
+lines and 98.8% of branches, and the mutants' draw catches 26 of 30 over all
+modules and 20 of 20 in control logic, with the same four survivors as
+release 1.2. With other seeds of the draw (7 and 11), one survivor falls in
+the new logic, the qualifier of the saturation event register; it is not
+known to be visible at the ports, and no proof was run. The bench was seen
+to fail on ten wrong copies of the model (saturation one value late, beat 0
+only, no rounding, a wrapping count, fillers counted, each matrix counted
+twice, a STATUS write that clears the count, a write clearing the wrong
+count, a reset that keeps SAT, the old ID).
+
+An off-diagonal component cannot saturate alone from pixel data at one
+look, because its magnitude is bounded by the diagonals it joins and GAIN
+and SHIFT are shared. Which side wins when a clear meets an event is seen
+at the ports only through the edge at which the clear acts: both sweeps
+turn at the handshake plus 2, as :doc:`interface` states.
+
 The script ``tests/num_units/run.sh`` copies the RTL with the default of
 NUM_UNITS set to 4 and then 6 into build/, and runs the ``looks`` and
 ``spacing`` runs on each. The bench reads NUM_UNITS from PARAMS and checks

@@ -90,7 +90,7 @@
  
    for (genvar j = 0; j < LANES; j++) begin : gen_lane
      pmr_scale u_scale (
-@@ -83,10 +85,27 @@
+@@ -83,10 +85,35 @@
        .high_value      (sum_word[28*(j+LANES) +: 28]),
        .cfg_gain        (cfg_gain),
        .cfg_shift       (cfg_shift),
@@ -100,21 +100,29 @@
      );
    end
  
-+  // Report a saturated matrix with its second beat
++  // Report a saturated matrix while its second beat is in the output registers
 +  // Beat 1 always follows beat 0 on the next edge, so beat 0's flag is held for one cycle only.
 +  logic add_high;
 +  logic round_high;
++  logic sent_valid;
++  logic sent_high;
 +  logic beat_saturated;
 +  logic first_saturated;
++
++  always_ff @(posedge clk) begin
++    add_high   <= multiply_high;
++    round_high <= add_high;
++    sent_valid <= rst_n && round_valid;
++    sent_high  <= round_high;
++  end
 +
 +  assign beat_saturated = |lane_saturated;
 +
 +  always_ff @(posedge clk) begin
-+    add_high        <= multiply_high;
-+    round_high      <= add_high;
-+    first_saturated <= round_valid && !round_high && beat_saturated;
-+    saturation      <= rst_n && round_valid && round_high && (beat_saturated || first_saturated);
++    first_saturated <= sent_valid && !sent_high && beat_saturated;
 +  end
++
++  assign saturation = sent_valid && sent_high && (beat_saturated || first_saturated);
 +
    // Output stream
    pmr_output u_output (
@@ -228,7 +236,7 @@
    logic        round_clk;
  
    assign shifted = 36'($signed(product) >>> shift);
-@@ -132,21 +134,29 @@
+@@ -132,21 +134,32 @@
      in_range  <= (&shifted[35:15]) || !(|shifted[35:15]);
      negative  <= product[35];
      increment <= round_bit && (!product[35] || sticky);
@@ -256,8 +264,11 @@
  
 +  // Flag a value outside the 16-bit range after rounding
 +  // The clamp hides two rounding cases: 32767 rounded up saturates, and -32769 rounded up to
-+  // -32768 does not, although its floor was out of range.
-+  assign saturated = in_range ? overflow : !(upper_ones && overflow);
++  // -32768 does not, although its floor was out of range. The flag is registered with the
++  // output beat, because the rounding carry arrives late in the cycle.
++  always_ff @(posedge clk) begin
++    saturated <= in_range ? overflow : !(upper_ones && overflow);
++  end
 +
  endmodule
 --- a/rtl/pmr_status.sv

@@ -27,9 +27,14 @@ step() {
 
 # Accept only a verdict line that the run printed itself
 signoff_verdict() {
+  local config=signoff/pmr.toml
+  if [ "$1" = "--config" ]; then
+    config=$2
+    shift 2
+  fi
   local out=$1
   shift
-  signoff run signoff/pmr.toml -j "$cores" --out "$out" "$@" > "$out.txt" 2>&1
+  signoff run "$config" -j "$cores" --out "$out" "$@" > "$out.txt" 2>&1
   local status=$?
   cat "$out.txt"
   [ "$status" -eq 0 ] || return 1
@@ -38,6 +43,13 @@ signoff_verdict() {
 
 # Run the function checks of the sign-off
 step "signoff lock, design, bench, coverage, mutants" signoff_verdict build/ci-function --only lock,design,bench,coverage,mutants
+
+# Run release 1.3's bench on the patched copy of the RTL
+release_13_bench() {
+  make --no-print-directory eco-src || return 1
+  signoff_verdict --config signoff/pmr_sat.toml build/ci-sat --only lock,design,bench
+}
+step "release 1.3: patches, signoff lock, design, bench" release_13_bench
 
 # Check that no output is unknown after reset
 step "four-state reset" bash tests/reset_x/run.sh

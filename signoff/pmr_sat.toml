@@ -18,7 +18,7 @@ gds = "$eco/flow/results/ihp-sg13g2/pmr/sat/6_final.gds"
 [frozen]
 start = "$work/results/ihp-sg13g2/pmr/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.3 is a functional ECO on the frozen, signed-off layout of release 1.2: its ports, pins, outline and every placed cell stay where they are"
+reason = "release 1.3 is a functional ECO on the frozen, signed-off layout of release 1.2: its ports, pins, outline and every placed cell stay where they are, and the new cells take the sites of fill cells (eco/sat_eco.tcl)"
 
 [[goal]]
 figure = "cells_added"

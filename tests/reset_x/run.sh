@@ -14,7 +14,7 @@ netlist=""
 if [ "${1:-}" = "--netlist" ]; then
   netlist=${2:-}
   source_rtl=rtl
-  work=build/reset_x_netlist
+  work=${RESET_X_WORK:-build/reset_x_netlist}
   limit=600
   plusargs=(+scan_out_free)
 else

@@ -18,7 +18,7 @@ cd "$(dirname "$0")/../.."
 results=build/flow/results/ihp-sg13g2/pmr/base
 netlist=${1:-$results/6_final.v}
 chains=${2:-$(dirname "$netlist")/scan_chains.txt}
-work=build/scan_shift
+work=${SCAN_SHIFT_WORK:-build/scan_shift}
 bench=tests/scan_shift/pmr_scan_shift_tb.sv
 limit=${SCAN_SHIFT_TIMEOUT:-1200}
 
