@@ -163,6 +163,13 @@ proc place_on_fill {inst x y} {
   }
   lassign $best cost row_y i j start end
   set orient [[lindex [lindex $row_fill($row_y) $i] 2] getOrient]
+
+  # A cell placed before leaves its old sites to fill
+  set name [$inst getName]
+  if {[dict exists $::pmr_placed $name]} {
+    lassign [dict get $::pmr_placed $name] old_x old_y old_width old_orient
+    fill_sites $old_x $old_y [expr {$old_x + $old_width}] $old_orient
+  }
   foreach run [lrange $row_fill($row_y) $i [expr {$j - 1}]] {
     lappend ::pmr_fill_removed [[lindex $run 2] getName]
     odb::dbInst_destroy [lindex $run 2]
@@ -171,23 +178,28 @@ proc place_on_fill {inst x y} {
   $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation $start $row_y
-  dict set ::pmr_placed [$inst getName] 1
+  dict set ::pmr_placed $name [list $start $row_y $width $orient]
 
   # Fill the rest of the run again
-  set rest_x [expr {$start + $width}]
+  fill_sites [expr {$start + $width}] $row_y $end $orient
+}
+
+# Fill cells from x to end in a row, largest first
+proc fill_sites {x y end orient} {
+  global row_fill fill_masters
   set added {}
   foreach master $fill_masters {
-    while {$end - $rest_x >= [$master getWidth]} {
+    while {$end - $x >= [$master getWidth]} {
       set fill [odb::dbInst_create [ord::get_db_block] $master sat_eco_fill_[incr ::pmr_fill_added]]
       $fill setOrient $orient
-      $fill setLocation $rest_x $row_y
+      $fill setLocation $x $y
       $fill setPlacementStatus PLACED
-      lappend added [list $rest_x [$master getWidth] $fill]
-      set rest_x [expr {$rest_x + [$master getWidth]}]
+      lappend added [list $x [$master getWidth] $fill]
+      set x [expr {$x + [$master getWidth]}]
     }
   }
   if {$added ne ""} {
-    set row_fill($row_y) [lsort -integer -index 0 [concat $row_fill($row_y) $added]]
+    set row_fill($y) [lsort -integer -index 0 [concat $row_fill($y) $added]]
   }
 }
 
@@ -421,79 +433,49 @@ foreach inst $new_insts {
 save_step 6_0_3_scan
 
 # Clocks
-# A new register's clock pin joins the nearest leaf net of its clock that
-# has fewer than eight sinks, found through the registers that already use
-# it. The counter's gated clock drives two buffers of eight sinks each.
-proc reference_prefixes {role} {
+# A new register's clock pin joins the nearest net of its clock's tree
+# that drives registers and has fewer than eight sinks: the tree from the
+# clock port for clk_core and clk_cfg, from the lane's round gate for a
+# lane's round clock. The counter's gated clock drives two buffers of
+# eight sinks each.
+proc clock_root {role} {
+  set block [ord::get_db_block]
   switch -glob $role {
-    clk_core { return {u_status.drop_flag u_status.order_flag u_status.short_flag u_status.strobe_seen u_status.pulse u_back.round_valid u_back.add_valid u_back.multiply_valid u_back.multiply_high u_back.multiply_last u_back.add_last u_back.round_last} }
-    clk_cfg { return {u_regs.clear_ u_regs.abort_strobe u_regs.enable u_regs.write_ready u_regs.read_ready u_regs.table_request u_regs.table_release u_regs.s_axil_bvalid u_regs.s_axil_rvalid u_regs.read_error_held u_regs.write_error_held} }
+    clk_core -
+    clk_cfg { return [[$block findBTerm $role] getNet] }
     round_clk* {
       set lane [string range $role 9 end]
-      return [lmap register {window in_range negative increment} {format "u_back.gen_lane\\\[%s\\\].u_scale.%s" $lane $register}]
+      set gate [$block findInst [format {u_back.gen_lane\[%s\].u_scale.u_round_gate.u_cell} $lane]]
+      return [[$gate findITerm GCLK] getNet]
     }
   }
 }
 
-foreach role {clk_core clk_cfg round_clk0 round_clk1 round_clk2 round_clk3 round_clk4 round_clk5 round_clk6 round_clk7} {
-  set leaves($role) {}
-}
-# Leaf nets of the reference registers and the tree nets one and two
-# buffers above them; a net stands at its driver
-proc tree_nets {net levels} {
-  set nets [list $net]
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match *sdfrbpq* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-    lappend nets $net
   }
-  return $nets
+  return 0
 }
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || ![string match *sdfrbpq* [[$inst getMaster] getName]]} continue
-  foreach role [array names leaves] {
-    foreach prefix [reference_prefixes $role] {
-      if {[string first $prefix $name] == 0} {
-        set level 0
-        foreach net [tree_nets [[$inst findITerm CLK] getNet] 2] {
-          set place [net_place $net]
-          if {$place ne ""} {
-            lappend leaves($role) [list $net $level {*}$place]
-          }
-          incr level
-        }
-        break
-      }
-    }
-  }
-}
-foreach role [array names leaves] {
-  set leaves($role) [lsort -unique $leaves($role)]
-}
 foreach pin $clock_pins {
   lassign $pin iterm role
-  lassign [[$iterm getInst] getLocation] x y
-  set best {}
-  foreach entry $leaves($role) {
-    lassign $entry net level leaf_x leaf_y
-    if {[sink_count $net] >= 8} continue
-    # A net higher in the tree serves only where no leaf has room
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + $level * 1000000}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
+  if {![info exists leaves($role)]} {
+    set leaves($role) [lmap net [buffer_tree [clock_root $role]] {
+      if {![drives_registers $net]} continue
+      set net
+    }]
   }
-  if {$best eq ""} {
+  lassign [[$iterm getInst] getLocation] x y
+  set leaf [nearest_with_room $leaves($role) $x $y]
+  if {$leaf eq ""} {
     utl::error FLW 310 "ECO: no leaf of $role has room for [[$iterm getInst] getName]."
   }
-  $iterm connect [lindex $best 1]
-  utl::info FLW 311 "ECO: [[$iterm getInst] getName] [[$iterm getMTerm] getName] on [[lindex $best 1] getName]."
+  $iterm connect $leaf
+  utl::info FLW 311 "ECO: [[$iterm getInst] getName] [[$iterm getMTerm] getName] on [$leaf getName]."
 }
 
 set gate [$block findInst {u_status.u_sat_count_gate.u_cell}]
@@ -649,7 +631,9 @@ set fh [open $results/sat_eco_fill_removed.txt w]
 puts $fh [join $::pmr_fill_removed \n]
 close $fh
 
-# Antenna diodes that the repair adds take fill sites like every new cell
+# Antenna diodes take fill sites like every new cell. The repair's own
+# placer finds no free site in the filled rows; where it stops, the diodes
+# already stand in the netlist and are placed here.
 proc place_new_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -664,18 +648,63 @@ proc place_new_cells {} {
   }
 }
 
+proc repair_antennas_on_fill {} {
+  if {[catch {repair_antennas} message]} {
+    utl::warn FLW 321 "ECO: the antenna repair's placement stopped ($message); its diodes take fill sites."
+  }
+  place_new_cells
+  check_placement -verbose
+}
+
 source $::env(PMR_ROOT)/flow/global_route.tcl
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_eco.rpt
-repair_antennas
-place_new_cells
+repair_antennas_on_fill
+save_step 6_0_6_global_route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_sat_eco.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+
+# Detailed routing around the kept wires
+# A pin of release 1.2 whose net lost its wires can find every access
+# point taken by the kept wires of its neighbours (DRT-1231). The nets of
+# the cells around it then lose their wires too, and routing starts again.
+proc route_changed_nets {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set text [read $log]
+    close $log
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text]
+    if {$found eq ""} {
+      error $message
+    }
+    set inst [$block findInst [lindex $found end]]
+    set box [$inst getBBox]
+    set cleared 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - 10000 || [$other_box xMin] > [$box xMax] + 10000
+          || [$other_box yMax] < [$box yMin] - 8000 || [$other_box yMin] > [$box yMax] + 8000} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 322 "ECO: [$inst getName] has a pin without access; $cleared nets around it are routed again (attempt $attempt)."
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  utl::error FLW 323 "ECO: detailed routing failed six times."
+}
+route_changed_nets $route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  place_new_cells
-  detailed_route {*}$route_args
+  repair_antennas_on_fill
+  route_changed_nets $route_args
   incr antenna_rounds
 }
 if {![design_is_routed]} {
@@ -683,7 +712,20 @@ if {![design_is_routed]} {
 }
 global_connect
 check_placement -verbose
-save_step 6_0_6_route
+save_step 6_0_7_route
+
+# New cells by name and type, for the record and the picture
+set cells [open $results/sat_eco_cells.txt w]
+set types [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  puts $cells [$inst getName]
+  dict incr types [[$inst getMaster] getName]
+}
+close $cells
+dict for {type count} $types {
+  utl::info FLW 324 "ECO: new cells: $count $type"
+}
 
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc
