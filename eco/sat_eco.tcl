@@ -633,7 +633,9 @@ close $fh
 
 # Antenna diodes take fill sites like every new cell. The repair's own
 # placer finds no free site in the filled rows; where it stops, the diodes
-# already stand in the netlist and are placed here.
+# already stand in the netlist and are placed here. The repair runs only
+# after detailed routing: on global routes it leaves their wires in the
+# database, which the router then meets as 24,000 violations.
 proc place_new_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -659,7 +661,6 @@ proc repair_antennas_on_fill {} {
 source $::env(PMR_ROOT)/flow/global_route.tcl
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_eco.rpt
-repair_antennas_on_fill
 save_step 6_0_6_global_route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_sat_eco.rpt -droute_end_iter 64 -verbose 1]
 
