@@ -10,7 +10,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-src eco-synth eco-sat signoff-base signoff-sat ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
+.PHONY: eco-src eco-synth eco-sat eco-picture signoff-base signoff-sat ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 handoff handoff-views signoff clean
 
 # Synthesis, with the cell count and the outline it needs
@@ -225,6 +225,11 @@ eco-sat: eco-synth
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/sat_eco.tcl RUN_LOG_NAME_STEM=6_0_sat_eco \
 	  PMR_ECO_PATCH=$(CURDIR)/build/eco/patch/patch.tcl PMR_ECO_SPEF=$(CURDIR)/$(ECO_SPEF_OUT)/parasitics
 	$(ECO_ORFS) do-6_report do-gds
+
+# Picture of the ECO's block with the new cells marked
+eco-picture:
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/sat_picture.tcl RUN_LOG_NAME_STEM=6_9_sat_picture \
+	  PMR_ECO_CELLS=$(CURDIR)/$(ECO_RESULTS)/sat_eco_cells.txt NUM_CORES=1
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

@@ -14,6 +14,11 @@ release by ``signoff run --release``, which reported
 its routed database in run 67, and scripts/check_views.py passed on them.
 Every figure below names the run it comes from.
 
+Release 1.3 (STATUS.SAT and SAT_COUNT, :doc:`interface`) is made as an ECO
+on this block and is not released yet. It keeps the outline, the pins and
+every placed cell, and adds 44 scan flip-flops to the chains, so these
+notes will take its figures from its own release run.
+
 Views
 -----
 

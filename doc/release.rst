@@ -15,6 +15,11 @@ empty::
 It meets 137.5 MHz at the slow corner with +0.198 ns of setup slack and
 holds at the fast corner with +0.051 ns, both wider than in 1.1.
 
+Release 1.3, which adds STATUS.SAT and SAT_COUNT as an ECO on this
+block's routed database, has not been released: its whole run has not been
+made, and its latest trial missed hold on one scan input
+(runs/eco_05_saturation.rst). Release 1.2 stays the current release.
+
 Contents
 --------
 

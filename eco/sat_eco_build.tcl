@@ -237,23 +237,48 @@ proc enable_net {x y} {
   return [lindex $best 1]
 }
 
+# The counter's sixteen registers run behind their own clock gate, which
+# reaches them later than the leaves reach the chain's other registers. They
+# join one chain as a block, in front of the register nearest the first,
+# and two delay cells take the chain into the block: stitched one by one,
+# six of their scan inputs missed hold by up to 0.086 ns in an earlier run,
+# and behind one delay cell the block's first input still missed by 0.029
+# ns at the fast corner, with the launching register on another branch.
 set stitched 0
+set counter_next ""
 foreach inst $new_insts {
   if {![string match *sdfrbpq* [[$inst getMaster] getName]]} continue
   set domain [clock_domain [$inst getName]]
+  set counter [string match {u_status.sat_count*} [$inst getName]]
   lassign [$inst getLocation] x y
-  set best {}
-  foreach entry $scan_flops {
-    lassign $entry flop flop_domain flop_x flop_y
-    if {$flop_domain ne $domain} continue
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $flop]
+  if {$counter && $counter_next ne ""} {
+    set next $counter_next
+  } else {
+    set best {}
+    foreach entry $scan_flops {
+      lassign $entry flop flop_domain flop_x flop_y
+      if {$flop_domain ne $domain} continue
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $flop]
+      }
     }
+    set next [lindex $best 1]
   }
-  set next [lindex $best 1]
   set scan_in [$next findITerm SCD]
   set chain_net [$scan_in getNet]
+  if {$counter && $counter_next eq ""} {
+    foreach index {0 1} {
+      set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] sat_eco_scan_delay_$index]
+      set delayed [odb::dbNet_create $block sat_eco_scan_delay_net_$index]
+      [$delay findITerm A] connect $chain_net
+      [$delay findITerm X] connect $delayed
+      lappend new_insts $delay
+      place_on_fill $delay $x $y
+      set chain_net $delayed
+    }
+    set counter_next $next
+  }
   [$inst findITerm SCD] connect $chain_net
   [$inst findITerm SCE] connect [enable_net $x $y]
   $scan_in disconnect
@@ -326,16 +351,32 @@ proc drives_registers {net} {
   return 0
 }
 
+# The counter's clock gate joins a net one level above the leaves, so that
+# its gated clock reaches the counter about when the leaves reach their
+# registers: on a leaf it came 0.34 ns late at the slow corner and broke
+# hold on the counter's scan input in an earlier run.
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+        && [drives_registers [[[$iterm getInst] findITerm X] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach pin $clock_pins {
   lassign $pin iterm role
-  if {![info exists leaves($role)]} {
-    set leaves($role) [lmap net [buffer_tree [clock_root $role]] {
-      if {![drives_registers $net]} continue
+  set gate [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]
+  set kind $role/$gate
+  if {![info exists leaves($kind)]} {
+    set leaves($kind) [lmap net [buffer_tree [clock_root $role]] {
+      if {$gate ? ![drives_buffers $net] : ![drives_registers $net]} continue
       set net
     }]
   }
   lassign [[$iterm getInst] getLocation] x y
-  set leaf [nearest_with_room $leaves($role) $x $y]
+  set leaf [nearest_with_room $leaves($kind) $x $y]
   if {$leaf eq ""} {
     utl::error FLW 310 "ECO: no leaf of $role has room for [[$iterm getInst] getName]."
   }
@@ -409,12 +450,12 @@ foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
 }
 report_worst_slack -max
 report_worst_slack -min
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(PMR_SAT_MAX_WIRE_UM)
+repair_timing -setup -setup_margin $::env(PMR_SAT_SETUP_MARGIN) -skip_gate_cloning -verbose
 foreach net $joined_nets {
   $net setDoNotTouch 0
 }
-repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(PMR_SAT_HOLD_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min
 

@@ -20,6 +20,8 @@ import sys
 
 OUTPUT_PINS = {"Y", "X", "Q", "L_HI", "L_LO", "GCLK"}
 PATTERNS = 8192
+# Loads a net may already have and still take two of the patch's pins
+FANOUT_ROOM = 6
 
 
 def load_functions(liberty):
@@ -49,10 +51,13 @@ class Netlist:
         self.instances = instances
         self.functions = functions
         self.driver = {}
+        self.loads = {}
         for name, (cell, pins) in instances.items():
             for pin, net in pins.items():
                 if pin in OUTPUT_PINS or (cell.startswith("RM_") and pin.startswith("A_DOUT")):
                     self.driver[net] = name
+                elif "antenna" not in cell:
+                    self.loads[net] = self.loads.get(net, 0) + 1
 
     def register(self, name):
         found = [inst for inst, (cell, _) in self.instances.items()
@@ -153,20 +158,28 @@ def match_lane(netlist, lane, generator):
     for bit in range(5):
         values[shift[bit]] = signature(samples, lambda s, bit=bit: s[1] >> bit)
     values = netlist.simulate(order, values, mask)
+
+    # Of the nets that carry a signal, the true one with the fewest loads,
+    # so that the patch's pins keep each net within the fanout limit of 8
     by_value = {}
-    for net, value in values.items():
-        by_value.setdefault(value, {"net": net, "inverted": False})
-    for net, value in values.items():
-        by_value.setdefault(value ^ mask, {"net": net, "inverted": True})
+    for inverted in (False, True):
+        for net, value in values.items():
+            key = value ^ mask if inverted else value
+            candidate = {"net": net, "inverted": inverted}
+            loads = netlist.loads.get(net, 0)
+            best = by_value.get(key)
+            if best is None or (loads <= FANOUT_ROOM and netlist.loads.get(best["net"], 0) > FANOUT_ROOM):
+                by_value[key] = candidate
+            elif loads < netlist.loads.get(best["net"], 0) and loads > FANOUT_ROOM:
+                by_value[key] = candidate
 
     # Bit i of the product shifted by SHIFT & m: a matching net where the
     # shifter has one, else a multiplexer over the stage below it
     def stage(bit, shift_mask):
-        if bit >= 35:
-            return "{" + product[35] + "}"
-        if shift_mask == 0:
-            return "{" + product[bit] + "}"
+        bit = min(bit, 35)
         target = signature(samples, lambda s: (signed36(s[0]) >> (s[1] & shift_mask)) >> bit)
+        if shift_mask == 0 or bit == 35:
+            return literal(by_value[target])
         if target in by_value:
             return literal(by_value[target])
         top = shift_mask.bit_length() - 1
@@ -176,7 +189,7 @@ def match_lane(netlist, lane, generator):
     roles = {}
     for bit in range(16, 36):
         roles[f"lane{lane}_stage{bit}"] = stage(bit, 15)
-    roles[f"lane{lane}_shift4"] = "{" + shift[4] + "}"
+    roles[f"lane{lane}_shift4"] = literal(by_value[signature(samples, lambda s: s[1] >> 4)])
 
     # Rounding carry: window bits 14 to 0 are all ones and the increment is set
     in_range = netlist.register(f"{prefix}in_range")["Q"]

@@ -1,14 +1,10 @@
-# View settings of the ECO picture: macros and signal wiring faint, the
-# ECO's cells (names in PMR_ECO_CELLS) highlighted
+# View settings of the ECO picture: macros and outline only, the ECO's
+# cells (names in PMR_ECO_CELLS) highlighted
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopVia1" visible false
-gui::set_display_controls "Layers/Metal1" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -23,9 +19,9 @@ set marked 0
 foreach name $names {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
-  gui::highlight_inst $inst 0
+  gui::highlight_inst [$inst getName] 0
   incr marked
 }
 puts "sat_picture: $marked new cells marked"
 gui::fit
-save_image -resolution 5 $::env(REPORTS_DIR)/6_final_sat_eco.png
+save_image -resolution 3 $::env(REPORTS_DIR)/6_final_sat_eco.png

@@ -121,3 +121,122 @@ each one met, and the change that followed:
        the changes
      - Global router's reference before the first change; branch buffers
        on the trees
+
+Routed trials and their sign-off (runs 70 and 71)
+-------------------------------------------------
+
+From trial 10 on, the ECO routed to the end and each result went through
+the final report, the GDS and ``signoff run signoff/pmr_sat.toml`` with
+``-D eco`` on its folder and ``-D work`` on run 68's (the [frozen] start).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Sign-off
+     - Change that followed
+   * - 10
+     - FAIL, 28 passed (every DRC rule, LVS, equiv, rtl, frozen, gatesim,
+       mutants, coverage, IR and power among them). electrical: six pins
+       at a fanout of 9, the lanes' product[35] and shift[4] registers,
+       which the patch read. slack: setup -0.114 ns from lane 0's flag to
+       STATUS.SAT across the block; hold -0.341 ns at the slow corner on
+       three of the counter's scan inputs, whose gate hung on a leaf and
+       came 0.34 ns late
+     - Of the nets that carry a signal, the one with the fewest loads (at
+       most six) is read; the counter's gate hangs one level above the
+       leaves; new nets over 400 um get buffers
+   * - 11
+     - none: with a setup margin of 0.4 ns the repair went for paths of
+       release 1.2 between +0.198 and +0.4 ns and stopped on a held net
+       (ODB-0372)
+     - Margins back to release 1.2's (0.1 and 0.05 ns); the wire limit
+       serves instead
+   * - 12
+     - electrical and setup pass; hold -0.086 ns (slow) and -0.047 ns
+       (fast) on six of the counter's scan inputs, stitched one by one in
+       front of registers of other branches
+     - The counter's registers join one chain as a block behind a delay
+       cell
+   * - 13
+     - setup +0.189 ns; hold -0.029 ns (fast) on the block's first scan
+       input, launched from a register on another branch of clk_core
+       (0.53 ns earlier than the counter's gated clock)
+     - Two delay cells at the block's entry
+   * - 14 (run 71)
+     - slack, electrical and frozen pass: setup +0.189 ns (slow), hold
+       +0.016 ns (fast), no slew, capacitance or fanout miss; 303 cells
+       added, none removed, resized or moved, 1,052 nets rerouted
+     - none yet; the whole sign-off of this trial follows
+
+Trials 10 to 13 are run 70, trial 14 is run 71. Run 71's cells by type:
+44 sg13g2_sdfrbpq_1 and one sg13g2_slgcp_1 (the new registers and the
+counter's gate); 207 gates of the patch; 31 buffers (17 sg13g2_buf_4, of
+which two drive the counter's clock, 6 sg13g2_buf_8, 6 sg13g2_buf_1 and
+2 sg13g2_buf_2, the two branch buffers among them) and 16
+sg13g2_dlygate4sd3_1 (two at the counter's scan entry, the rest hold
+buffers). The cells took the sites of 728 fill cells; 45 fill cells filled
+the rest of their runs.
+
+Slack before and after (sign-off, slow corner for setup and fast corner
+for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 67)
+     - Run 71
+   * - Setup, func, slow
+     - +0.198 ns
+     - +0.189 ns
+   * - Hold, worst over modes and corners
+     - +0.051 ns
+     - +0.016 ns, the counter's scan entry at the fast corner
+   * - Setup, typical and fast
+     - +1.381, +1.717 ns
+     - +1.379, +1.716 ns
+
+Setup keeps release 1.2's worst path in lane 5's output scaling within 9
+ps; the new paths do not set it. Hold is 0.035 ns thinner than 1.2's, on
+the chain's entry into the counter, whose gated clock arrives 0.53 ns
+after the launching register's branch. A third delay cell there, or hold
+repair on sign-off's parasitics as a last ECO stage, would widen it; the
+ECO's hold repair works on placement estimates for new nets, which read
+this path 0.1 ns too optimistic.
+
+No metal-only ECO
+-----------------
+
+Release 1.2 has no spare cells: the flow placed none, and every cell of its
+netlist is driven and loaded. The change needs new flip-flops, a clock gate
+and logic, so it could not have been made in metal only; its new cells take
+fill sites, and so change the base layers. A metal-only version would have
+needed spares of at least the patch's own types near the register file and
+along the eight lanes (trial 13's patch, before repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare type
+     - Count
+   * - sg13g2_sdfrbpq_1 (scan flip-flop)
+     - 44
+   * - sg13g2_slgcp_1 (clock gate)
+     - 1
+   * - sg13g2_nor4_1, sg13g2_nand4_1, sg13g2_and4_1
+     - 26, 20, 9
+   * - sg13g2_a21oi_1, sg13g2_a21o_1, sg13g2_o21ai_1, sg13g2_a22oi_1, sg13g2_a221oi_1
+     - 21, 17, 17, 2, 1
+   * - sg13g2_nor2b_1, sg13g2_nand2_1, sg13g2_nand2b_1, sg13g2_nor2_1, sg13g2_and2_1, sg13g2_or2_1
+     - 20, 12, 6, 5, 7, 2
+   * - sg13g2_nand3_1, sg13g2_nor3_1, sg13g2_and3_1, sg13g2_nand3b_1
+     - 10, 5, 2, 2
+   * - sg13g2_inv_1, sg13g2_xnor2_1, sg13g2_xor2_1
+     - 18, 6, 3
+   * - Buffers and delay cells for the repair (sg13g2_buf_1 to buf_8, sg13g2_dlygate4sd3_1)
+     - about 30 and 15
+
+That is about 300 spare cells, spread so that each new register sits by its
+lane or by the register file, or several times that many for a general
+spare-cell budget.

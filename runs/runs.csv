@@ -67,3 +67,7 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 66,tree and global route trial: control of run 65,2092.32x1394.82,0.145,,,0,,,,cts_06_sram_clocks.rst,"run 59's 3_place.odb with the flow of ddff46f (four threads); equals run 59's tree stage (1,534 hold buffers) and global route (114; repair stopped at 0.145 ns); wire 4.266 m"
 63,whole run (make signoff) of ddff46f; release 1.2,2092.32x1394.82,0.177,0,0.049,0,0,1066065,60.6,signoff_05_release.rst,"clean clone, uninterrupted, 2 h 27 min on 7 threads; routed -0.676 ns as run 59; round 1 +0.002 hold -0.028, round 2 +0.177 hold +0.049 (kept), limits stage unchanged; SIGNOFF PASS pmr: 29 passed; scripts/signoff.sh 9 passed; power 52.05 mW, clock networks 14.14 mW; 1,669 hold buffers"
 67,whole run (make signoff) of 082469b; release 1.2,2092.32x1394.82,0.198,0,0.051,0,0,1051341,60.1,signoff_06_release.rst,"SRAM clocks left out of the alignment; clean clone, uninterrupted, 2 h 13 min on 7 threads; routed -0.779 ns hold -0.053; round 1 +0.192 hold -0.018, round 2 +0.198 hold +0.051 (kept); SIGNOFF PASS pmr: 29 passed, scripts/signoff.sh 9 passed; signoff run --release PASS (30) at 8620e45; 51.62 mW, clock networks 13.80 mW; 787 hold buffers"
+68,rebuild of release 1.2 (make eco-limits) from 6651b03,2092.32x1394.82,0.198,0,0.051,0,0,1051341,60.1,eco_05_saturation.rst,"clean clone, 7 threads, 1 h 48 min; 6_final.def and 6_final.v byte for byte those of run 67, so make rebuilds release 1.2 exactly; start of the saturation ECO"
+69,saturation ECO trials 1 to 9 on run 67's database,2092.32x1394.82,,,,,,,,eco_05_saturation.rst,"eco/sat_eco.tcl from the start each time, 4 to 8 threads; placement pulled by the tie net, clock leaves 1.3 mm away, 24,366 router violations from global-route wires left by the antenna repair, DRT-1231, 291 new nets without guides, antenna violations that the repair's diodes missed; each fixed in the script"
+70,saturation ECO trials 10 to 13 on run 67's database,2092.32x1394.82,0.189,,-0.029,0,0,,,eco_05_saturation.rst,"routed to the end; trial 10 FAIL (fanout 9 on six pins, setup -0.114, hold -0.341 on the counter's scan inputs), trial 12 hold -0.086, trial 13 setup +0.189 hold -0.029 (one scan input); fixes in eco/sat_eco_build.tcl"
+71,saturation ECO trial 14 on run 67's database,2092.32x1394.82,0.189,0,0.016,0,0,,,eco_05_saturation.rst,"slack, electrical and frozen pass (signoff --only); 303 cells added, 0 moved, removed or resized, 1,052 nets rerouted; counter's scan entry behind two delay cells"

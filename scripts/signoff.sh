@@ -30,6 +30,11 @@ results=${PMR_RESULTS:-$work/results/ihp-sg13g2/pmr/base}
 out=${PMR_SIGNOFF_OUT:-build/signoff/pmr}
 handoff=${PMR_HANDOFF:-build/handoff}
 prefix=${PMR_LOG_PREFIX:-build/}
+# PMR_SIGNOFF_DEFINES adds -D settings, such as another ECO folder
+defines=()
+for define in ${PMR_SIGNOFF_DEFINES:-}; do
+  defines+=(-D "$define")
+done
 mkdir -p "$(dirname "$out")"
 mkdir -p build
 passed=0
@@ -54,7 +59,7 @@ step() {
 # whole run records its figures in runs/signoff.csv, to be committed with
 # the run's record.
 signoff_whole() {
-  signoff run "$config" -D work="$work" -j "$cores" --out "$out" --record > "${prefix}signoff-pmr.txt" 2>&1
+  signoff run "$config" -D work="$work" "${defines[@]}" -j "$cores" --out "$out" --record > "${prefix}signoff-pmr.txt" 2>&1
   local status=$?
   cat "${prefix}signoff-pmr.txt"
   local verdict

@@ -32,6 +32,18 @@ registers (doc/plan.rst, Clock trees). The block draws 51.62 mW on the
 workload against 67.7 mW in release 1.1, its clock networks 13.80 mW
 against 29.69 mW, and it has 787 hold buffers against 1,624.
 
+**Release 1.3 (output saturation, STATUS.SAT and SAT_COUNT) is in
+progress and not signed off.** It is made as a functional ECO on release
+1.2's routed database (doc/plan.rst, Release 1.3): the RTL, model and
+testbench changes are patches in eco/, eco/sat_eco.tcl is the ECO on the
+database that make rebuilds, and signoff/pmr_sat.toml is its own sign-off
+with a [frozen] table. Run 68 showed that make rebuilds release 1.2 byte
+for byte (6_final.def and 6_final.v equal run 67's). The ECO's trials on
+that database are in runs/eco_05_saturation.rst; the whole release run
+(`make signoff` from a clean checkout, both configurations) has not been
+made, so release 1.2 stays the current release. See "Release 1.3" below
+for the figures of the latest trial and what is open.
+
 Run 63 (ddff46f, the SRAM clocks aligned) passed the same sign-off an
 hour earlier with 1,669 hold buffers and was release 1.2 until run 67 met
 the hold-buffer target (runs/signoff_05_release.rst). Release 1.1 (commit
@@ -75,6 +87,50 @@ doc/release.rst.
 
 The SRAM figures of power rest on the kit's Liberty views, and the power
 figure is an estimate on the workload's activity at the typical corner.
+
+## Release 1.3 (in progress)
+
+Release 1.3 adds STATUS.SAT and SAT_COUNT at 0x028, and ID 0x504D5202
+(doc/interface.rst, Output saturation). It is a functional ECO on release
+1.2's routed database, which stays frozen: rtl/, constraints/, flow/,
+tb/pmr_tb.sv and model/pmr_model_pkg.sv are held by the lock at 1.2's
+content.
+
+- eco/rtl.patch, eco/model.patch and eco/tb.patch change the RTL, the model
+  and the bench; `make eco-src` applies them to a copy in build/eco/src,
+  which eco/design.json names. The patched bench adds the run
+  ``saturation`` and extends ``regs``, ``reset_core`` and ``reset_cfg``
+  (doc/verification.rst); doc/design_review.rst S1 to S8 hold the review
+  of the change.
+- `make eco-synth` synthesizes the patched RTL (files.synth of
+  signoff/pmr_sat.toml) with release 1.2's settings (eco/synth.mk).
+- `make eco-sat` runs the ECO on release 1.2's final database: eco/sat_nets.py
+  finds the nets of release 1.2 that the patch reads, by name or by
+  simulating each lane's cone; eco/sat_patch.py synthesizes
+  eco/sat_patch.sv against them; eco/sat_eco.tcl places the cells on fill
+  sites, stitches scan, joins clocks and buffer trees, repairs only new and
+  joined nets, routes them and writes the database for the final report
+  and GDS. `make eco-picture` marks the new cells (doc/images/pmr_sat_eco.png).
+- `make signoff` builds release 1.2, then signs off release 1.2 and runs
+  the ECO and signs off its result side by side (scripts/signoff.sh with
+  signoff/pmr_sat.toml, name pmr-sat).
+
+Status: the whole release run has not been made. The latest ECO trial,
+run 71 on run 67's database (which make rebuilds byte for byte, run 68),
+passes sign-off's slack, electrical and frozen checks: setup +0.189 ns,
+hold +0.016 ns (0.035 ns thinner than 1.2's, on the counter's scan entry),
+303 cells added and none moved, removed or resized. Its trial 10 to 13
+predecessors passed equivalence with the patched RTL's synthesis, the rtl
+check, DRC with every rule, LVS, gate-level runs, coverage and mutants
+(runs/eco_05_saturation.rst). Until pmr-sat passes every bar of release
+1.2 in a whole run, 1.2 stays the current release.
+
+![ECO cells of release 1.3, run 71](doc/images/pmr_sat_eco.png)
+
+The picture shows the ECO's new cells (green) on run 71's block: the
+register file and status logic at the north-west, the lane flags at the
+east edge beside output scaling, and single buffers, delay cells and
+diodes between.
 
 ## Changes in release 1.2
 
