@@ -174,7 +174,7 @@ signoff-base:
 
 signoff-sat: eco-sat
 	PMR_SIGNOFF_CONFIG=signoff/pmr_sat.toml PMR_RESULTS=$(ECO_RESULTS) PMR_SIGNOFF_OUT=build/signoff/pmr-sat \
-	  PMR_HANDOFF=build/handoff-sat PMR_LOG_PREFIX=build/sat- bash scripts/signoff.sh
+	  PMR_HANDOFF=build/handoff-sat PMR_LOG_PREFIX=build/sat- PMR_ID=504D5202 bash scripts/signoff.sh
 
 # Release 1.3 ECO sources: the frozen RTL, model and testbench copied to
 # build/eco/src with eco/*.patch applied. The copy is replaced only when its

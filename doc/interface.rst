@@ -586,5 +586,9 @@ Scan
 In functional mode scan_en and scan_mode are low. With scan_mode high, the
 reset ports drive the flip-flops' resets directly, bypassing the
 synchronizers, and scan_en enables every clock gate. Eight chains run from
-scan_in[k] to scan_out[k], 838 flip-flops each (6,704 in all); both clocks are
-driven from the same edge during shift (see doc/integration.rst).
+scan_in[k] to scan_out[k]; both clocks are driven from the same edge during
+shift (see doc/integration.rst). In release 1.2 each chain holds 838
+flip-flops (6,704 in all). Release 1.3 adds the ECO's 44 flip-flops to the
+chains of their nearest registers: chains 0 to 7 hold 838, 865, 839, 838,
+841, 840, 840 and 847 flip-flops (6,748 in all), as traced on the ECO's
+database of run 71.

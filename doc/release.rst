@@ -16,9 +16,13 @@ It meets 137.5 MHz at the slow corner with +0.198 ns of setup slack and
 holds at the fast corner with +0.051 ns, both wider than in 1.1.
 
 Release 1.3, which adds STATUS.SAT and SAT_COUNT as an ECO on this
-block's routed database, has not been released: its whole run has not been
-made, and its latest trial missed hold on one scan input
-(runs/eco_05_saturation.rst). Release 1.2 stays the current release.
+block's routed database, has not been released. Its latest trial (run 71)
+passed its own sign-off (``SIGNOFF PASS pmr-sat: 30 passed``), but the
+whole run from a clean checkout of a release commit has not been made
+(runs/eco_05_saturation.rst). Release 1.2 stays the current release. In
+run 71 hold is +0.016 ns, 0.035 ns thinner than 1.2's, on the scan chain's
+entry into the new counter, whose gated clock arrives 0.53 ns after the
+launching register's branch of clk_core.
 
 Contents
 --------

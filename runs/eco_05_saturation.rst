@@ -164,12 +164,24 @@ the final report, the GDS and ``signoff run signoff/pmr_sat.toml`` with
        (0.53 ns earlier than the counter's gated clock)
      - Two delay cells at the block's entry
    * - 14 (run 71)
-     - slack, electrical and frozen pass: setup +0.189 ns (slow), hold
-       +0.016 ns (fast), no slew, capacitance or fanout miss; 303 cells
-       added, none removed, resized or moved, 1,052 nets rerouted
-     - none yet; the whole sign-off of this trial follows
+     - ``SIGNOFF PASS pmr-sat: 30 passed; not applicable: rebuilt, levels,
+       faults, record`` (every check in both modes at every corner, DRC in
+       2,045 s and LVS among them): setup +0.189 ns (slow), hold +0.016 ns
+       (fast), 304 cells added, none removed, resized or moved, 1,055 nets
+       rerouted, 51.80 mW on the workload
+     - none
 
-Trials 10 to 13 are run 70, trial 14 is run 71. Run 71's cells by type:
+Trials 10 to 13 are run 70, trial 14 is run 71. Run 71's own scripts,
+run one by one on its final database and netlist: the chains traced (8
+chains of 838, 865, 839, 838, 841, 840, 840 and 847, PASS), the scan
+shift through every chain (1,762 shift cycles, PASS, and a wrong length
+for chain 0 fails), the four-state reset of the netlist (PASS with
+RESET_X_ID=504D5202; with release 1.2's ID it failed on the ID read, as it
+must), and the clock power (13.87 mW, within 21.0 mW). Run 71 is not the
+release run: that is ``make signoff`` in a clean clone, which has not been
+made.
+
+Run 71's cells by type (the ECO's log; sign-off counts 304 added):
 44 sg13g2_sdfrbpq_1 and one sg13g2_slgcp_1 (the new registers and the
 counter's gate); 207 gates of the patch; 31 buffers (17 sg13g2_buf_4, of
 which two drive the counter's clock, 6 sg13g2_buf_8, 6 sg13g2_buf_1 and

@@ -70,4 +70,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 68,rebuild of release 1.2 (make eco-limits) from 6651b03,2092.32x1394.82,0.198,0,0.051,0,0,1051341,60.1,eco_05_saturation.rst,"clean clone, 7 threads, 1 h 48 min; 6_final.def and 6_final.v byte for byte those of run 67, so make rebuilds release 1.2 exactly; start of the saturation ECO"
 69,saturation ECO trials 1 to 9 on run 67's database,2092.32x1394.82,,,,,,,,eco_05_saturation.rst,"eco/sat_eco.tcl from the start each time, 4 to 8 threads; placement pulled by the tie net, clock leaves 1.3 mm away, 24,366 router violations from global-route wires left by the antenna repair, DRT-1231, 291 new nets without guides, antenna violations that the repair's diodes missed; each fixed in the script"
 70,saturation ECO trials 10 to 13 on run 67's database,2092.32x1394.82,0.189,,-0.029,0,0,,,eco_05_saturation.rst,"routed to the end; trial 10 FAIL (fanout 9 on six pins, setup -0.114, hold -0.341 on the counter's scan inputs), trial 12 hold -0.086, trial 13 setup +0.189 hold -0.029 (one scan input); fixes in eco/sat_eco_build.tcl"
-71,saturation ECO trial 14 on run 67's database,2092.32x1394.82,0.189,0,0.016,0,0,,,eco_05_saturation.rst,"slack, electrical and frozen pass (signoff --only); 303 cells added, 0 moved, removed or resized, 1,052 nets rerouted; counter's scan entry behind two delay cells"
+71,saturation ECO trial 14 on run 67's database,2092.32x1394.82,0.189,0,0.016,0,0,,,eco_05_saturation.rst,"SIGNOFF PASS pmr-sat: 30 passed (not the release run); 304 cells added, 0 moved, removed or resized, 1,055 nets rerouted; 51.80 mW, clock networks 13.87 mW; chains 838 to 865; scan shift, reset_x and clock power pass"

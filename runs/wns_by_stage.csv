@@ -62,3 +62,5 @@ run,stage,source,corner,wns_ns,tns_ns,note
 67,eco 1,sign-off (signoff run --only slack),slow,0.192,,"the round's own estimate before routing +0.205; hold -0.018"
 67,eco 2,sign-off (signoff run --only slack),slow,0.198,,"resizing and pin swaps only; the round's estimate +0.351; hold +0.051; kept"
 67,final,sign-off (signoff run --release),slow,0.198,,"SIGNOFF PASS; typical +1.381, fast +1.717; hold +0.051"
+71,eco repair (saturation ECO),estimate_parasitics -placement with run 67's sign-off SPEF on the nets of release 1.2,slow,0.20,,"eco/sat_eco_build.tcl after repair; hold +0.05 on the same estimate"
+71,final (saturation ECO),sign-off (signoff run signoff/pmr_sat.toml),slow,0.189,0,"SIGNOFF PASS pmr-sat; typical +1.379, fast +1.716; hold +0.016 at the fast corner"

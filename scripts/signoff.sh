@@ -107,7 +107,7 @@ step "signoff run (both modes, every corner)" signoff_whole
 step "scan chain structure of the final database" scan_chains
 step "scan shift of the final netlist" env SCAN_SHIFT_WORK="${prefix}scan_shift" \
   bash tests/scan_shift/run.sh "$results/6_final.v" "${prefix}scan_chains.txt"
-step "four-state reset of the final netlist" env RESET_X_WORK="${prefix}reset_x_netlist" \
+step "four-state reset of the final netlist" env RESET_X_WORK="${prefix}reset_x_netlist" RESET_X_ID="${PMR_ID:-}" \
   bash tests/reset_x/run.sh --netlist "$results/6_final.v"
 step "clock insertion, skew, slew and utilization" clock_report
 step "clock network power" clock_power

@@ -67,6 +67,7 @@ module pmr_reset_x_tb;
   int      core_edge = 0;
   int      release_edge = 0;
   int      check_start_edge = 0;
+  logic [31:0] expected_id;
   int      errors = 0;
 
   initial begin
@@ -236,7 +237,11 @@ module pmr_reset_x_tb;
     $display("reset_x: %0d idle core edges checked, core edge %0d", QUIET_EDGES, core_edge);
 
     // Read ID, then write and read back RANGE_LOOKS
-    expect_read("ID", 12'h000, 32'h504D5201);
+    // Release 1.3's netlist answers its own ID (+id=504D5202)
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      expected_id = 32'h504D5201;
+    end
+    expect_read("ID", 12'h000, expected_id);
     write_register(12'h010, 32'd5, response);
     $display("reset_x: write RANGE_LOOKS (0x010) = 5, bresp %b", response);
     if (response !== 2'b00) begin

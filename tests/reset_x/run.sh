@@ -103,6 +103,8 @@ fi
 # Run it and require the PASS line as the last line
 echo "reset_x: running"
 start=$SECONDS
+# RESET_X_ID sets the ID that the read must return (hex)
+[ -z "${RESET_X_ID:-}" ] || plusargs+=("+id=$RESET_X_ID")
 timeout "$limit" vvp -n "$work/sim/bench.vvp" "${plusargs[@]}" 2>&1 | tee "$work/sim/run.log"
 status=$?
 echo "reset_x: simulation took $((SECONDS - start)) s, log in $work/sim/run.log"

@@ -115,15 +115,30 @@ content.
   the ECO and signs off its result side by side (scripts/signoff.sh with
   signoff/pmr_sat.toml, name pmr-sat).
 
-Status: the whole release run has not been made. The latest ECO trial,
-run 71 on run 67's database (which make rebuilds byte for byte, run 68),
-passes sign-off's slack, electrical and frozen checks: setup +0.189 ns,
-hold +0.016 ns (0.035 ns thinner than 1.2's, on the counter's scan entry),
-303 cells added and none moved, removed or resized. Its trial 10 to 13
-predecessors passed equivalence with the patched RTL's synthesis, the rtl
-check, DRC with every rule, LVS, gate-level runs, coverage and mutants
-(runs/eco_05_saturation.rst). Until pmr-sat passes every bar of release
-1.2 in a whole run, 1.2 stays the current release.
+Status: the whole release run has not been made, so release 1.3 is not
+signed off and 1.2 stays the current release. The latest ECO trial, run 71
+on run 67's database (which make rebuilds byte for byte, run 68), gave
+`SIGNOFF PASS pmr-sat: 30 passed; not applicable: rebuilt, levels, faults,
+record` with signoff/pmr_sat.toml in both modes at every corner, DRC and
+LVS included (runs/eco_05_saturation.rst). Against run 67 (release 1.2):
+
+| Figure | Release 1.2 (run 67) | Run 71 (ECO trial) |
+|---|---|---|
+| Setup (slow), hold (worst) | +0.198, +0.051 ns | +0.189, +0.016 ns |
+| Block on the workload | 51.62 mW | 51.80 mW |
+| Clock networks (scripts/clock_power.tcl) | 13.80 mW | 13.87 mW |
+| Cells added, moved, removed, resized | | 304, 0, 0, 0 (goal: at most 400 added, none moved) |
+| Nets rerouted | | 1,055 |
+| Scan chains | 8 of 838 | 838 to 865, 6,748 flip-flops; shift passes through every chain |
+| Wire | 3.161 m | 3.199 m |
+
+Hold is 0.035 ns thinner than 1.2's, on the chain's entry into the new
+counter, whose gated clock arrives 0.53 ns after the launching register's
+branch. Run 71's own scripts: the chains traced, the scan shift through
+every chain of its final netlist, the four-state reset of its netlist
+(with ID 0x504D5202) and the clock power passed; they were run one by one,
+not by scripts/signoff.sh in one go. runs/signoff.csv holds run 71's
+pmr-sat figures beside run 67's.
 
 ![ECO cells of release 1.3, run 71](doc/images/pmr_sat_eco.png)
 
