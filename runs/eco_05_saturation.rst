@@ -177,8 +177,10 @@ chains of 838, 865, 839, 838, 841, 840, 840 and 847, PASS), the scan
 shift through every chain (1,762 shift cycles, PASS, and a wrong length
 for chain 0 fails), the four-state reset of the netlist (PASS with
 RESET_X_ID=504D5202; with release 1.2's ID it failed on the ID read, as it
-must), and the clock power (13.87 mW, within 21.0 mW). Run 71 is not the
-release run: that is ``make signoff`` in a clean clone, which has not been
+must), the clock power (13.87 mW, within 21.0 mW), the clock report at
+every corner and mode (PASS, utilization 60.3%), no TopMetal2 in the GDS
+(PASS) and the hand-off views written from it and held to one another
+(PASS). Run 71 is not the release run: that is ``make signoff`` in a clean clone, which has not been
 made.
 
 Run 71's cells by type (the ECO's log; sign-off counts 304 added):

@@ -134,10 +134,12 @@ LVS included (runs/eco_05_saturation.rst). Against run 67 (release 1.2):
 
 Hold is 0.035 ns thinner than 1.2's, on the chain's entry into the new
 counter, whose gated clock arrives 0.53 ns after the launching register's
-branch. Run 71's own scripts: the chains traced, the scan shift through
-every chain of its final netlist, the four-state reset of its netlist
-(with ID 0x504D5202) and the clock power passed; they were run one by one,
-not by scripts/signoff.sh in one go. runs/signoff.csv holds run 71's
+branch. Every step of scripts/signoff.sh passed on run 71, run one by one
+rather than by the script in one go: the chains traced, the scan shift
+through every chain of its final netlist, the four-state reset of its
+netlist (with ID 0x504D5202), the clock report at every corner and mode
+(utilization 60.3%), the clock power, no TopMetal2, and the hand-off
+views written and held to one another. runs/signoff.csv holds run 71's
 pmr-sat figures beside run 67's.
 
 ![ECO cells of release 1.3, run 71](doc/images/pmr_sat_eco.png)
