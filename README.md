@@ -268,7 +268,8 @@ run shared the machine at the same thread count for the first hour.
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage, the fitted layer RC, the hand-off view scripts |
 | scripts/ | Floorplan check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
-| signoff/ | Sign-off configuration, locked limits, open items |
+| eco/ | Release 1.3: RTL, model and bench patches, the copy's design file and flow settings, the saturation patch and the ECO scripts |
+| signoff/ | Sign-off configurations (pmr for release 1.2, pmr_sat for the ECO), locked limits, open items |
 | doc/ | Interface, plan, design review, verification, integration notes, release |
 | runs/ | Table of runs, WNS by stage, and a record of each run that decided something |
 
@@ -286,7 +287,9 @@ coverage and mutants (`signoff run signoff/pmr.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset check
 (tests/reset_x/run.sh), the ECO's state choice and limit-report parser on
 written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
-and 6 builds (tests/num_units/run.sh), the flow through global placement
+and 6 builds (tests/num_units/run.sh), release 1.3's patched bench (`make
+eco-src` and `signoff run signoff/pmr_sat.toml --only lock,design,bench`),
+the flow through global placement
 with scan stitching and its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
 an empty HOME took 11 minutes with CI_CORES=8 in a clean clone of commit
@@ -306,7 +309,11 @@ d7106c9 beside a whole run, and 10 minutes with CI_CORES=12 on dc5cdc6
 | `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS, in two rounds, best state kept |
 | `make eco-limits` | Limits stage: drivers of pins at or near their slew and capacitance limits sized up or buffered, kept where it removes misses |
 | `make handoff` | Hand-off views from the finished block and signoff's parasitics, and their check |
-| `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh |
+| `make eco-src` | Release 1.3's sources: the frozen RTL, model and bench with eco/*.patch applied, in build/eco/src |
+| `make eco-synth` | Synthesis of the patched RTL (files.synth of signoff/pmr_sat.toml) |
+| `make eco-sat` | The saturation ECO on release 1.2's finished block, then its final report and GDS |
+| `make eco-picture` | Picture of the ECO's block with the new cells marked |
+| `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh on release 1.2 and on the ECO's block side by side |
 | `make route-picture` | Picture of the routed block |
 
 Build products go to build/, which can be a link to a cache folder.
