@@ -6,18 +6,91 @@ processor's top level. It sits between the azimuth focuser (west) and the
 downlink formatter (east), with its control port towards the north. This page
 gives what you need to place, power, clock and time it at the top.
 
-Release 1.2 is the block of run 67, a whole ``make signoff`` in a clean
-clone. In that run sign-off reported ``SIGNOFF PASS pmr: 29 passed`` and
-every later step of ``make signoff`` passed. The block is signed off for
-release by ``signoff run --release``, which reported
-``SIGNOFF PASS pmr: 30 passed`` (:doc:`release`). The views were built from
-its routed database in run 67, and scripts/check_views.py passed on them.
-Every figure below names the run it comes from.
+Release 1.3 is the current release. It is release 1.2's routed block
+with the saturation ECO (STATUS.SAT and SAT_COUNT, :doc:`interface`),
+built in run 72, a whole ``make signoff`` in a clean clone of the release
+commit: the run rebuilt release 1.2 byte for byte as run 67 had made it,
+then made the ECO on it. Its sign-off reported ``SIGNOFF PASS pmr-sat: 30 passed; not applicable: rebuilt, levels, faults, record``, every
+other step of ``make signoff`` passed, and ``signoff run
+signoff/pmr_sat.toml --release`` reported ``SIGNOFF PASS pmr-sat: 31 passed; not applicable: rebuilt, levels, faults``
+(:doc:`release`). Its views (build/handoff-sat) were built from its routed
+database in run 72, and scripts/check_views.py passed on them.
 
-Release 1.3 (STATUS.SAT and SAT_COUNT, :doc:`interface`) is made as an ECO
-on this block and is not released yet. It keeps the outline, the pins and
-every placed cell, and adds 44 scan flip-flops to the chains, so these
-notes will take its figures from its own release run.
+The ECO keeps the outline, the pins, the supply straps and every placed
+cell of release 1.2, so most of these notes hold for both releases. The
+figures below are release 1.2's, from run 67, unless they name run 72;
+the section "Release 1.3" lists every figure that the ECO changed, and
+where each differs it replaces release 1.2's.
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (run 72)
+     - Release 1.2 (run 67)
+   * - Function
+     - STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202 (:doc:`interface`,
+       Output saturation)
+     - ID 0x504D5201; no saturation count
+   * - Outline, pins, abstract
+     - pmr.lef byte for byte release 1.2's; sign-off's [frozen] check
+       found no change of ports, pins, pin order, outline or placement
+     - as below
+   * - Timing models, clock tree path (min to max, ns)
+     - clk_core 1.53 to 3.12 (slow), 0.69 to 1.32 (fast); clk_cfg 1.09 to
+       1.41 (slow), 0.48 to 0.62 (fast)
+     - clk_core 1.53 to 2.73, 0.69 to 1.27; clk_cfg 1.08 to 1.40, 0.48 to
+       0.61
+   * - clk_core insertion at registers and latches, min / mean / max (ns,
+       clock report)
+     - 2.185 / 2.573 / 3.399 (slow), 0.941 / 1.104 / 1.420 (fast), over
+       6,626; SRAM clock pins within 1 ps of release 1.2's
+     - 2.185 / 2.570 / 2.937, 0.941 / 1.103 / 1.349, over 6,584
+   * - clk_cfg insertion, min / mean / max (ns)
+     - 1.311 / 1.428 / 1.553 (slow), 0.555 / 0.606 / 0.660 (fast), 126
+       sinks
+     - 1.309 / 1.421 / 1.549, 0.554 / 0.604 / 0.658, 124 sinks
+   * - Skew allowed between the clock pins (clk_cfg after clk_core)
+     - at most 0.623 ns after and 0.058 ns before
+     - at most 0.549 ns after and 0.053 ns before
+   * - Power on the workload (typical, estimate)
+     - 51.80 mW; clock networks 13.87 mW, SRAMs 5.70 mW
+     - 51.62 mW; 13.80 mW, 5.70 mW
+   * - Block's own static drop, VDD and VSS
+     - 0.118% (1.41 mV) and 0.081% (0.98 mV)
+     - the same
+   * - Scan chains
+     - 838, 865, 839, 838, 841, 840, 840 and 847 flip-flops (6,748); 865
+       shift cycles fill every chain
+     - 8 of 838 (6,704)
+   * - scan_in arcs in the models
+     - scan_in[1] to [4] to clk_cfg, the others to clk_core
+     - the same
+
+The latest clk_core register pins are the ECO's counter
+(u_status.sat_count), whose clock gate hangs one level above the leaves of
+the register tree, so the models' maximum clock tree path is 0.39 ns longer
+at the slow corner than in release 1.2. Its minimum, set by the SRAM clock
+pins, and the registers at the ports are unchanged: the port skew in
+functional mode is 0.328 ns at the slow corner (0.325 ns in release 1.2).
+Balance the top's registers on the block's ports against the models of the
+release that you integrate. The skew window between the two clock pins
+comes from the clock report's worst slacks between the clocks at the fast
+corner (0.058 ns from clk_cfg to clk_core and 0.623 ns from clk_core to
+clk_cfg); at the slow corner the worst setup slack from clk_core to
+clk_cfg is 0.905 ns (1.330 ns in release 1.2), on the read path from
+u_front.u_control.idle through the ECO's read multiplexer, so it does not
+bind.
+
+Where the rest of these notes give a figure of run 67 that the table
+above changes (the power, clock and scan figures), take the table's for
+release 1.3. The views of release 1.3 are written by the same scripts:
+``make handoff-views HANDOFF_RESULTS=build/eco/flow/results/ihp-sg13g2/pmr/sat
+PMR_SIGNOFF_OUT=build/signoff/pmr-sat PMR_HANDOFF=build/handoff-sat`` after
+the ECO's sign-off run, as ``make signoff`` does.
 
 Views
 -----
@@ -194,6 +267,50 @@ sign-off's power check), against 67.7 mW in release 1.1, because its clock
 networks are sized for power. The clock networks take 13.8 mW of it and the
 SRAMs 5.7 mW. This is an estimate from the workload's activity. The SRAM
 figure rests on the kit's Liberty views.
+
+Fill and density
+----------------
+
+pmr.gds carries no fill: no shape of the kit's filler datatype (22) on any
+layer, in either release. The block meets no density rule on its own, and
+the chip's fill must cover its area. The kit's density deck
+(``run_drc.py --density_only``, KLayout), run by hand on release 1.3's
+GDS as run 73 built it (its records equal run 72's but for the
+structures' dates), read the following over the block's outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block, without fill
+     - Kit's global limits
+   * - Activ
+     - 31.2%
+     - 35% to 55%
+   * - GatPoly
+     - 19.0%
+     - at least 15%
+   * - Metal1
+     - 27.8%
+     - 35% to 60%
+   * - Metal2, Metal3, Metal4
+     - 14.9%, 19.4%, 15.1%
+     - 35% to 60%
+   * - Metal5
+     - 5.7%
+     - 35% to 60%
+   * - TopMetal1
+     - 7.8%
+     - 25% to 70%
+
+No layer is over its maximum. Activ, Metal1 to Metal5 and TopMetal1 are
+under their global minimums, and the 800 x 800 um windows of Metal2 to
+Metal5 under their 25% coverage (15, 10, 13 and 15 windows flagged). The
+chip's fill step must therefore fill inside the block's outline, around
+its wires, which the LEF's obstructions hide: run it on the merged GDS,
+not on the abstract. The block's timing was signed off without fill, so
+run the chip's timing on extraction with fill if your flow counts its
+coupling.
 
 Clocks
 ------

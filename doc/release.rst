@@ -1,3 +1,179 @@
+Release 1.3
+===========
+
+Release 1.3 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 72
+built it: release 1.2's routed block with the saturation ECO, which adds
+STATUS.SAT, SAT_COUNT at 0x028 and ID 0x504D5202 (doc/interface.rst,
+Output saturation). Outline, pins, supply straps, latency and every placed
+cell of release 1.2 are kept; 304 cells are added and 1,055 nets
+rerouted. The block is signed off. ``signoff run signoff/pmr_sat.toml
+--release`` gave the following on run 72's block, with signoff/pending
+empty::
+
+   SIGNOFF PASS pmr-sat: 31 passed; not applicable: rebuilt, levels, faults
+
+It meets 137.5 MHz at the slow corner with +0.189 ns of setup slack and
+holds at the fast corner with +0.016 ns, 0.009 ns and 0.035 ns thinner
+than release 1.2. It draws 51.80 mW on the workload (51.62 mW in 1.2).
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, model and bench of release 1.2 with the ECO's patches
+     - rtl/, model/, tb/ (held at release 1.2) and eco/rtl.patch,
+       eco/model.patch, eco/tb.patch, applied by ``make eco-src``;
+       eco/design.json
+   * - Constraints, unchanged from release 1.2
+     - constraints/
+   * - Release 1.2's flow, which make rebuilds byte for byte, and the ECO
+       scripts on its final database
+     - flow/, Makefile, scripts/, eco/
+   * - Sign-off configuration of the ECO, with its [frozen] table and goals
+     - signoff/pmr_sat.toml
+   * - Hand-off views: GDS with the SRAMs merged, abstract LEF, Liberty at
+       the slow and fast corners, the final netlist with and without
+       physical-only cells, sign-off's SPEF at both corners, both SDCs
+     - build/handoff-sat of run 72 (not committed), rebuilt by ``make
+       signoff``
+   * - Interface, plan, integration notes, verification, design review
+     - doc/
+   * - Run records and the sign-off figures
+     - runs/eco_05_saturation.rst, runs/signoff_07_release.rst,
+       runs/signoff.csv
+
+Run
+---
+
+Run 72 is ``make signoff NUM_CORES=7`` in a clean clone of commit 44f8fd2,
+run without a stop (runs/signoff_07_release.rst). It rebuilt release 1.2
+(6_final.def and 6_final.v byte for byte those of run 67), signed it off
+again, made the ECO on it and signed the ECO's block off, the two sign-offs
+side by side. The release runs of both configurations were made in the
+same clone on run 72's blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, run 72
+   * - signoff run signoff/pmr_sat.toml --release
+     - SIGNOFF PASS pmr-sat: 31 checks pass (13 minutes on 7 threads, 590 DRC rules); [frozen] against release 1.2 as run 72 rebuilt it
+   * - signoff run signoff/pmr.toml --release (release 1.2's block)
+     - SIGNOFF PASS pmr: 30 checks pass (11 minutes, 590 DRC rules)
+   * - scripts/signoff.sh on release 1.3 (signoff/pmr_sat.toml)
+     - SIGNOFF PASS pmr-sat: 30 passed, with all 862 DRC rules; 9 of 9 steps passed; the figures are in runs/signoff.csv
+   * - scripts/signoff.sh on release 1.2 (signoff/pmr.toml)
+     - SIGNOFF PASS pmr: 29 passed; 9 of 9 steps passed
+   * - Scan chains traced in the final database
+     - pass, 8 chains of 838 to 865 (6,748 flip-flops)
+   * - Scan shift of the final netlist
+     - pass through every chain, and a wrong chain length fails
+   * - Four-state reset of the final netlist
+     - pass, with ID 0x504D5202
+   * - Clock report at three corners and both modes
+     - pass; clk_core registers 2.19 to 3.40 ns and SRAMs 1.74 to 2.16 ns
+       at slow
+   * - Clock network power
+     - 13.87 mW, within the budget of 21.0 mW
+   * - No TopMetal2 in the GDS
+     - pass
+   * - Hand-off views held to one another
+     - pass, with each of the self-test's corrupted copies failing
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification or goal
+     - Release 1.3 (run 72)
+     - Release 1.2 (run 67)
+   * - Throughput, latency
+     - 1 pixel every 2 core cycles; at most 22 cycles, identical
+     - 2.0 cycles per pixel; exactly 18
+     - the same
+   * - Setup
+     - 137.5 MHz at 1.08 V, 125 C
+     - +0.189 ns at the slow corner (typical +1.379, fast +1.716)
+     - +0.198 ns
+   * - Hold
+     - met at every corner, both modes
+     - +0.016 ns at the fast corner
+     - +0.051 ns
+   * - Electrical
+     - Liberty limits
+     - no miss; worst SRAM input slew 0.584 ns against 0.595, SRAM output
+       63.6 fF against 64
+     - no miss; 0.584 ns, 62.5 fF
+   * - Clock tree
+     - fanout 8; clock-pin slew at most 150 ps at typical
+     - 123.3 ps; clock skew 1.156 ns
+     - 103.3 ps; 0.716 ns
+   * - ECO goals
+     - at most 400 cells added, none moved; removed, resized and rerouted
+       recorded
+     - 304 added, 0 moved, 0 removed, 0 resized, 1,055 nets rerouted
+     -
+   * - Frozen
+     - ports, pins, pin order, outline, placement of release 1.2
+     - no change
+     -
+   * - Routing
+     - Metal2 to Metal5, clean
+     - 3.20 m of wire, 442,564 vias, clean
+     - 3.16 m, 438,479 vias
+   * - Static IR drop
+     - 2% per rail
+     - 0.118% VDD, 0.081% VSS
+     - the same
+   * - Power on the workload
+     - at most 60.0 mW (estimate)
+     - 51.80 mW (clock networks 13.87 mW, SRAMs 5.70 mW)
+     - 51.62 mW (13.80 mW, 5.70 mW)
+   * - Scan
+     - 8 chains within 10%
+     - 838 to 865
+     - 8 of 838
+   * - Coverage, mutants
+     - 90% of lines and branches; 85% of 30, 70% of 20
+     - 99.6%, 98.8%; 26 of 30, 20 of 20
+     - 99.6%, 98.7%; 26 of 30, 20 of 20
+
+The power figures are estimates on the workload's activity at the typical
+corner, and their SRAM part rests on the kit's Liberty views.
+
+Limits of this release
+----------------------
+
+- Hold is +0.016 ns, 0.035 ns thinner than release 1.2's, on a scan path
+  that the ECO made: from the output register m_axis_tdata[44] into the
+  scan input of lane 2's new flag register. The ECO's hold repair works on
+  placement estimates for new nets.
+- The ground table's A_DOUT[11] reads 63.6 fF against 64 fF at the slow
+  corner, 1.1 fF more than in release 1.2, by coupling to the ECO's wires
+  beside its unchanged route; bank 1's A_DIN[4] reads 0.584 ns against
+  0.595 ns.
+- The ECO's counter is clocked 0.46 ns later than release 1.2's latest
+  register, so the models' maximum clock tree path at the slow corner is
+  3.12 ns instead of 2.73 ns.
+- Release 1.2 has no spare cells, so the ECO placed new cells and cannot
+  be made in metal alone (runs/eco_05_saturation.rst, No metal-only ECO).
+- The release run left out the kit's extra DRC rules at this size (590
+  rules ran); the sign-off run of scripts/signoff.sh ran all 862 on the
+  same GDS and passed. Both treat the SRAMs as black boxes in DRC and LVS.
+- The GDS carries no fill, and the kit's density deck reads Activ, Metal1
+  to Metal5 and TopMetal1 under their minimums over the block; the chip's
+  fill must cover the block (doc/integration.rst, Fill and density).
+- The views have not been used in a top-level floorplan, and the models
+  have not been compared with flat timing of a top.
+
 Release 1.2
 ===========
 
@@ -15,14 +191,9 @@ empty::
 It meets 137.5 MHz at the slow corner with +0.198 ns of setup slack and
 holds at the fast corner with +0.051 ns, both wider than in 1.1.
 
-Release 1.3, which adds STATUS.SAT and SAT_COUNT as an ECO on this
-block's routed database, has not been released. Its latest trial (run 71)
-passed its own sign-off (``SIGNOFF PASS pmr-sat: 30 passed``), but the
-whole run from a clean checkout of a release commit has not been made
-(runs/eco_05_saturation.rst). Release 1.2 stays the current release. In
-run 71 hold is +0.016 ns, 0.035 ns thinner than 1.2's, on the scan chain's
-entry into the new counter, whose gated clock arrives 0.53 ns after the
-launching register's branch of clk_core.
+Release 1.3 replaced it as the current release; its block is this one
+with the saturation ECO, and its release run rebuilt this block byte for
+byte (run 72).
 
 Contents
 --------
@@ -191,7 +362,8 @@ Rebuilding a release
 --------------------
 
 Each release is rebuilt by ``make signoff`` in a clean checkout of its
-commit, with the locked limits copied in.
+commit, with the locked limits copied in. Release 1.3's ``make signoff``
+builds release 1.2 first, then its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +372,16 @@ commit, with the locked limits copied in.
      - Commit to build
      - Runs
      - State
+   * - 1.3
+     - 44f8fd2 (the later commits change documents and records only)
+     - 72 (uninterrupted, with release 1.2 rebuilt byte for byte); release
+       runs in the same clone
+     - Current release, signed off
    * - 1.2
      - 082469b (the later commits change documents, records and
-       signoff/pending only)
-     - 67 (uninterrupted); release run at 8620e45
-     - Current release, signed off
+       signoff/pending only); also built by 1.3's ``make signoff``
+     - 67 (uninterrupted); release run at 8620e45; rebuilt in 68 and 72
+     - Superseded, signed off; the start of release 1.3's ECO
    * - 1.1
      - aa33bd4 (its flow and scripts equal those of 19da3a7)
      - 51 (19da3a7), 53 (aa33bd4, uninterrupted, same final database)

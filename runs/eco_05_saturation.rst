@@ -1,4 +1,4 @@
-Saturation ECO on release 1.2 (runs 68 to 70)
+Saturation ECO on release 1.2 (runs 68 to 71)
 =============================================
 
 Release 1.3 adds STATUS.SAT and SAT_COUNT as a functional ECO on release
@@ -180,8 +180,9 @@ RESET_X_ID=504D5202; with release 1.2's ID it failed on the ID read, as it
 must), the clock power (13.87 mW, within 21.0 mW), the clock report at
 every corner and mode (PASS, utilization 60.3%), no TopMetal2 in the GDS
 (PASS) and the hand-off views written from it and held to one another
-(PASS). Run 71 is not the release run: that is ``make signoff`` in a clean clone, which has not been
-made.
+(PASS). Run 71 is not the release run. The release run is run 72
+(runs/signoff_07_release.rst), whose ECO gave 6_final.def and 6_final.v
+byte for byte those of run 71.
 
 Run 71's cells by type (the ECO's log; sign-off counts 304 added):
 44 sg13g2_sdfrbpq_1 and one sg13g2_slgcp_1 (the new registers and the
@@ -206,18 +207,25 @@ for hold):
      - +0.189 ns
    * - Hold, worst over modes and corners
      - +0.051 ns
-     - +0.016 ns, the counter's scan entry at the fast corner
+     - +0.016 ns at the fast corner, on lane 2's new flag register's scan
+       input (u_back.gen_lane[2].u_scale.saturated, SCD), both modes
    * - Setup, typical and fast
      - +1.381, +1.717 ns
      - +1.379, +1.716 ns
 
 Setup keeps release 1.2's worst path in lane 5's output scaling within 9
-ps; the new paths do not set it. Hold is 0.035 ns thinner than 1.2's, on
-the chain's entry into the counter, whose gated clock arrives 0.53 ns
-after the launching register's branch. A third delay cell there, or hold
-repair on sign-off's parasitics as a last ECO stage, would widen it; the
-ECO's hold repair works on placement estimates for new nets, which read
-this path 0.1 ns too optimistic.
+ps; the new paths do not set it. Hold is 0.035 ns thinner than 1.2's.
+Sign-off's worst hold path (timing/func/fast_1p32V_m40C/hold.rpt) runs
+from the output register u_back.u_output.m_axis_tdata[44], chain 7's
+flip-flop just ahead of it, straight into the scan input of lane 2's new
+flag register: the launching register's gated branch reaches it at
+1.018 ns and the flag's leaf of the register tree at 1.175 ns, and the
+wire between them carries no delay cell. The two delay cells at the
+counter's scan entry (trial 13's worst path) took that path off the top of
+the list. An earlier version of this record named the counter's entry as
+trial 14's worst hold path; sign-off's report names the lane flag. Hold
+repair on sign-off's parasitics as a last ECO stage would widen it; the
+ECO's hold repair works on placement estimates for new nets.
 
 No metal-only ECO
 -----------------

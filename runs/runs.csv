@@ -71,3 +71,5 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 69,saturation ECO trials 1 to 9 on run 67's database,2092.32x1394.82,,,,,,,,eco_05_saturation.rst,"eco/sat_eco.tcl from the start each time, 4 to 8 threads; placement pulled by the tie net, clock leaves 1.3 mm away, 24,366 router violations from global-route wires left by the antenna repair, DRT-1231, 291 new nets without guides, antenna violations that the repair's diodes missed; each fixed in the script"
 70,saturation ECO trials 10 to 13 on run 67's database,2092.32x1394.82,0.189,,-0.029,0,0,,,eco_05_saturation.rst,"routed to the end; trial 10 FAIL (fanout 9 on six pins, setup -0.114, hold -0.341 on the counter's scan inputs), trial 12 hold -0.086, trial 13 setup +0.189 hold -0.029 (one scan input); fixes in eco/sat_eco_build.tcl"
 71,saturation ECO trial 14 on run 67's database,2092.32x1394.82,0.189,0,0.016,0,0,,,eco_05_saturation.rst,"SIGNOFF PASS pmr-sat: 30 passed (not the release run); 304 cells added, 0 moved, removed or resized, 1,055 nets rerouted; 51.80 mW, clock networks 13.87 mW; chains 838 to 865; scan shift, reset_x and clock power pass"
+72,whole run (make signoff) of 44f8fd2; release 1.3,2092.32x1394.82,0.189,0,0.016,0,0,1056984,60.3,signoff_07_release.rst,"clean clone, uninterrupted, 2 h 40 min on 7 threads; release 1.2 rebuilt byte for byte (6_final.def, 6_final.v of run 67) and signed off again (SIGNOFF PASS pmr: 29 passed, 9 steps passed; --release PASS 30); ECO 6_final.def and 6_final.v byte for byte run 71's; SIGNOFF PASS pmr-sat: 30 passed, scripts/signoff.sh 9 passed; signoff run signoff/pmr_sat.toml --release PASS (31); 304 cells added, 0 moved, removed or resized, 1,055 nets rerouted; 51.80 mW, clock networks 13.87 mW"
+73,saturation ECO half of make signoff (make signoff-sat) of 44f8fd2 on run 68's release 1.2 block,2092.32x1394.82,0.189,0,0.016,0,0,1056984,60.3,signoff_07_release.rst,"clean clone, 7 threads, ahead of run 72's ECO; 6_final.def and 6_final.v byte for byte run 71's; SIGNOFF PASS pmr-sat: 30 passed, scripts/signoff.sh 9 passed; signoff run signoff/pmr_sat.toml --release PASS (31)"

@@ -64,3 +64,5 @@ run,stage,source,corner,wns_ns,tns_ns,note
 67,final,sign-off (signoff run --release),slow,0.198,,"SIGNOFF PASS; typical +1.381, fast +1.717; hold +0.051"
 71,eco repair (saturation ECO),estimate_parasitics -placement with run 67's sign-off SPEF on the nets of release 1.2,slow,0.20,,"eco/sat_eco_build.tcl after repair; hold +0.05 on the same estimate"
 71,final (saturation ECO),sign-off (signoff run signoff/pmr_sat.toml),slow,0.189,0,"SIGNOFF PASS pmr-sat; typical +1.379, fast +1.716; hold +0.016 at the fast corner"
+72,"final (release 1.2, rebuilt)",sign-off (scripts/signoff.sh and signoff run --release),slow,0.198,,"SIGNOFF PASS; typical +1.381, fast +1.717; hold +0.051; byte for byte run 67's block"
+72,"final (saturation ECO, release 1.3)",sign-off (scripts/signoff.sh with signoff/pmr_sat.toml),slow,0.189,0,"SIGNOFF PASS pmr-sat; typical +1.379, fast +1.716; hold +0.016 at the fast corner"

@@ -18,83 +18,82 @@ the west, the column of seven accumulator banks with their Metal5 buses
 in the channels, the ground table at the north edge, output scaling east
 of the column, and the scan, reset and clock pins on the south edge.
 
-**Status: release 1.2 is signed off and is the current release.**
-`signoff run signoff/pmr.toml --release` gave `SIGNOFF PASS pmr: 30
-passed; not applicable: frozen, rebuilt, levels, faults` on run 67's block
-with signoff/pending empty (doc/release.rst). Run 67 is `make signoff
-NUM_CORES=7` in a clean clone of commit 082469b, uninterrupted; its own
-sign-off run gave `SIGNOFF PASS pmr: 29 passed` and scripts/signoff.sh
-passed every step (runs/signoff_06_release.rst). Setup is met at the slow
-corner with +0.198 ns and hold at the fast corner with +0.051 ns, both
-wider than 1.1's, with no slew, capacitance or fanout miss in either mode.
-The clock trees are sized for power and the SRAM clocks lead their
-registers (doc/plan.rst, Clock trees). The block draws 51.62 mW on the
-workload against 67.7 mW in release 1.1, its clock networks 13.80 mW
-against 29.69 mW, and it has 787 hold buffers against 1,624.
+**Status: release 1.3 is signed off and is the current release.** It
+adds output saturation (STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202;
+doc/interface.rst) as a functional ECO on release 1.2's routed database.
+Run 72 is `make signoff NUM_CORES=7` in a clean clone of commit 44f8fd2,
+uninterrupted: it rebuilt release 1.2 byte for byte as run 67 had made it
+(6_final.def and 6_final.v), signed it off again (`SIGNOFF PASS pmr: 29
+passed`), made the ECO on it and signed the result off with
+signoff/pmr_sat.toml (`SIGNOFF PASS pmr-sat: 30 passed; not applicable: rebuilt, levels, faults, record`); scripts/signoff.sh passed every
+step on both blocks. `signoff run signoff/pmr_sat.toml --release` on run
+72's block gave `SIGNOFF PASS pmr-sat: 31 passed; not applicable: rebuilt, levels, faults`, with signoff/pending empty
+(runs/signoff_07_release.rst, doc/release.rst). The figures below come
+from run 72 at commit 44f8fd2; later commits change documents and records
+only.
 
-**Release 1.3 (output saturation, STATUS.SAT and SAT_COUNT) is in
-progress and not signed off.** It is made as a functional ECO on release
-1.2's routed database (doc/plan.rst, Release 1.3): the RTL, model and
-testbench changes are patches in eco/, eco/sat_eco.tcl is the ECO on the
-database that make rebuilds, and signoff/pmr_sat.toml is its own sign-off
-with a [frozen] table. Run 68 showed that make rebuilds release 1.2 byte
-for byte (6_final.def and 6_final.v equal run 67's). The ECO's trials on
-that database are in runs/eco_05_saturation.rst; the whole release run
-(`make signoff` from a clean checkout, both configurations) has not been
-made, so release 1.2 stays the current release. See "Release 1.3" below
-for the figures of the latest trial and what is open.
+Release 1.2 (run 67, commit 082469b) stays signed off and buildable, and
+is the start of the ECO: rtl/, constraints/, flow/, tb/pmr_tb.sv and
+model/pmr_model_pkg.sv are held by the lock at its content.
 
-Run 63 (ddff46f, the SRAM clocks aligned) passed the same sign-off an
-hour earlier with 1,669 hold buffers and was release 1.2 until run 67 met
-the hold-buffer target (runs/signoff_05_release.rst). Release 1.1 (commit
-aa33bd4) stays buildable.
-
-| Figure | Release 1.1 (run 51 and 53) | Release 1.2 (run 67) | Budget of 1.2 |
+| Figure | Release 1.3 (run 72) | Release 1.2 (run 67; run 72 the same) | Limit or goal |
 |---|---|---|---|
-| Clock networks (scripts/clock_power.tcl) | 29.69 mW | 13.80 mW | at most 21.0 mW |
-| Block on the workload (sign-off) | 67.7 mW | 51.62 mW | at most 60.0 mW |
-| Hold buffers (scripts/hold_buffers.tcl) | 1,624 (0.39 mW) | 787 (0.29 mW) | fewer |
-| Setup, hold | +0.145, +0.045 ns | +0.198, +0.051 ns | pass, no thinner |
-| Clock-pin slew at typical | 55.1 ps | 103.3 ps | 150 ps |
+| Setup, slow / typical / fast | +0.189 / +1.379 / +1.716 ns | +0.198 / +1.381 / +1.717 ns | met |
+| Hold, fast, both modes | +0.016 ns | +0.051 ns | met |
+| Block on the workload (estimate) | 51.80 mW | 51.62 mW | at most 60.0 mW |
+| Clock networks (scripts/clock_power.tcl) | 13.87 mW | 13.80 mW | at most 21.0 mW |
+| Cells added, moved, removed, resized | 304, 0, 0, 0 | | at most 400 added, none moved |
+| Nets rerouted | 1,055 | | recorded |
+| Flip-flops, scan chains | 6,748 in chains of 838 to 865 | 6,704 in 8 chains of 838 | 8 chains within 10% |
+| Clock-pin slew at typical, clock skew | 123.3 ps, 1.156 ns | 103.3 ps, 0.716 ns | 150 ps |
+| Wire, vias | 3.199 m, 442,564 | 3.161 m, 438,479 | Metal2 to Metal5, clean |
+
+Hold is 0.035 ns thinner than in release 1.2. Sign-off's worst hold path
+runs from the output register m_axis_tdata[44] into the scan input of lane
+2's new flag register, its successor in chain 7, whose leaf of the
+register tree arrives 0.157 ns after the launching gated branch. The
+latest clk_core register pins are now the ECO's counter (3.399 ns at the
+slow corner, against 2.937 ns), which sets the wider clock skew; in
+functional mode the port skew stays at 0.328 ns (0.325 ns in 1.2). The ground
+table's A_DOUT[11] reads 63.6 fF against its limit of 64 fF, 1.1 fF more
+than in 1.2, from coupling to new wires beside its unchanged route.
 
 ## Targets and results
 
-Run 67's figures come from scripts/signoff.sh at the end of its `make
-signoff` in a clean clone of 082469b (runs/signoff_06_release.rst), run
-51's from the same script on release 1.1 (runs/signoff_04_release.rst).
-Sign-off's figures are on its own extraction at three corners.
-runs/signoff.csv holds run 67's record. Release 1.0 (run 39) is in
+Run 72's figures come from scripts/signoff.sh at the end of its `make
+signoff` in a clean clone of 44f8fd2 (runs/signoff_07_release.rst); run
+67's from the same script on release 1.2 (runs/signoff_06_release.rst),
+which run 72 repeated on a byte-identical block. Sign-off's figures are on
+its own extraction at three corners. runs/signoff.csv holds run 72's
+records of both configurations. Releases 1.0 and 1.1 are in
 doc/release.rst.
 
-| Target | Specification | Run 67 (release 1.2) | Run 51 (release 1.1) |
+| Target | Specification | Run 72 (release 1.3) | Run 67 (release 1.2) |
 |---|---|---|---|
 | Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0 cycles per pixel |
 | Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | exactly 18 (spread 0) |
-| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.198 ns at the slow corner, no endpoint misses (typical +1.381, fast +1.717) | +0.145 ns (typical +1.377, fast +1.703) |
-| Hold | met at every corner, both modes | +0.051 ns (fast), both modes | +0.045 ns (fast), both modes |
-| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.584 ns against 0.595, SRAM output 62.5 fF against 64 (slow) | none; 0.531 ns, 57.6 fF |
-| Clock tree | fanout 8 | clk_core insertion 2.19 to 2.94 ns at the registers and 1.73 to 2.16 ns at the SRAMs (slow, clock report); clock-pin slew 103.3 ps at typical | insertion 2.65 to 3.26 ns, skew 0.607 ns (slow, clock report on run 53's database); 55.1 ps |
-| Cells | about 31,000 planned, 62,000 locked | 56,054 logic cells, 6,704 flip-flops, 73,128 placed | 56,054 logic cells, 6,704 flip-flops |
-| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um; 60.1% routed | same core; 62.9% routed |
-| Routing | Metal2 to Metal5, clean | 3.16 m of wire, 438,479 vias, no open, short or rule violation, antennas clean | 3.25 m, 446,742 vias, clean |
+| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.189 ns at the slow corner, no endpoint misses (typical +1.379, fast +1.716) | +0.198 ns (typical +1.381, fast +1.717) |
+| Hold | met at every corner, both modes | +0.016 ns (fast), both modes | +0.051 ns (fast), both modes |
+| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.584 ns against 0.595, SRAM output 63.6 fF against 64 (slow) | none; 0.584 ns, 62.5 fF |
+| Clock tree | fanout 8 | clk_core insertion 2.19 to 3.40 ns at the registers and 1.74 to 2.16 ns at the SRAMs (slow, clock report); clock-pin slew 123.3 ps at typical | 2.19 to 2.94 ns and 1.73 to 2.16 ns; 103.3 ps |
+| Cells | about 31,000 planned, 62,000 locked | 56,555 logic cells, 6,748 flip-flops, 73,432 placed | 56,054 logic cells, 6,704 flip-flops, 73,128 placed |
+| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um (unchanged); 60.3% | same core; 60.1% routed |
+| Routing | Metal2 to Metal5, clean | 3.20 m of wire, 442,564 vias, no open, short or rule violation, antennas clean | 3.16 m, 438,479 vias, clean |
 | DRC | kit deck clean | clean (862 rules) | clean (862 rules) |
 | LVS | clean | pass | pass |
-| Static IR drop | 2% per rail | 0.118% VDD (1.41 mV), 0.081% VSS | 0.143% VDD, 0.119% VSS |
-| Power | estimate | 51.62 mW on the workload (clock network 13.80 mW, SRAMs 5.70 mW) | 67.7 mW (clock 29.7 mW, SRAMs 5.7 mW) |
-| Scan | 8 chains within 10%, lockups, shift | 8 chains of 838; shift passes through all chains of the final netlist | same |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | same |
+| Static IR drop | 2% per rail | 0.118% VDD (1.41 mV), 0.081% VSS | the same |
+| Power | estimate | 51.80 mW on the workload (clock network 13.87 mW, SRAMs 5.70 mW) | 51.62 mW (13.80 mW, 5.70 mW) |
+| Scan | 8 chains within 10%, lockups, shift | chains of 838, 865, 839, 838, 841, 840, 840 and 847; shift passes through all chains of the final netlist | 8 chains of 838; shift passes |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches (patched RTL) | 99.6% lines, 98.7% branches |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | same |
 
 The SRAM figures of power rest on the kit's Liberty views, and the power
 figure is an estimate on the workload's activity at the typical corner.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
-Release 1.3 adds STATUS.SAT and SAT_COUNT at 0x028, and ID 0x504D5202
-(doc/interface.rst, Output saturation). It is a functional ECO on release
-1.2's routed database, which stays frozen: rtl/, constraints/, flow/,
-tb/pmr_tb.sv and model/pmr_model_pkg.sv are held by the lock at 1.2's
-content.
+Release 1.3 is a functional ECO on release 1.2's routed database, which
+stays frozen (doc/plan.rst, Release 1.3):
 
 - eco/rtl.patch, eco/model.patch and eco/tb.patch change the RTL, the model
   and the bench; `make eco-src` applies them to a copy in build/eco/src,
@@ -113,41 +112,21 @@ content.
   and GDS. `make eco-picture` marks the new cells (doc/images/pmr_sat_eco.png).
 - `make signoff` builds release 1.2, then signs off release 1.2 and runs
   the ECO and signs off its result side by side (scripts/signoff.sh with
-  signoff/pmr_sat.toml, name pmr-sat).
+  signoff/pmr_sat.toml, name pmr-sat, which holds the ECO to release 1.2's
+  ports, pins, pin order, outline and placement in its [frozen] table).
 
-Status: the whole release run has not been made, so release 1.3 is not
-signed off and 1.2 stays the current release. The latest ECO trial, run 71
-on run 67's database (which make rebuilds byte for byte, run 68), gave
-`SIGNOFF PASS pmr-sat: 30 passed; not applicable: rebuilt, levels, faults,
-record` with signoff/pmr_sat.toml in both modes at every corner, DRC and
-LVS included (runs/eco_05_saturation.rst). Against run 67 (release 1.2):
+The ECO's trials (runs 69 to 71) are in runs/eco_05_saturation.rst. Run
+72's ECO gave 6_final.def and 6_final.v byte for byte equal to trial 14's
+(run 71), so the ECO repeats exactly. The GDS has no fill; the kit's
+density deck reads Activ, Metal1 to Metal5 and TopMetal1 under their
+minimums over the block's outline, which the chip's fill must cover
+(doc/integration.rst, Fill and density).
 
-| Figure | Release 1.2 (run 67) | Run 71 (ECO trial) |
-|---|---|---|
-| Setup (slow), hold (worst) | +0.198, +0.051 ns | +0.189, +0.016 ns |
-| Block on the workload | 51.62 mW | 51.80 mW |
-| Clock networks (scripts/clock_power.tcl) | 13.80 mW | 13.87 mW |
-| Cells added, moved, removed, resized | | 304, 0, 0, 0 (goal: at most 400 added, none moved) |
-| Nets rerouted | | 1,055 |
-| Scan chains | 8 of 838 | 838 to 865, 6,748 flip-flops; shift passes through every chain |
-| Wire | 3.161 m | 3.199 m |
+![ECO cells of release 1.3, run 72](doc/images/pmr_sat_eco.png)
 
-Hold is 0.035 ns thinner than 1.2's, on the chain's entry into the new
-counter, whose gated clock arrives 0.53 ns after the launching register's
-branch. Every step of scripts/signoff.sh passed on run 71, run one by one
-rather than by the script in one go: the chains traced, the scan shift
-through every chain of its final netlist, the four-state reset of its
-netlist (with ID 0x504D5202), the clock report at every corner and mode
-(utilization 60.3%), the clock power, no TopMetal2, and the hand-off
-views written and held to one another. runs/signoff.csv holds run 71's
-pmr-sat figures beside run 67's.
-
-![ECO cells of release 1.3, run 71](doc/images/pmr_sat_eco.png)
-
-The picture shows the ECO's new cells (green) on run 71's block: the
-register file and status logic at the north-west, the lane flags at the
-east edge beside output scaling, and single buffers, delay cells and
-diodes between.
+The picture shows the ECO's new cells (green) on the block: the register
+file and status logic at the north-west, the lane flags at the east edge
+beside output scaling, and single buffers, delay cells and diodes between.
 
 ## Changes in release 1.2
 
@@ -224,7 +203,7 @@ diodes between.
 
 ## Sign-off
 
-`make signoff` builds the block from a clean checkout to GDS (synthesis,
+`make signoff` builds release 1.2's block from a clean checkout to GDS (synthesis,
 floorplan with scan flip-flops and power grid, placement with anchors and
 scan stitching, clock-gate copies, clock trees with the far-sink split,
 branch alignment and repair at both corners, global route with repair,
@@ -249,6 +228,18 @@ scripts/signoff.sh:
   netlists, SPEF, SDC), held to one another, the SRAM cells XORed with the
   kit's GDS, the SDCs against the project's, and the models read in
   Yosys, OpenROAD and OpenSTA.
+
+Beside that script, it runs the ECO on release 1.2's block (`make
+eco-sat`) and the same script on the ECO's block with
+signoff/pmr_sat.toml, its views in build/handoff-sat and the four-state
+reset held to ID 0x504D5202.
+
+Run 72 (release 1.3) took 2 h 40 min on 7 threads: 1 h 44 min to release
+1.2's block, then both sign-offs side by side, release 1.2's in about 39 minutes
+and, beside it, the ECO in 17 minutes (synthesis, sign-off's parasitics,
+eco/sat_eco.tcl, final report and GDS) and release 1.3's scripts/signoff.sh
+in 39 minutes, whose sign-off run took 29 minutes with DRC at 1,724 s
+(runs/signoff_07_release.rst).
 
 Run 67 (release 1.2) took 2 h 13 min on 7 threads: 45 minutes from
 synthesis to the routed block, 30 and 19 minutes for the two ECO rounds
