@@ -283,9 +283,8 @@ eco-src` and `signoff run signoff/pmr_sat.toml --only lock,design,bench`),
 the flow through global placement
 with scan stitching and its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
-an empty HOME took 11 minutes with CI_CORES=8 in a clean clone of commit
-d7106c9 beside a whole run, and 10 minutes with CI_CORES=12 on dc5cdc6
-(7 passed, 0 failed each).
+an empty HOME took 13 minutes with CI_CORES=8 in a clean clone of commit
+1b4f60b (8 passed, 0 failed), after the release run had ended.
 
 | Command | Result |
 |---|---|
