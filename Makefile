@@ -10,7 +10,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-src eco-synth eco-sat eco-picture signoff-base signoff-sat ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
+.PHONY: ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 handoff handoff-views signoff clean
 
 # Synthesis, with the cell count and the outline it needs
@@ -160,76 +160,13 @@ handoff-views:
 handoff: handoff-views
 	$(PYTHON_EXE) scripts/check_views.py --self-test $(PMR_HANDOFF)
 
-# Whole sign-off: release 1.2's block from a clean checkout to GDS,
-# signoff's run of every check and the project's own checks on it, and the
-# same for release 1.3, the saturation ECO on that block. Each step runs
-# even if one before it failed, and the target fails if any did. The two
-# sign-offs run side by side once the ECO has its parasitics.
+# Whole sign-off: the block from a clean checkout to GDS, then signoff's
+# run of every check and the project's own checks on it (scripts/signoff.sh).
+# Each step runs even if one before it failed, and the target fails if any
+# did.
 signoff:
 	$(MAKE) --no-print-directory eco-limits
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-sat
-
-signoff-base:
 	bash scripts/signoff.sh
-
-signoff-sat: eco-sat
-	PMR_SIGNOFF_CONFIG=signoff/pmr_sat.toml PMR_RESULTS=$(ECO_RESULTS) PMR_SIGNOFF_OUT=build/signoff/pmr-sat \
-	  PMR_HANDOFF=build/handoff-sat PMR_LOG_PREFIX=build/sat- PMR_ID=504D5202 bash scripts/signoff.sh
-
-# Release 1.3 ECO sources: the frozen RTL, model and testbench copied to
-# build/eco/src with eco/*.patch applied. The copy is replaced only when its
-# content changes, so later stages keep their dates.
-ECO_SRC := build/eco/src
-
-ECO_FLOW := build/eco/flow
-ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/pmr/sat
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/eco/synth.mk WORK_HOME=$(CURDIR)/$(ECO_FLOW) NUM_CORES=$(NUM_CORES)
-STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-
-eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl model tb $(ECO_SRC).new/
-	for part in rtl model tb; do \
-	  [ ! -s eco/$$part.patch ] || patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < eco/$$part.patch || exit 1; \
-	done
-	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
-	  rm -rf $(ECO_SRC).new; \
-	else \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
-	fi
-
-# Synthesis of the patched RTL, which sign-off takes as files.synth
-eco-synth: eco-src
-	$(ECO_ORFS) synth
-
-# The ECO on release 1.2's final database (eco/sat_eco.tcl), from
-# sign-off's extracted parasitics of that database: the nets of release 1.2
-# that the patch reads (eco/sat_nets.py), the patch synthesized against them
-# (eco/sat_patch.py), the ECO itself, then the final report and GDS.
-# It needs release 1.2's finished block (make eco-limits), which `make
-# signoff` builds first.
-ECO_SPEF_OUT := build/signoff-eco-start
-
-eco-sat: eco-synth
-	[ -f $(FLOW_RESULTS)/6_final.odb ] || { echo "eco-sat: release 1.2's database is missing: make eco-limits first"; exit 1; }
-	signoff run signoff/pmr.toml --only slack -j $(NUM_CORES) --out $(ECO_SPEF_OUT) > $(ECO_SPEF_OUT).txt 2>&1; \
-	  [ -f $(ECO_SPEF_OUT)/parasitics/slow_1p08V_125C.spef ] || { cat $(ECO_SPEF_OUT).txt; exit 1; }
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	python3 eco/sat_nets.py $(FLOW_RESULTS)/6_final.v $(STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib build/eco/sat_nets.json
-	python3 eco/sat_patch.py build/eco/sat_nets.json $(ECO_RESULTS)/1_2_yosys.v \
-	  $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib build/eco/patch
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/sat_eco.tcl RUN_LOG_NAME_STEM=6_0_sat_eco \
-	  PMR_ECO_PATCH=$(CURDIR)/build/eco/patch/patch.tcl PMR_ECO_SPEF=$(CURDIR)/$(ECO_SPEF_OUT)/parasitics
-	$(ECO_ORFS) do-6_report do-gds
-
-# Picture of the ECO's block with the new cells marked
-eco-picture:
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/sat_picture.tcl RUN_LOG_NAME_STEM=6_9_sat_picture \
-	  PMR_ECO_CELLS=$(CURDIR)/$(ECO_RESULTS)/sat_eco_cells.txt NUM_CORES=1
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

@@ -68,7 +68,8 @@
       "+test=reset_cfg",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=abort"
+      "+test=abort",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -73,11 +73,15 @@ module pmr #(
   logic        clear_order_strobe;
   logic        clear_short_strobe;
   logic        clear_count_strobe;
+  logic        clear_sat_strobe;
+  logic        clear_sat_count_strobe;
   logic        idle;
   logic        drop_flag;
   logic        order_flag;
   logic        short_flag;
   logic [15:0] drop_count;
+  logic        sat_flag;
+  logic [15:0] sat_count;
   logic        table_request;
   logic        table_write;
   logic [7:0]  table_address;
@@ -121,11 +125,15 @@ module pmr #(
     .clear_order_strobe (clear_order_strobe),
     .clear_short_strobe (clear_short_strobe),
     .clear_count_strobe (clear_count_strobe),
+    .clear_sat_strobe   (clear_sat_strobe),
+    .clear_sat_count_strobe (clear_sat_count_strobe),
     .idle               (idle),
     .drop_flag          (drop_flag),
     .order_flag         (order_flag),
     .short_flag         (short_flag),
     .drop_count         (drop_count),
+    .sat_flag           (sat_flag),
+    .sat_count          (sat_count),
     .table_request      (table_request),
     .table_write        (table_write),
     .table_address      (table_address),
@@ -140,6 +148,7 @@ module pmr #(
   logic drop_event;
   logic order_event;
   logic short_event;
+  logic saturation;
 
   pmr_status u_status (
     .clk                (clk_core),
@@ -153,11 +162,16 @@ module pmr #(
     .clear_order_strobe (clear_order_strobe),
     .clear_short_strobe (clear_short_strobe),
     .clear_count_strobe (clear_count_strobe),
+    .saturation_event   (saturation),
+    .clear_sat_strobe   (clear_sat_strobe),
+    .clear_sat_count_strobe (clear_sat_count_strobe),
     .abort_pulse        (abort),
     .drop_flag          (drop_flag),
     .order_flag         (order_flag),
     .short_flag         (short_flag),
-    .drop_count         (drop_count)
+    .drop_count         (drop_count),
+    .sat_flag           (sat_flag),
+    .sat_count          (sat_count)
   );
 
   // Front end
@@ -222,7 +236,8 @@ module pmr #(
     .cfg_shift       (cfg_shift),
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tdata    (m_axis_tdata),
-    .m_axis_tlast    (m_axis_tlast)
+    .m_axis_tlast    (m_axis_tlast),
+    .saturation      (saturation)
   );
 
   // Scan outputs, connected when the chains are stitched

@@ -15,7 +15,8 @@ module pmr_back (
   input  logic [4:0]   cfg_shift,
   output logic         m_axis_tvalid,
   output logic [127:0] m_axis_tdata,
-  output logic         m_axis_tlast
+  output logic         m_axis_tlast,
+  output logic         saturation
 );
 
   localparam int LANES = 8;
@@ -69,7 +70,8 @@ module pmr_back (
   end
 
   // Scaling lanes
-  logic [127:0] beat_data;
+  logic [127:0]     beat_data;
+  logic [LANES-1:0] lane_saturated;
 
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
     pmr_scale u_scale (
@@ -83,9 +85,34 @@ module pmr_back (
       .high_value      (sum_word[28*(j+LANES) +: 28]),
       .cfg_gain        (cfg_gain),
       .cfg_shift       (cfg_shift),
-      .result          (beat_data[16*j +: 16])
+      .result          (beat_data[16*j +: 16]),
+      .saturated       (lane_saturated[j])
     );
   end
+
+  // Report a saturated matrix while its second beat is in the output registers
+  // Beat 1 always follows beat 0 on the next edge, so beat 0's flag is held for one cycle only.
+  logic add_high;
+  logic round_high;
+  logic sent_valid;
+  logic sent_high;
+  logic beat_saturated;
+  logic first_saturated;
+
+  always_ff @(posedge clk) begin
+    add_high   <= multiply_high;
+    round_high <= add_high;
+    sent_valid <= rst_n && round_valid;
+    sent_high  <= round_high;
+  end
+
+  assign beat_saturated = |lane_saturated;
+
+  always_ff @(posedge clk) begin
+    first_saturated <= sent_valid && !sent_high && beat_saturated;
+  end
+
+  assign saturation = sent_valid && sent_high && (beat_saturated || first_saturated);
 
   // Output stream
   pmr_output u_output (

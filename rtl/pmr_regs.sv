@@ -37,11 +37,15 @@ module pmr_regs #(
   output logic        clear_order_strobe,
   output logic        clear_short_strobe,
   output logic        clear_count_strobe,
+  output logic        clear_sat_strobe,
+  output logic        clear_sat_count_strobe,
   input  logic        idle,
   input  logic        drop_flag,
   input  logic        order_flag,
   input  logic        short_flag,
   input  logic [15:0] drop_count,
+  input  logic        sat_flag,
+  input  logic [15:0] sat_count,
 
   output logic        table_request,
   output logic        table_write,
@@ -52,7 +56,7 @@ module pmr_regs #(
   input  logic [31:0] table_read_data
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h504D5201;
+  localparam logic [31:0] IDENTIFIER = 32'h504D5202;
   localparam int          PERIOD     = (10 + NUM_UNITS - 1) / NUM_UNITS;
   localparam int          LATENCY    = 16 + PERIOD;
 
@@ -66,6 +70,7 @@ module pmr_regs #(
   localparam logic [9:0] ADDRESS_GAIN          = 10'h007;
   localparam logic [9:0] ADDRESS_SHIFT         = 10'h008;
   localparam logic [9:0] ADDRESS_PARAMS        = 10'h009;
+  localparam logic [9:0] ADDRESS_SAT_COUNT     = 10'h00A;
 
   logic write_ready;
   logic read_ready;
@@ -102,6 +107,7 @@ module pmr_regs #(
   logic       write_ctrl;
   logic       write_status;
   logic       write_drop_count;
+  logic       write_sat_count;
   logic       write_range_looks;
   logic       write_azimuth_looks;
   logic       write_tile_length;
@@ -117,6 +123,7 @@ module pmr_regs #(
     write_ctrl          = 1'b0;
     write_status        = 1'b0;
     write_drop_count    = 1'b0;
+    write_sat_count     = 1'b0;
     write_range_looks   = 1'b0;
     write_azimuth_looks = 1'b0;
     write_tile_length   = 1'b0;
@@ -137,6 +144,9 @@ module pmr_regs #(
         end
         ADDRESS_DROP_COUNT: begin
           write_drop_count = 1'b1;
+        end
+        ADDRESS_SAT_COUNT: begin
+          write_sat_count = 1'b1;
         end
         ADDRESS_RANGE_LOOKS: begin
           write_range_looks = configurable && s_axil_wdata >= 32'd2 && s_axil_wdata <= 32'd8;
@@ -194,7 +204,7 @@ module pmr_regs #(
           read_value = {31'd0, enable};
         end
         ADDRESS_STATUS: begin
-          read_value = {28'd0, short_flag, order_flag, drop_flag, idle};
+          read_value = {27'd0, sat_flag, short_flag, order_flag, drop_flag, idle};
         end
         ADDRESS_DROP_COUNT: begin
           read_value = {16'd0, drop_count};
@@ -217,6 +227,9 @@ module pmr_regs #(
         ADDRESS_PARAMS: begin
           read_value = {16'd0, 8'(LATENCY), 4'd0, 4'(NUM_UNITS)};
         end
+        ADDRESS_SAT_COUNT: begin
+          read_value = {16'd0, sat_count};
+        end
         default: begin
           read_error = 1'b1;
         end
@@ -236,6 +249,8 @@ module pmr_regs #(
     clear_order_strobe <= rst_n && register_write && write_status && s_axil_wdata[2];
     clear_short_strobe <= rst_n && register_write && write_status && s_axil_wdata[3];
     clear_count_strobe <= rst_n && register_write && write_drop_count;
+    clear_sat_strobe       <= rst_n && register_write && write_status && s_axil_wdata[4];
+    clear_sat_count_strobe <= rst_n && register_write && write_sat_count;
   end
 
   // Configuration registers

@@ -10,7 +10,8 @@ module pmr_scale (
   input  logic [27:0] high_value,
   input  logic [7:0]  cfg_gain,
   input  logic [4:0]  cfg_shift,
-  output logic [15:0] result
+  output logic [15:0] result,
+  output logic        saturated
 );
 
   // Add three rows without carry propagation
@@ -103,6 +104,7 @@ module pmr_scale (
   logic        in_range;
   logic        negative;
   logic        increment;
+  logic        upper_ones;
   logic        round_clk;
 
   assign shifted = 36'($signed(product) >>> shift);
@@ -132,21 +134,32 @@ module pmr_scale (
     in_range  <= (&shifted[35:15]) || !(|shifted[35:15]);
     negative  <= product[35];
     increment <= round_bit && (!product[35] || sticky);
+    upper_ones <= &shifted[35:16];
   end
 
   // Round and saturate into the output register
   logic [16:0] rounded;
+  logic        overflow;
 
-  assign rounded = {window[15], window} + {16'd0, increment};
+  assign rounded  = {window[15], window} + {16'd0, increment};
+  assign overflow = rounded[16] != rounded[15];
 
   always_comb begin
     if (!in_range) begin
       result = negative ? 16'h8000 : 16'h7FFF;
-    end else if (rounded[16] != rounded[15]) begin
+    end else if (overflow) begin
       result = 16'h7FFF;
     end else begin
       result = rounded[15:0];
     end
+  end
+
+  // Flag a value outside the 16-bit range after rounding
+  // The clamp hides two rounding cases: 32767 rounded up saturates, and -32769 rounded up to
+  // -32768 does not, although its floor was out of range. The flag is registered with the
+  // output beat, because the rounding carry arrives late in the cycle.
+  always_ff @(posedge clk) begin
+    saturated <= in_range ? overflow : !(upper_ones && overflow);
   end
 
 endmodule

@@ -44,13 +44,6 @@ signoff_verdict() {
 # Run the function checks of the sign-off
 step "signoff lock, design, bench, coverage, mutants" signoff_verdict build/ci-function --only lock,design,bench,coverage,mutants
 
-# Run release 1.3's bench on the patched copy of the RTL
-release_13_bench() {
-  make --no-print-directory eco-src || return 1
-  signoff_verdict --config signoff/pmr_sat.toml build/ci-sat --only lock,design,bench
-}
-step "release 1.3: patches, signoff lock, design, bench" release_13_bench
-
 # Check that no output is unknown after reset
 step "four-state reset" bash tests/reset_x/run.sh
 

@@ -237,9 +237,9 @@ module pmr_reset_x_tb;
     $display("reset_x: %0d idle core edges checked, core edge %0d", QUIET_EDGES, core_edge);
 
     // Read ID, then write and read back RANGE_LOOKS
-    // Release 1.3's netlist answers its own ID (+id=504D5202)
+    // The block answers ID 0x504D5202; +id=HEX expects another
     if (!$value$plusargs("id=%h", expected_id)) begin
-      expected_id = 32'h504D5201;
+      expected_id = 32'h504D5202;
     end
     expect_read("ID", 12'h000, expected_id);
     write_register(12'h010, 32'd5, response);
