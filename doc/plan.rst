@@ -510,6 +510,90 @@ straps, the via stacks about 0.04 mV and the bank straps about 0.16 mV, so
 the block's own drop is well under 1 mV of the 24 mV allowed per rail.
 These are hand estimates in flow/pdn.tcl; the drop has not been measured.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a change after tape-out can be made
+in the metal and via layers alone. Release 1.2 had none, and its
+saturation change (runs/eco_05_saturation.rst) needed 44 scan flip-flops,
+one clock gate, about 210 gates and about 45 buffers and delay cells, all
+placed by the register file and the eight output lanes. Register-level
+changes in this block land in the same places, and in the sequencer, the
+bank control, the resampler lanes and the front end. The spares therefore
+stand in clusters spread over the whole block, with larger clusters by the
+register file and the output lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Tie cells
+     - Total
+   * - Gate cluster
+     - 1 sg13g2_sdfrbpq_1; one each of nand2, nor2, nand3, nor3, and2, or2,
+       a21oi, o21ai, xor2, mux2 and inv_1; 1 buf_2; 1 dlygate4sd3_1
+     - 4 tielo, 1 tiehi
+     - 19
+   * - Register cluster
+     - 4 sg13g2_sdfrbpq_1; 1 sg13g2_slgcp_1; two each of the gate
+       cluster's eleven gates; and3, or3 and xnor2; 2 buf_2; 2 dlygate4sd3_1
+     - 9 tielo, 1 tiehi
+     - 44
+
+Every spare input is tied to a tie cell of its own cluster, and every
+output is left open. A tie cell drives at most eight pins, the Liberty
+fanout limit. The spare flip-flops are the block's own scan type, with D
+tied low and RESET_B tied high.
+
+The spare flip-flops are clocked and stitched. Each one takes its clock
+from the root net of clk_core, so it joins the register tree, and it is
+spliced into the scan chain of the nearest clk_core register, between two
+clk_core registers, so no chain gains a lockup latch. A later change then
+uses a spare register without rewiring a clock or a chain, and the scan
+shift on the tester already checks every spare flip-flop. The cost is about
+60 more sinks on the register tree and their share of clock power. The
+clock gates stay tied off, since a gate on the tree with no sinks would only
+add load. A change that needs a gated register connects a spare gate's CLK
+to the nearest clk_core leaf and its output to the spare flip-flops.
+
+Spare gates, clock gates and tie cells are dont_touch, so that no repair
+sizes, buffers or removes them. Spare flip-flops are not dont_touch,
+because the clock tree builder stops on a dont_touch sink (ODB-0370).
+Their tied D and RESET_B nets are dont_touch.
+
+Placement
+~~~~~~~~~
+
+The spares are created after the main global placement
+(flow/spares.tcl) and legalized with the rest of the cells. Each cluster
+is placed as a block of a few rows around its centre. Centres are chosen
+in this order:
+
+#. A register cluster at the centroid of the register file's registers
+   (u_regs) and one at that of the status registers (u_status).
+#. A register cluster at the centroid of each pair of output lanes
+   (u_back.gen_lane[0] and [1], [2] and [3], and so on).
+#. Two gate clusters in each bank channel, at one third and two thirds of
+   the column's width, on the channel's centre line. The channel's middle
+   is a placement blockage, so the stage cuts a window of the cluster's size
+   into it. A channel cluster then moves none of the anchored strip
+   registers by the bank pins, and the buses route over its few rows.
+#. Gate clusters on a hexagonal lattice of pitch 320 um (a covering radius
+   of 185 um), each moved to the nearest free position. A lattice point is
+   dropped when the clusters already chosen cover its area, and a cluster is
+   added where a position is still uncovered.
+
+No centre outside a channel window lies within 50 um of an SRAM's pin
+edge, which keeps the clusters out of the register strips. Every
+standard-cell row position outside the macros and placement blockages must
+lie within 200 um of a cluster's flip-flop and of each gate type of its mix.
+The design radius of 185 um leaves 15 um for legalization. With the present
+floorplan this gives about 44 clusters and about 990 cells, 1.7% of the
+block's logic cells. The stage stops if the spares exceed 2% of the logic
+cells or fall short of the saturation change's mix in any class
+(flip-flops, clock gates, gates, buffers and delay cells).
+
 Release 1.3: output saturation
 ------------------------------
 
