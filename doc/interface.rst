@@ -8,13 +8,14 @@ and sends each averaged matrix as two 128-bit beats. This page states what you
 see at the ports and in the registers. It is the reference for the testbench
 and for the reference model in ``model/``.
 
-It describes release 1.3 (ID 0x504D5202), which adds output saturation
-reporting: STATUS.SAT and SAT_COUNT (see `Output saturation`_). Release 1.2
-(ID 0x504D5201) lacks both. There STATUS bit 4 reads zero and ignores writes,
-and 0x028 is unmapped (reads return zero with SLVERR, writes complete with
-SLVERR). The ports and every other register are the same in both releases,
-and so are the output data, the latency and the rate. The scan chains of 1.3
-are longer (see `Scan`_).
+It describes release 1.4 (ID 0x504D5202), which has the function of
+release 1.3, output saturation reporting included (STATUS.SAT and
+SAT_COUNT, see `Output saturation`_). Release 1.2 (ID 0x504D5201) lacks
+both. There STATUS bit 4 reads zero and ignores writes, and 0x028 is
+unmapped (reads return zero with SLVERR, writes complete with SLVERR). The
+ports and every other register are the same in all three releases, and so
+are the output data, the latency and the rate. Only the scan chains differ
+(see `Scan`_).
 
 In this page a *core cycle* is one period of clk_core and an *edge* is a rising
 edge of clk_core. The clk_cfg clock runs at half that rate and every clk_cfg
@@ -451,7 +452,7 @@ Register map
      - ID
      - RO
      - 0x504D5202
-     - Block identifier and version (release 1.3; 0x504D5201 in 1.2)
+     - Block identifier and version (releases 1.3 and 1.4; 0x504D5201 in 1.2)
    * - 0x004
      - CTRL
      - RW
@@ -503,7 +504,7 @@ Register map
      - RO, write clears
      - 0
      - [15:0] saturated matrices sent, saturating at 65535; any write with
-       all byte strobes set clears it (1.3 only)
+       all byte strobes set clears it (not in 1.2)
    * - 0x400 + 4 g
      - TABLE[g]
      - RW

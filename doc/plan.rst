@@ -594,14 +594,13 @@ block's logic cells. The stage stops if the spares exceed 2% of the logic
 cells or fall short of the saturation change's mix in any class
 (flip-flops, clock gates, gates, buffers and delay cells).
 
-Release 1.3: output saturation
-------------------------------
+Output saturation
+-----------------
 
-Release 1.3 adds STATUS.SAT and SAT_COUNT (:doc:`interface`, Output
-saturation). Release 1.2 is frozen, so the change is made as an ECO on its
-routed database, and the RTL, model and testbench changes are kept as
-patches in ``eco/`` that make applies to a copy in ``build/eco/``. Release
-1.2 lacks both registers, and its ID reads 0x504D5201.
+STATUS.SAT and SAT_COUNT (:doc:`interface`, Output saturation) came in
+release 1.3 as a functional ECO on release 1.2's routed database. From
+release 1.4 on they are part of the RTL and are built with the rest of the
+block. Release 1.2 lacks both registers, and its ID reads 0x504D5201.
 
 Each scaling lane flags its component as saturated from the registers of its
 round stage. Inside the range the only case is 32767 rounded up, which the
@@ -647,6 +646,5 @@ an event at ``w + 2`` wins. The counter's gate opens for the event, the clear
 pulse and the synchronized core reset, with scan_en on its test enable as on
 every other gate, so both resets clear the count.
 
-The ECO adds 44 scan flip-flops and one clock gate. They are stitched into
-the chain of the nearest register of the same clock, so no chain gains a
-lockup latch, and the chains stay within 10% of one another.
+The change adds 44 flip-flops and one clock gate, which are stitched into
+the chains with the rest.

@@ -69,12 +69,12 @@ The model refuses beats inside the windows that the interface leaves open
 (within four core cycles of an ABORT, or of an ENABLE change that decides a
 group boundary), and the bench never drives one there.
 
-Release 1.3
-~~~~~~~~~~~
+Output saturation
+~~~~~~~~~~~~~~~~~
 
-For release 1.3 the bench and the model are patched with the RTL
-(``eco/tb.patch``, ``eco/model.patch``), and ``eco/design.json`` runs the
-eleven runs above and one more. The model predicts STATUS.SAT and SAT_COUNT
+Output saturation came in release 1.3, whose bench and model changes are
+now part of tb/pmr_tb.sv and model/pmr_model_pkg.sv, and design.json runs
+the eleven runs above and one more. The model predicts STATUS.SAT and SAT_COUNT
 at the edge at which beat 1 of a saturated matrix is on m_axis, holds the
 count at 65535 and drops pending events at a reset.
 
@@ -109,7 +109,7 @@ count at 65535 and drops pending events at a reset.
        which must return 0 with SAT clear. The pipeline reset sweeps use
        full-scale pixels and read SAT_COUNT and STATUS after each reset.
 
-On the patched RTL the twelve runs take 5.9 s of simulation together, the
+On the RTL of release 1.3 (then a patched copy) the twelve runs took 5.9 s of simulation together, the
 ``saturation`` run 2.5 s (300,097 core cycles). Coverage reaches 99.6% of
 lines and 98.8% of branches, and the mutants' draw catches 26 of 30 over all
 modules and 20 of 20 in control logic, with the same four survivors as

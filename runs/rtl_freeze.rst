@@ -78,9 +78,43 @@ gives 54,214 logic cells (from 54,485) and 6,704 flip-flops (from 6,529).
 The scan cell area without the ABC buffers is 879,817 um2 (from 872,289),
 which fills 54.2% of the fixed core, so the outline stays as it is.
 
+Release 1.3's change in the RTL
+-------------------------------
+
+From release 1.4 the frozen RTL holds release 1.3's change: output
+saturation (STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202). In release
+1.3 the change was a functional ECO on release 1.2's routed database, with
+the RTL, model and bench changes kept as patches. Those patches are now
+applied to rtl/ (pmr.sv, pmr_back.sv, pmr_regs.sv, pmr_scale.sv,
+pmr_status.sv), model/pmr_model_pkg.sv and tb/pmr_tb.sv, with nothing
+else changed, and design.json runs the bench's ``saturation`` test. The
+reason is release 1.3's ECO, whose review is S1 to S8 in
+doc/design_review.rst.
+
+Synthesis of the changed RTL (``make synth``, 1_3_synth_report of run 74):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 RTL (run 72)
+     - Release 1.4 RTL (run 74)
+   * - Logic cells, without buffers and ties
+     - 56,054
+     - 56,555
+   * - Flip-flops / clock gates
+     - 6,704 / 137
+     - 6,748 / 138
+   * - Cell area with scan flip-flops, without the ABC buffers
+     - 890,317 um2
+     - 894,486 um2
+   * - Utilization of the fixed core
+     - 54.6%
+     - 54.7%
+
+The outline stays as it is.
+
 Open
 ----
 
-Setup at the slow corner, some slew and capacitance limits on long nets
-of the routed block, and the mutants check stand in signoff/pending with
-their figures.
+Nothing stands in signoff/pending.
