@@ -1230,3 +1230,122 @@ no transfer during the reset. Software tells the releases apart by ID
 SLVERR and reads STATUS bit 4 as zero. The 35 registers add up from the
 plan's table (8, 4, 21 and 2), and the event path branches off the lanes, so
 the output data, the beats and the latency of 18 stay as they are.
+
+Spare cells
+-----------
+
+The spare plan (:doc:`plan`, Spare cells) was read against the requirements
+before the flow change, working the cases below with the plan's own
+floorplan figures. The fixes are in the plan and in flow/spares.tcl,
+flow/spare_sites.py and flow/clock_split.tcl. The floorplan check named
+below is scripts/check_floorplan.tcl on the placed database in CI
+(``make check-floorplan``), which tests/spares/run.sh shows failing on a
+database with one cluster removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The coverage rule needs 52 to 57 clusters on a model of the
+       floorplan, not the plan's 44. At 52 clusters of the planned mix the
+       spares take 1,138 cells, over 2% of 56,500 logic cells, so the stage
+       stops on its own cap.
+     - major
+     - Gate clusters shrink to 16 cells (one tie cell less, no and2 or
+       or2), the lattice is tried at nine shifts and the fewest clusters
+       kept, and the plan gives the count from a coverage run: 49 clusters,
+       963 cells, 1.72% of 56,058.
+     - The stage's own 2% stop; the floorplan check's 2% line
+   * - P2
+     - The band under bank 6 holds only the strip, so the middle of that
+       strip lies more than 200 um from any free centre.
+     - minor
+     - The band below the strip is a blockage like the channel middles,
+       and it gets two window clusters too. The plan says so.
+     - Floorplan check, coverage of every row position
+   * - P3
+     - The mix is checked over the whole block only. By the register file
+       and status registers stand 8 spare flip-flops against the 23 that
+       the saturation change needed there, and by the lanes 16 against 21.
+     - major
+     - Two register clusters of 8 flip-flops at the status registers and
+       one at the register file, and a lane cluster of 4 at each of the
+       eight lanes.
+     - Floorplan check: 23 spare flip-flops within 200 um of the register
+       file and status registers, 21 of the lanes
+   * - P4
+     - The register file runs on clk_cfg. A spare flip-flop there on
+       clk_core needs its clock rewired, and the chain then crosses clocks
+       twice without a lockup latch, which metal alone cannot add.
+     - minor
+     - The register file's cluster runs on clk_cfg, and each spare is
+       spliced between two registers of its own clock.
+     - The stage's splice; floorplan check, spare clocks and chains;
+       scan shift through every chain
+   * - P5
+     - Each lone spare flip-flop of a gate cluster, more than 100 um from
+       any leaf, gets its own clock buffer. One of them can be the latest
+       branch, and the alignment then delays about 370 branches to it.
+     - minor
+     - A branch of spare flip-flops alone never sets the alignment's
+       target, though it is aligned.
+     - Clock report of the release run (insertion, skew)
+   * - P6
+     - A gated register from the spares needs each flip-flop's clock pin
+       moved to the spare gate and the gate's test enable moved to scan_en,
+       and the new branch lags the aligned ones by one gate delay.
+     - minor
+     - The register and lane clusters' flip-flops sit behind their own
+       clock gate from the start, enable tied high, so the tree and the
+       alignment treat it as any gated branch. A change moves only the
+       enable pin.
+     - Floorplan check, spare clock gates clocking; clock report
+   * - P7
+     - A 50 um keep-out from the pin edge lets a cluster of three or four
+       rows reach 42 um from it, inside the 45 um register strip.
+     - minor
+     - The keep-out is 65 um (PMR_SPARE_PIN_CLEARANCE).
+     - Floorplan check, no cell on a blockage, anchors by their pins
+   * - P8
+     - No coverage check runs after legalization, and a register cluster's
+       own width takes most of the 15 um margin.
+     - minor
+     - The floorplan check measures the coverage from the placed cells,
+       per type, and clusters are placed as blocks about as tall as wide.
+     - Floorplan check in CI on the placed database; the spare table on
+       the final database
+   * - P9
+     - The plan's 1.7% is 1.82% of the 54,214 logic cells it names.
+     - minor
+     - The plan gives the figure from the coverage run against the logic
+       cells at placement.
+     - Stage log (FLW-0246) of the release run
+   * - P10
+     - A register cluster centred on the register file's registers can land
+       inside the table or its pin keep-out.
+     - minor
+     - Seeds move to the nearest free position as lattice points do.
+     - Floorplan check, no cell on a blockage
+   * - P11
+     - A spare input rewired to a net 200 um away makes a long new route
+       with no diode to protect it, and metal alone cannot add one.
+     - minor
+     - Register and lane clusters hold spare antenna diodes, tied low until
+       used.
+     - Metal-only trial, antenna check (flow/metal_eco.tcl)
+
+The review also worked through the following and found no fault. The
+plan is consistent with the tree builder's stop on a dont_touch sink, since
+the spare flip-flops and clock gates are left free. The tie counts add up
+and stay within the fanout limit of 8. With scan_en low no spare is
+observable at the ports, so sign-off's structure checks, LVS and
+equivalence see only unread logic. The chains stay within 10% (fewer than
+100 spares against 84 allowed on any one chain of 838, and they are spread
+over all eight), and no chain end changes. The spares' clock power, about
+1 mW, fits the clock budget's margin.

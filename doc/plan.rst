@@ -516,12 +516,13 @@ Spare cells
 The block carries spare cells so that a change after tape-out can be made
 in the metal and via layers alone. Release 1.2 had none, and its
 saturation change (runs/eco_05_saturation.rst) needed 44 scan flip-flops,
-one clock gate, about 210 gates and about 45 buffers and delay cells, all
-placed by the register file and the eight output lanes. Register-level
-changes in this block land in the same places, and in the sequencer, the
-bank control, the resampler lanes and the front end. The spares therefore
-stand in clusters spread over the whole block, with larger clusters by the
-register file and the output lanes.
+one clock gate, about 210 gates and about 45 buffers and delay cells: 23
+flip-flops by the register file and status registers and 21 by the output
+lanes. Register-level changes in this block land in the same places, and
+in the sequencer, the bank control, the resampler lanes and the front end.
+The spares therefore stand in clusters spread over the whole block, with
+larger clusters by the register file, the status registers and each output
+lane.
 
 .. list-table::
    :header-rows: 1
@@ -531,68 +532,92 @@ register file and the output lanes.
      - Tie cells
      - Total
    * - Gate cluster
-     - 1 sg13g2_sdfrbpq_1; one each of nand2, nor2, nand3, nor3, and2, or2,
-       a21oi, o21ai, xor2, mux2 and inv_1; 1 buf_2; 1 dlygate4sd3_1
-     - 4 tielo, 1 tiehi
-     - 19
+     - 1 sg13g2_sdfrbpq_1; one each of nand2, nor2, nand3, nor3, a21oi,
+       o21ai, xor2, mux2 and inv_1 (the gate mix); 1 buf_2; 1
+       dlygate4sd3_1
+     - 3 tielo, 1 tiehi
+     - 16
+   * - Lane cluster
+     - 4 sg13g2_sdfrbpq_1 behind 1 sg13g2_slgcp_1; the gate mix; and2,
+       or2 and xnor2; 1 buf_2; 1 dlygate4sd3_1; 1 antennanp
+     - 4 tielo, 2 tiehi
+     - 26
    * - Register cluster
-     - 4 sg13g2_sdfrbpq_1; 1 sg13g2_slgcp_1; two each of the gate
-       cluster's eleven gates; and3, or3 and xnor2; 2 buf_2; 2 dlygate4sd3_1
-     - 9 tielo, 1 tiehi
-     - 44
+     - 8 sg13g2_sdfrbpq_1 behind 1 sg13g2_slgcp_1; the gate mix twice;
+       and2, or2, and3, or3 and xnor2; 2 buf_2; 2 dlygate4sd3_1; 2
+       antennanp
+     - 8 tielo, 3 tiehi
+     - 49
 
 Every spare input is tied to a tie cell of its own cluster, and every
-output is left open. A tie cell drives at most eight pins, the Liberty
-fanout limit. The spare flip-flops are the block's own scan type, with D
-tied low and RESET_B tied high.
+output is left open, except where the flip-flops and clock gates below are
+wired in. A tie cell drives at most eight pins, the Liberty fanout limit.
+The spare flip-flops are the block's own scan type, with D and RESET_B
+tied high. A spare antenna diode gives a later change a diode for a long
+new route, which metal alone could not add.
 
-The spare flip-flops are clocked and stitched. Each one takes its clock
-from the root net of clk_core, so it joins the register tree, and it is
-spliced into the scan chain of the nearest clk_core register, between two
-clk_core registers, so no chain gains a lockup latch. A later change then
-uses a spare register without rewiring a clock or a chain, and the scan
-shift on the tester already checks every spare flip-flop. The cost is about
-60 more sinks on the register tree and their share of clock power. The
-clock gates stay tied off, since a gate on the tree with no sinks would only
-add load. A change that needs a gated register connects a spare gate's CLK
-to the nearest clk_core leaf and its output to the spare flip-flops.
+The spare flip-flops are clocked and stitched. A gate cluster's flip-flop
+takes its clock from the clock's root net and joins the register tree. In
+a register or lane cluster the flip-flops sit behind the cluster's own
+clock gate, whose enable is tied high and whose clock is the root net, so
+the tree builder and the branch alignment treat it as any other gated
+branch. A later change that needs an enable moves only the gate's enable
+pin from its tie cell to the new logic. The register file's cluster runs on
+clk_cfg, like the register file, and every other cluster on clk_core. Each
+spare flip-flop is spliced into the scan chain after the nearest register
+of its own clock, between two registers of that clock, so no chain gains a
+lockup latch. A later change then uses a spare register without rewiring a
+clock or a chain, and the scan shift on the tester already checks every
+spare flip-flop. A branch of spare flip-flops alone is aligned with the
+others but never sets the alignment's target, so that a lone spare far
+from other registers cannot delay the whole tree
+(flow/clock_split.tcl).
 
-Spare gates, clock gates and tie cells are dont_touch, so that no repair
-sizes, buffers or removes them. Spare flip-flops are not dont_touch,
-because the clock tree builder stops on a dont_touch sink (ODB-0370).
-Their tied D and RESET_B nets are dont_touch.
+Spare gates, buffers, delay cells, diodes and tie cells are dont_touch, so
+that no repair sizes, buffers or removes them, and so are the tie nets.
+Spare flip-flops and clock gates are not, because the clock tree builder
+stops on a dont_touch sink (ODB-0370).
 
 Placement
 ~~~~~~~~~
 
 The spares are created after the main global placement
 (flow/spares.tcl) and legalized with the rest of the cells. Each cluster
-is placed as a block of a few rows around its centre. Centres are chosen
-in this order:
+is placed as a block of rows about as tall as it is wide around its centre.
+Centres are chosen in this order (flow/spare_sites.py):
 
 #. A register cluster at the centroid of the register file's registers
-   (u_regs) and one at that of the status registers (u_status).
-#. A register cluster at the centroid of each pair of output lanes
-   (u_back.gen_lane[0] and [1], [2] and [3], and so on).
-#. Two gate clusters in each bank channel, at one third and two thirds of
-   the column's width, on the channel's centre line. The channel's middle
-   is a placement blockage, so the stage cuts a window of the cluster's size
-   into it. A channel cluster then moves none of the anchored strip
-   registers by the bank pins, and the buses route over its few rows.
+   (u_regs), and two side by side at the centroid of the status registers
+   (u_status).
+#. A lane cluster at the centroid of each output lane's registers
+   (u_back.gen_lane[0] to [7]).
+#. Two gate clusters in each of the four blocked bands over the bank
+   column (the three channel middles and the band under bank 6's strip), at
+   one third and two thirds of the column's width, on the band's centre
+   line. The stage cuts a window of the cluster's size into the blockage. A
+   window cluster then moves none of the anchored strip registers by the
+   bank pins, and the buses route over its few rows.
 #. Gate clusters on a hexagonal lattice of pitch 320 um (a covering radius
    of 185 um), each moved to the nearest free position. A lattice point is
    dropped when the clusters already chosen cover its area, and a cluster is
-   added where a position is still uncovered.
+   added where a position is still uncovered. Of nine shifts of the lattice,
+   the one with the fewest clusters is kept.
 
-No centre outside a channel window lies within 50 um of an SRAM's pin
-edge, which keeps the clusters out of the register strips. Every
-standard-cell row position outside the macros and placement blockages must
-lie within 200 um of a cluster's flip-flop and of each gate type of its mix.
-The design radius of 185 um leaves 15 um for legalization. With the present
-floorplan this gives about 44 clusters and about 990 cells, 1.7% of the
-block's logic cells. The stage stops if the spares exceed 2% of the logic
-cells or fall short of the saturation change's mix in any class
-(flip-flops, clock gates, gates, buffers and delay cells).
+No centre outside a window lies within 65 um of an SRAM's pin edge, which
+keeps the clusters out of the 45 um register strips and the table's
+keep-out, including the seeds, which move to the nearest free position as
+the lattice points do. Every standard-cell row position outside the macros
+and placement blockages must lie within 200 um of a cluster's flip-flop and
+of its nearest cell of each type of the gate mix. The design radius of 185
+um leaves 15 um for the cluster's own size and legalization. On the
+floorplan of release 1.3's placement this gives 49 clusters (3 register, 8
+lane and 38 gate clusters) with 963 cells, 1.72% of 56,058 logic cells,
+which leaves about 160 cells under the 2% bar. The stage stops if the
+spares exceed 2% of the logic cells or fall short of the saturation
+change's mix in any class (flip-flops, clock gates, gates, buffers and
+delay cells), and the floorplan check (scripts/check_floorplan.tcl) holds
+the placed cells to the coverage rule and to 23 spare flip-flops within
+200 um of the register file and status registers and 21 of the lanes.
 
 Output saturation
 -----------------
