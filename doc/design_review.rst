@@ -1345,7 +1345,7 @@ plan is consistent with the tree builder's stop on a dont_touch sink, since
 the spare flip-flops and clock gates are left free. The tie counts add up
 and stay within the fanout limit of 8. With scan_en low no spare is
 observable at the ports, so sign-off's structure checks, LVS and
-equivalence see only unread logic. The chains stay within 10% (fewer than
-100 spares against 84 allowed on any one chain of 838, and they are spread
-over all eight), and no chain end changes. The spares' clock power, about
+equivalence see only unread logic. The chains stay within 10%, since the
+spares are spread over all eight chains and fewer than 100 in all, and no
+chain end changes. The spares' clock power, about
 1 mW, fits the clock budget's margin.
