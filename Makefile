@@ -10,7 +10,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
+.PHONY: metal-trial spare-picture spare-table ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 handoff handoff-views signoff clean
 
 # Synthesis, with the cell count and the outline it needs
@@ -24,7 +24,8 @@ synth:
 FLOW_SETTINGS := flow/config.mk flow/flow.sdc constraints/pmr_func.sdc flow/scan_swap.tcl flow/scan_stitch.tcl \
   flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_clean.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/detail_place.tcl flow/clock_split.tcl flow/post_cts.tcl flow/layer_rc.tcl flow/clock_gates.tcl \
-  flow/anchors.tcl flow/anchors_hold.tcl flow/anchors_release.tcl flow/place_skip_io.tcl flow/buffer_chains.tcl flow/clock_sizes.tcl
+  flow/anchors.tcl flow/anchors_hold.tcl flow/anchors_release.tcl flow/place_skip_io.tcl flow/buffer_chains.tcl flow/clock_sizes.tcl \
+  flow/place_done.tcl flow/spares.tcl flow/spare_sites.py flow/sram_pins.tcl
 
 floorplan: synth
 	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && \
@@ -167,6 +168,34 @@ handoff: handoff-views
 signoff:
 	$(MAKE) --no-print-directory eco-limits
 	bash scripts/signoff.sh
+
+# Picture of the finished block with the spare cells marked
+spare-picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spare_picture.tcl RUN_LOG_NAME_STEM=6_9_spare_picture NUM_CORES=1
+
+# Spare cells of the finished block by type and region (runs/ record)
+spare-table:
+	PMR_DB=$(FLOW_RESULTS)/6_final.odb PMR_SPARE_TABLE=build/spare_table.rst \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/spare_table.log 2>&1; \
+	  sed -n '/^Spare cells/,/row positions/p' build/spare_table.log; [ -s build/spare_table.rst ]
+
+# Metal-only trial on the finished block: tests/cases/metal_trial.tcl wires a
+# spare buffer into a register file net (flow/metal_eco.tcl), the final
+# report and GDS follow, and signoff's frozen check holds every base layer
+METAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/metal
+PMR_METAL_CHANGE ?= $(CURDIR)/tests/cases/metal_trial.tcl
+
+metal-trial:
+	[ -f $(FLOW_RESULTS)/6_final.odb ] || { echo "metal-trial: the finished block is missing: make eco-limits first"; exit 1; }
+	rm -rf $(METAL_RESULTS) && mkdir -p $(METAL_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(METAL_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_start.sdc
+	$(ORFS) FLOW_VARIANT=metal run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+	  PMR_METAL_CHANGE=$(PMR_METAL_CHANGE)
+	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+	signoff run signoff/pmr_metal.toml --only frozen -j $(NUM_CORES) --out build/signoff/pmr-metal \
+	  > build/signoff-metal.txt 2>&1; status=$$?; cat build/signoff-metal.txt; \
+	  [ $$status -eq 0 ] && tail -n 1 build/signoff-metal.txt | grep -q '^SIGNOFF P'
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

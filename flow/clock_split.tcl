@@ -269,12 +269,19 @@ proc pmr_align_clock_branches {clock step} {
   }
 
   # Find the latest branch centre
+  # A branch of spare flip-flops alone is aligned but never sets the
+  # target: a lone spare far from other registers would otherwise delay
+  # every other branch to its own arrival.
   set target 0.0
   set low_all 1e9
   set high_all 0.0
   dict for {root pins} $sinks {
     lassign [pmr_clock_range $pins] low high
-    set target [expr {max($target, ($low + $high) / 2.0)}]
+    set spare_only 1
+    foreach pin $pins {
+      if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} { set spare_only 0; break }
+    }
+    if {!$spare_only} { set target [expr {max($target, ($low + $high) / 2.0)}] }
     set low_all [expr {min($low_all, $low)}]
     set high_all [expr {max($high_all, $high)}]
   }

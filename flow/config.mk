@@ -83,9 +83,20 @@ export PMR_REGISTER_STRIP = 35
 # wire, and the routed block read 3.5 ns below its global route
 # (runs/closure_04_anchors.rst). Sum registers and lanes are free again.
 export PRE_GLOBAL_PLACE_TCL = $(PMR_ROOT)/flow/anchors_hold.tcl
-export POST_GLOBAL_PLACE_TCL = $(PMR_ROOT)/flow/anchors_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(PMR_ROOT)/flow/place_done.tcl
 export PMR_ANCHORS = capture port control
 export PMR_LANE_DENSITY = 0.60
+
+# Spare cells
+# Created after the main global placement, before the anchors' release is
+# legalized (spares.tcl, doc/plan.rst). Every row position must lie within
+# 200 um of a cluster's flip-flop and gate mix; the centres are chosen for a
+# radius of 185 um, which leaves 15 um for the cluster's own size and
+# legalization. No centre outside a channel window comes within 65 um of an
+# SRAM's pin edge, which keeps the clusters out of the register strips.
+export PMR_SPARE_RADIUS = 185
+export PMR_SPARE_PIN_CLEARANCE = 65
+export PMR_SPARE_STEP = 10
 
 # Floorplan stages
 export POST_FLOORPLAN_TCL = $(PMR_ROOT)/flow/scan_swap.tcl
@@ -115,6 +126,13 @@ export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(PMR_ROOT)/flow/detail_place.tcl
+# SRAM data pins whose driver or loads lie farther than this (um) get a
+# buffer beside the pin before legalization (sram_pins.tcl). In release
+# 1.3, 360 of the 448 bank A_DIN pins had their driver over 100 um away,
+# and the worst read 98% of its slew limit at the slow corner.
+export PMR_SRAM_PIN_REACH = 100
+export PMR_SRAM_INPUT_BUFFER = sg13g2_buf_2
+export PMR_SRAM_OUTPUT_BUFFER = sg13g2_buf_4
 
 # Scan chains
 # Eight chains, stitched by location once the cells have one

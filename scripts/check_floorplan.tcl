@@ -122,6 +122,9 @@ if {$failures} {
 }
 set table [lindex $tables 0]
 
+proc edges_box {box} {
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
 proc edges {inst} {
   set box [$inst getBBox]
   list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
@@ -394,6 +397,263 @@ if {!$stitched} {
   set longest [tcl::mathfunc::max {*}$lengths]
   check [expr {$longest <= 1.1 * $shortest}] "chains balanced within 10% ($shortest to $longest)"
 }
+
+# Spare cells
+# Clusters of spare_NN_* cells: the plan's mix in each, inputs on tie cells
+# of the same cluster, outputs open but for the flip-flops' chain, and
+# every row position within PMR_SPARE_REACH um of one cluster's flip-flop
+# and of every gate type of the mix. PMR_SPARE_TABLE names an optional
+# reStructuredText table of the spares by type and region.
+puts "Spare cells"
+set spare_reach [expr {[info exists ::env(PMR_SPARE_REACH)] ? $::env(PMR_SPARE_REACH) : 200}]
+set spare_mix {sdfrbpq_1 nand2_1 nor2_1 nand3_1 nor3_1 a21oi_1 o21ai_1 xor2_1 mux2_1 inv_1 buf_2 dlygate4sd3_1}
+set clusters [dict create]
+set logic_cells 0
+foreach cell $cells {
+  set name [$cell getName]
+  set master [[$cell getMaster] getName]
+  if {[regexp {^spare_(\d+)_} $name -> number]} {
+    dict lappend clusters $number $cell
+  } elseif {![regexp {^sg13g2_(buf|tie|dlygate|fill|decap|antenna)} $master] && [[$cell getMaster] getType] eq "CORE"} {
+    incr logic_cells
+  }
+}
+set spare_total 0
+dict for {number members} $clusters { incr spare_total [llength $members] }
+check [expr {[dict size $clusters] > 0}] "[dict size $clusters] spare clusters with $spare_total cells"
+check [expr {$spare_total <= 0.02 * $logic_cells}] \
+  [format "spares are %.2f%% of %d logic cells, at most 2%%" [expr {100.0 * $spare_total / max($logic_cells, 1)}] $logic_cells]
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|slgcp)} [[[$driver getInst] getMaster] getName]]} { return "" }
+    if {[[$driver getInst] findITerm CLK] ne "NULL"} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal]} { set net [$pin getNet] }
+    }
+  }
+  return ""
+}
+
+# Each cluster's mix, ties, outputs, region and reach box
+set region_names {west column east}
+set table [dict create]
+set boxes {}
+set classes [dict create flops 0 clock_gates 0 gates 0 buffers 0 ties 0]
+set bad_ties 0
+set bad_outputs 0
+set bad_touch 0
+set bad_clocks 0
+set incomplete {}
+set spare_flops {}
+dict for {number members} $clusters {
+  set types [dict create]
+  foreach cell $members {
+    dict lappend types [string range [[$cell getMaster] getName] 7 end] $cell
+  }
+  foreach type $spare_mix {
+    if {![dict exists $types $type]} { lappend incomplete "$number lacks $type" }
+  }
+
+  # Region by the flip-flop
+  set flop [lindex [expr {[dict exists $types sdfrbpq_1] ? [dict get $types sdfrbpq_1] : $members}] 0]
+  lassign [edges $flop] fx0 fy0 fx1 fy1
+  set region [expr {$fx0 < $column_x0 - $side_halo ? "west" : ($fx0 > $column_x1 + $side_halo ? "east" : "column")}]
+
+  set bx0 1e9
+  set by0 1e9
+  set bx1 -1e9
+  set by1 -1e9
+  set type_centres [dict create]
+  foreach cell $members {
+    set master [[$cell getMaster] getName]
+    set type [string range $master 7 end]
+    dict incr table "$type $region"
+    switch -glob -- $master {
+      sg13g2_sdf* { dict incr classes flops }
+      sg13g2_slgcp* { dict incr classes clock_gates }
+      sg13g2_buf* - sg13g2_dlygate* { dict incr classes buffers }
+      sg13g2_tie* - sg13g2_antenna* { dict incr classes ties }
+      default { dict incr classes gates }
+    }
+    if {$type in $spare_mix} {
+      lassign [edges $cell] cx0 cy0 cx1 cy1
+      dict lappend type_centres $type [list [expr {($cx0 + $cx1) / 2}] [expr {($cy0 + $cy1) / 2}]]
+      set bx0 [expr {min($bx0, $cx0)}]
+      set by0 [expr {min($by0, $cy0)}]
+      set bx1 [expr {max($bx1, $cx1)}]
+      set by1 [expr {max($by1, $cy1)}]
+    }
+    set is_flop [string match sg13g2_sdf* $master]
+    set is_gate [string match sg13g2_slgcp* $master]
+    if {($is_flop || $is_gate) == [$cell isDoNotTouch]} { incr bad_touch }
+    if {($is_flop || $is_gate) && [clock_port [$cell findITerm CLK]] ni {clk_core clk_cfg}} { incr bad_clocks }
+    if {$is_flop} { lappend spare_flops $cell }
+    foreach iterm [$cell getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {[string match sg13g2_tie* $master]} {
+          if {$net eq "NULL" || [llength [$net getITerms]] > 9} { incr bad_ties }
+        } elseif {$is_flop || $is_gate} {
+          if {$net eq "NULL"} { incr bad_outputs }
+        } elseif {$net ne "NULL"} {
+          incr bad_outputs
+        }
+        continue
+      }
+      if {($is_flop && $pin in {CLK SCD SCE}) || ($is_gate && $pin eq "CLK")} continue
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]
+              && [string match "spare_${number}_*" [[$other getInst] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} { incr bad_ties }
+    }
+  }
+  lappend boxes [list $number $bx0 $by0 $bx1 $by1 [dict values $type_centres]]
+}
+check [expr {![llength $incomplete]}] "every cluster holds a flip-flop and the gate mix ([lrange $incomplete 0 4])"
+check [expr {$bad_ties == 0}] "every spare input on a tie cell of its cluster, at most 8 pins a tie ($bad_ties exceptions)"
+check [expr {$bad_outputs == 0}] "spare outputs open, spare flip-flops chained, spare clock gates clocking ($bad_outputs exceptions)"
+check [expr {$bad_touch == 0}] "spare gates dont_touch, spare flip-flops and clock gates not ($bad_touch exceptions)"
+check [expr {$bad_clocks == 0}] "spare flip-flops and clock gates clocked from a clock port ($bad_clocks exceptions)"
+
+# Spare flip-flops where late changes land: the saturation change added 23
+# flip-flops to the register file and status registers and 21 to the lanes
+# and the output stage
+proc register_centroids {pattern} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
+    if {![string match $pattern [string map {\\ ""} [$inst getName]]]} continue
+    lappend points [edges $inst]
+  }
+  if {![llength $points]} { return {} }
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  list [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+foreach {place patterns minimum} {
+  "register file and status" {u_regs.* u_status.*} 23
+  "output lanes" {u_back.gen_lane?0?.* u_back.gen_lane?1?.* u_back.gen_lane?2?.* u_back.gen_lane?3?.*
+                  u_back.gen_lane?4?.* u_back.gen_lane?5?.* u_back.gen_lane?6?.* u_back.gen_lane?7?.*} 21
+} {
+  set centres {}
+  foreach pattern $patterns { lappend centres {*}[register_centroids $pattern] }
+  set near 0
+  foreach flop $spare_flops {
+    lassign [edges $flop] fx fy
+    foreach centre $centres {
+      lassign $centre cx cy
+      if {hypot($fx - $cx, $fy - $cy) <= $spare_reach} { incr near; break }
+    }
+  }
+  check [expr {[llength $centres] == [llength $patterns] && $near >= $minimum}] \
+    "$near spare flip-flops within $spare_reach um of the $place registers, at least $minimum"
+}
+foreach {class minimum} {flops 44 clock_gates 1 gates 210 buffers 45} {
+  check [expr {[dict get $classes $class] >= $minimum}] "[dict get $classes $class] spare $class, at least $minimum"
+}
+
+# Table by type and region
+set types [lsort -unique [lmap key [dict keys $table] { lindex $key 0 }]]
+puts [format "  %-22s %8s %8s %8s %8s" cell {*}$region_names total]
+set lines {}
+foreach type $types {
+  set row {}
+  foreach region $region_names {
+    lappend row [expr {[dict exists $table "$type $region"] ? [dict get $table "$type $region"] : 0}]
+  }
+  puts [format "  %-22s %8d %8d %8d %8d" sg13g2_$type {*}$row [tcl::mathop::+ {*}$row]]
+  lappend lines [list sg13g2_$type {*}$row [tcl::mathop::+ {*}$row]]
+}
+set region_clusters [dict create west 0 column 0 east 0]
+if {[info exists ::env(PMR_SPARE_TABLE)]} {
+  set file [open $::env(PMR_SPARE_TABLE) w]
+  puts $file ".. Written by scripts/check_floorplan.tcl from $database\n"
+  puts $file ".. list-table::\n   :header-rows: 1\n"
+  puts $file "   * - Cell\n     - West\n     - Bank column\n     - East\n     - Total"
+  foreach line $lines {
+    puts $file "   * - [lindex $line 0]"
+    foreach value [lrange $line 1 end] { puts $file "     - $value" }
+  }
+  close $file
+}
+
+# Coverage of the row positions
+proc uncovered_positions {rows blocked boxes reach step} {
+  set limit [expr {$reach * $reach}]
+  set missed {}
+  set total 0
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    set y [expr {($ry0 + $ry1) / 2.0}]
+    for {set x [expr {$rx0 + $step / 2.0}]} {$x < $rx1} {set x [expr {$x + $step}]} {
+      set free 1
+      foreach box $blocked {
+        lassign $box ax0 ay0 ax1 ay1
+        if {$x >= $ax0 && $x <= $ax1 && $y >= $ay0 && $y <= $ay1} { set free 0; break }
+      }
+      if {!$free} continue
+      incr total
+      # A cluster covers the point if its farthest corner is within reach,
+      # or else the nearest cell of every type of the mix is
+      set covered 0
+      foreach box $boxes {
+        lassign $box number bx0 by0 bx1 by1 centres
+        set dx [expr {max(abs($x - $bx0), abs($x - $bx1))}]
+        set dy [expr {max(abs($y - $by0), abs($y - $by1))}]
+        if {$dx * $dx + $dy * $dy <= $limit} { set covered 1; break }
+        set dx [expr {$x < $bx0 ? $bx0 - $x : ($x > $bx1 ? $x - $bx1 : 0)}]
+        set dy [expr {$y < $by0 ? $by0 - $y : ($y > $by1 ? $y - $by1 : 0)}]
+        if {$dx * $dx + $dy * $dy > $limit} continue
+        set all_types 1
+        foreach type_list $centres {
+          set near 0
+          foreach centre $type_list {
+            lassign $centre tx ty
+            if {($tx - $x) * ($tx - $x) + ($ty - $y) * ($ty - $y) <= $limit} { set near 1; break }
+          }
+          if {!$near} { set all_types 0; break }
+        }
+        if {$all_types} { set covered 1; break }
+      }
+      if {!$covered} { lappend missed [format "(%.0f, %.0f)" $x $y] }
+    }
+  }
+  list $total $missed
+}
+set rows [lmap row [$block getRows] { edges_box [$row getBBox] }]
+set blocked [lmap inst $macros { edges $inst }]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend blocked [edges_box [$blockage getBBox]] }
+}
+lassign [uncovered_positions $rows $blocked $boxes $spare_reach 10.0] total missed
+check [expr {$total > 0 && [llength $missed] == 0}] \
+  "every one of $total row positions (10 um apart) within $spare_reach um of a whole cluster ([llength $missed] not: [lrange $missed 0 4])"
 
 if {$failures} {
   puts "Floorplan check: $failures failure(s)"

@@ -59,6 +59,9 @@ step "NUM_UNITS 4 and 6" bash tests/num_units/run.sh
 # Run the flow through global placement with its own checks
 step "flow to global placement" make ci-flow NUM_CORES="$cores"
 
+# Check that the floorplan check fails without a spare cluster
+step "floorplan check without a spare cluster" bash tests/spares/run.sh "$(make -s placed-odb)"
+
 # Run the early sign-off on the placed database
 step "signoff early" signoff_verdict build/ci-early --early "$(make -s placed-odb)"
 

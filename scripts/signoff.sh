@@ -21,9 +21,9 @@ cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-8}
 # PMR_WORK judges another flow work folder, PMR_SIGNOFF_OUT puts signoff's
-# folder elsewhere. For release 1.3, PMR_SIGNOFF_CONFIG names its
-# configuration, PMR_RESULTS the ECO's results and PMR_LOG_PREFIX the
-# prefix of every report, so that both releases can be judged side by side.
+# folder elsewhere. PMR_SIGNOFF_CONFIG names another configuration,
+# PMR_RESULTS another results folder and PMR_LOG_PREFIX the prefix of every
+# report, so that two blocks can be judged side by side.
 work=${PMR_WORK:-build/flow}
 config=${PMR_SIGNOFF_CONFIG:-signoff/pmr.toml}
 results=${PMR_RESULTS:-$work/results/ihp-sg13g2/pmr/base}
