@@ -224,7 +224,7 @@ foreach cluster $clusters {
     for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
       set number [expr {$first / $tie_fanout}]
       set tie [odb::dbInst_create $block $master "${prefix}_tie${level}_$number"]
-      set net [odb::dbNet_create $block "${prefix}_tie${level}_$number"]
+      set net [odb::dbNet_create $block "${prefix}_tie${level}_${number}_net"]
       [$tie findITerm $port] connect $net
       foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
         $iterm connect $net
