@@ -164,7 +164,10 @@ if {!$limits_only && $guide_repair} {
     pmr_eco_slack "on global-route estimates"
   }
   repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+  # No buffer removal here: removing a buffer merges its two nets, and on
+  # run 76 the incremental global route then stopped with GRT-0013 (a net
+  # not present in FastRoute's structures)
+  repair_timing -setup -setup_margin $::env(PMR_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(PMR_ECO_HOLD_MARGIN) -verbose
 }
 pmr_eco_slack "after repair, before routing"
