@@ -58,14 +58,16 @@ proc pmr_metal_buffer_load {spare load_iterm} {
   utl::info FLW 332 "Metal change: [$spare getName] drives [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName], taken from net [$net getName]."
 }
 
+# The global router follows the edits from here on, so that it routes the
+# new nets too
+source $::env(PMR_ROOT)/flow/global_route.tcl
+global_route -start_incremental
 source $::env(PMR_METAL_CHANGE)
 
 # Route the touched nets again
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-source $::env(PMR_ROOT)/flow/global_route.tcl
-global_route -start_incremental
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_metal.rpt -droute_end_iter 64 -verbose 1
 global_connect

@@ -247,15 +247,23 @@ check [expr {[dict get $settings MIN_ROUTING_LAYER] in $layers && [dict get $set
   "signal routing [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
 check [expr {[dict get $settings IO_PLACER_H] in $layers && [dict get $settings IO_PLACER_V] in $layers}] \
   "pin layers [dict get $settings IO_PLACER_H] and [dict get $settings IO_PLACER_V]"
-set high_signal 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > 6} { incr high_signal }
+# Signal wires, read through the wire decoder, on a routed database
+proc high_signal_segments {block} {
+  set count 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 6} { incr count }
+    }
   }
+  return $count
 }
+set high_signal [high_signal_segments $block]
 check [expr {$high_signal == 0}] "no signal wire above Metal5 ($high_signal found)"
 set topmetal2 0
 set supply_pins {}
@@ -641,7 +649,23 @@ proc uncovered_positions {rows blocked boxes reach step} {
         }
         if {$all_types} { set covered 1; break }
       }
-      if {!$covered} { lappend missed [format "(%.0f, %.0f)" $x $y] }
+      if {!$covered} {
+        # Distance to the nearest whole cluster, for the report
+        set best 1e9
+        foreach box $boxes {
+          set reach_needed 0.0
+          foreach type_list [lindex $box 5] {
+            set nearest 1e9
+            foreach centre $type_list {
+              lassign $centre tx ty
+              set nearest [expr {min($nearest, hypot($tx - $x, $ty - $y))}]
+            }
+            set reach_needed [expr {max($reach_needed, $nearest)}]
+          }
+          set best [expr {min($best, $reach_needed)}]
+        }
+        lappend missed [format "(%.0f, %.0f) at %.1f um" $x $y $best]
+      }
     }
   }
   list $total $missed
