@@ -182,6 +182,7 @@ proc pmr_cut_window {x0 y0 x1 y1} {
 set tielo [$db findMaster sg13g2_tielo]
 set tiehi [$db findMaster sg13g2_tiehi]
 set spare_flops {}
+set untouchable {}
 set counts [dict create]
 set index 0
 foreach cluster $clusters {
@@ -281,13 +282,19 @@ foreach cluster $clusters {
       [$inst findITerm CLK] connect [expr {$gated_net ne "" ? $gated_net : $clock_net}]
       lappend spare_flops [list $inst $clock]
     } elseif {$master_name ne "sg13g2_slgcp_1"} {
-      $inst setDoNotTouch 1
+      lappend untouchable $inst
     }
   }
   incr index
 }
 
-# Splice each spare flip-flop into the chain of the nearest clk_core register
+# Connect the supplies first: global_connect leaves dont_touch cells alone
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+
+# Splice each spare flip-flop into the chain of the nearest register of its clock
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 set file [open $chain_file]
 set chain_lines [split [string trim [read $file]] "\n"]
