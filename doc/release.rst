@@ -1,3 +1,118 @@
+Release 1.4
+===========
+
+Release 1.4 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 78
+built it from the RTL: release 1.3's function (STATUS.SAT, SAT_COUNT at
+0x028, ID 0x504D5202), with 52 clusters of spare cells for metal-only
+changes and buffers beside the SRAM data pins whose driver or loads lie
+over 100 um away. The outline, the pins and the supply straps are those of
+releases 1.2 and 1.3; the placement is new. Release 1.4 is not signed off
+yet, and release 1.3 stays the current release.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, model and bench, with release 1.3's change
+     - rtl/, model/, tb/ (held by the lock), design.json
+   * - Constraints, unchanged since release 1.2
+     - constraints/
+   * - Flow, with the spare stage and the SRAM pin buffers
+     - flow/, Makefile, scripts/
+   * - Sign-off configuration
+     - signoff/pmr.toml
+   * - Metal-only trial
+     - flow/metal_eco.tcl, tests/cases/metal_trial.tcl,
+       signoff/pmr_metal.toml, ``make metal-trial``
+   * - Hand-off views: GDS with the SRAMs merged, abstract LEF, Liberty at
+       the slow and fast corners, the final netlist with and without
+       physical-only cells, sign-off's SPEF at both corners, both SDCs
+     - build/handoff of run 78 (not committed), rebuilt by ``make
+       signoff``
+   * - Interface, plan, integration notes, verification, design review
+     - doc/
+   * - Run records and the sign-off figures
+     - runs/spares_01_clusters.rst, runs/spare_cells_78.rst,
+       runs/sram_pins_01_buffers.rst, runs/eco_06_metal_trial.rst,
+       runs/signoff_08_release.rst, runs/signoff.csv
+
+Run
+---
+
+Run 78 is ``make signoff NUM_CORES=7`` in a clean clone of commit 3ffcbca.
+Its block closed timing and the electrical limits (below), but its 903
+spare gates, buffers and tie cells had their supply pins on no net in the
+database: global_connect leaves dont_touch cells alone, and the spare stage
+set dont_touch before the supplies were connected. Sign-off's grid check
+fails on that (``1806 supply pins are on no net of their kind``, found
+with ``signoff run --only grid`` on run 76's block, which is run 78's up to
+the names of the tie nets). Commit 6f62b17 connects the supplies first;
+run 79 is its whole ``make signoff``, which had not ended when this was
+written. Runs 74 to 78 are in runs/signoff_08_release.rst.
+
+Figures
+-------
+
+Figures of run 78's final database from the limits stage's sign-off run
+(``--only slack`` with the electrical limits, sign-off's own extraction),
+against release 1.3 (run 72):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification or goal
+     - Run 78
+     - Release 1.3 (run 72)
+   * - Setup, slow / typical / fast
+     - 137.5 MHz at 1.08 V, 125 C
+     - +0.093 / +1.300 / +1.662 ns
+     - +0.189 / +1.379 / +1.716 ns
+   * - Hold, fast corner, both modes
+     - met
+     - +0.033 ns
+     - +0.016 ns
+   * - Electrical
+     - Liberty limits; SRAM pins at most 95%
+     - no miss; worst SRAM input slew 0.491 ns against 0.595 (82%), SRAM
+       output 29.1 fF against 64 (45%)
+     - no miss; 0.584 ns (98%), 63.6 fF (99%)
+   * - Spare cells
+     - saturation change's mix at least, at most 2% of the logic cells
+     - 1,011 in 52 clusters, 1.78% of 56,716 logic cells; 97 flip-flops,
+       11 clock gates, 534 gates, 110 buffers and delay cells
+     - none
+   * - Scan chains
+     - 8 within 10%
+     - 849 to 866 (at placement)
+     - 838 to 865
+
+Setup is 0.105 ns thinner than release 1.2's +0.198 ns. The worst path
+lies inside lane 1's round stage, from the shift register to the window
+register (u_back.gen_lane[1].u_scale.shift[1] to window[1]), which
+release 1.3's saturation logic joins; in release 1.2 the worst path was
+lane 5's product_sum to product. Hold is 0.018 ns thinner than release
+1.2's +0.051 ns, on bank 6's A_DIN[4] from its sum register; the limits
+stage's resizing took it from +0.046 ns to +0.033 ns.
+
+The power figures are estimates on the workload's activity at the typical
+corner, and their SRAM part rests on the kit's Liberty views.
+
+Limits of this release
+----------------------
+
+- Not signed off: run 78 fails sign-off's grid check on the spares'
+  supply pins (fixed in 6f62b17, run 79 not ended).
+- On the final database one row position, at (875, 304) um, lies 200.7 um
+  from the nearest whole spare cluster, against 200 um; the placed
+  database passes (runs/spares_01_clusters.rst).
+- Setup and hold are thinner than release 1.2's, as above; the clock skew
+  and the power on the workload of release 1.4 come from its sign-off run.
+
 Release 1.3
 ===========
 
@@ -358,12 +473,94 @@ Limits of this release
 - The views have not been used in a top-level floorplan, and the models
   have not been compared with flat timing of a top.
 
+Changes in release 1.2
+----------------------
+
+- Clock tree: the tree builder's delay chains and dummy loads are gone,
+  leaf buffers are sized for their load, the alignment balances with
+  sg13g2_buf_2 and sizes up any clock buffer left over the slew aim
+  (flow/clock_sizes.tcl, runs/cts_05_power_tree.rst). The alignment's
+  walk now keeps the register-tree flag per pin.
+- Power: scripts/clock_power.tcl splits the clock networks' power by part
+  on the workload (runs/power_01_clock_network.rst), scripts/signoff.sh
+  holds them to 21.0 mW, and signoff/pmr.toml holds the block to 60.0 mW.
+- scripts/clock_report.tcl reads the cell Liberty from the platform, as
+  sign-off does (runs/clock_report_01_liberty.rst).
+- scripts/gate_copies.tcl adds each gate's enable slack before it was
+  copied (runs/clock_gate_copies_51.tsv, runs/clock_gate_copies_63.tsv).
+- flow/eco.tcl keeps sign-off's wires on every net but the new ones in the
+  guide repair (PMR_ECO_ESTIMATE = changed): on one first round of the
+  power tree the reroute gave back 0.239 ns of the estimate instead of
+  0.468 ns, and the round ended at -0.010 ns instead of -0.291 ns
+  (runs/eco_03_estimate.rst).
+- flow/eco.tcl estimates every net before the repair on sign-off's wires
+  and reads sign-off's SPEF back, so that the buffers the repair inserts
+  drive estimated nets instead of bare pin loads: the second round of run
+  58's block ended at +0.255 ns instead of -0.911 ns
+  (runs/eco_04_new_nets.rst).
+- The ECO's second round, which has no guide repair, runs no
+  repair_design and its setup repair neither buffers nor removes buffers.
+  In run 59 that round's repair buffers took setup from +0.002 to
+  -0.586 ns; on run 58's block the changed round read +0.234 ns
+  (runs/eco_04_new_nets.rst). The ECO's fanout count sets antenna diodes
+  aside, as sign-off does.
+- scripts/check_views.py also compares each SRAM cell of pmr.gds with the
+  kit's GDS (XOR on every layer), each hand-off SDC with the project's SDC
+  written back by OpenROAD on the block at the slow corner, and reads both
+  timing models in Yosys, OpenROAD and OpenSTA with a test top.
+- The alignment leaves the SRAM clock pins out (PMR_CLOCK_ALIGN_SRAMS =
+  0), so the SRAMs' 0.38 ns A_DIN hold no longer needs delay cells on most
+  data bits: 787 hold buffers in run 67 against 1,669 in run 63
+  (runs/cts_06_sram_clocks.rst).
+- doc/design_review.rst: C1 to C4, the power tree read against the
+  requirements, and C5 to C9, the SRAM clocks left out of the alignment.
+
+Changes since run 39 (release 1.0)
+----------------------------------
+
+- RTL: each component's accumulate is a kept module, pmr_bank_accumulate,
+  so that its adder is mapped against its own path instead of as a ripple
+  chain (runs/closure_03_bank_adder.rst, reviewed as A1 to A8 in
+  doc/design_review.rst). Function and latency are unchanged.
+- Placement: after the first placement, each bank's capture and port
+  registers and the logic that drives only its address and enables are
+  anchored by their SRAM pins (PMR_ANCHORS); the sum registers and the
+  scaling lanes are placed freely again, since anchoring them cost 0.6 m
+  of wire in run 44 (runs/closure_05_free_sums.rst). The chains are
+  stitched on the anchored places (reviewed as P1 to P12). The floorplan
+  check holds the anchored groups.
+- Clock: clock-gate copies of fewer than four registers fold into a
+  neighbour, clock nets route on Metal3 to Metal5, and runs of four or
+  more rebuffer cells are taken out after the repair that follows the
+  tree.
+- Repair: 0.2 ns of setup in hand before routing, from the measured gap
+  (runs/closure_02_gap.rst); the ECO rounds repair to 0.35 ns, since each
+  round's reroute gave back 0.36 to 1.16 ns of its own estimate. make eco
+  keeps the best measured state of its rounds (scripts/eco_keep.py), and
+  a limits stage after it sizes up or buffers the drivers of pins at or
+  near their slew and capacitance limits by name, kept only where it
+  removes misses with the slack still passing (make eco-limits).
+- Hand-off: the SDCs are written with the mean-arrival reference pins
+  resolved (flow/handoff_sdc.tcl), and scripts/check_views.py fails an SDC
+  that reads another file.
+- Records: runs/closure_02_gap.rst to closure_05_free_sums.rst (runs 40
+  to 50), eco_02_reroute_loss.rst (where an ECO round's reroute loses
+  setup), signoff_04_release.rst (run 51), cts_04_shared_trunk.rst (a
+  shared clk_core trunk, tried and not taken), clock_gate_copies_44.tsv.
+
 Rebuilding a release
 --------------------
 
 Each release is rebuilt by ``make signoff`` in a clean checkout of its
-commit, with the locked limits copied in. Release 1.3's ``make signoff``
-builds release 1.2 first, then its ECO.
+commit, with the locked limits copied in (``rsync -rl --exclude pending``
+from the lock). Main builds release 1.4 alone. Release 1.3's ``make
+signoff`` builds release 1.2 first, then its ECO (eco/ and
+signoff/pmr_sat.toml, which main no longer holds). The lock now holds
+release 1.4's RTL, model and bench, so in a checkout of 44f8fd2 or 082469b
+``signoff lock`` reports seven locked files changed (the five RTL files,
+the model and the bench), and a whole sign-off there fails its lock check
+on them alone. The verdicts of runs 67 and 72 were given while the lock held
+release 1.2's files.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +569,10 @@ builds release 1.2 first, then its ECO.
      - Commit to build
      - Runs
      - State
+   * - 1.4
+     - 6f62b17 (run 79 not ended); 3ffcbca for run 78
+     - 76 (trial), 78 (uninterrupted, grid check fails), 79
+     - Not signed off
    * - 1.3
      - 44f8fd2 (the later commits change documents and records only)
      - 72 (uninterrupted, with release 1.2 rebuilt byte for byte); release

@@ -73,3 +73,8 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 71,saturation ECO trial 14 on run 67's database,2092.32x1394.82,0.189,0,0.016,0,0,,,eco_05_saturation.rst,"SIGNOFF PASS pmr-sat: 30 passed (not the release run); 304 cells added, 0 moved, removed or resized, 1,055 nets rerouted; 51.80 mW, clock networks 13.87 mW; chains 838 to 865; scan shift, reset_x and clock power pass"
 72,whole run (make signoff) of 44f8fd2; release 1.3,2092.32x1394.82,0.189,0,0.016,0,0,1056984,60.3,signoff_07_release.rst,"clean clone, uninterrupted, 2 h 40 min on 7 threads; release 1.2 rebuilt byte for byte (6_final.def, 6_final.v of run 67) and signed off again (SIGNOFF PASS pmr: 29 passed, 9 steps passed; --release PASS 30); ECO 6_final.def and 6_final.v byte for byte run 71's; SIGNOFF PASS pmr-sat: 30 passed, scripts/signoff.sh 9 passed; signoff run signoff/pmr_sat.toml --release PASS (31); 304 cells added, 0 moved, removed or resized, 1,055 nets rerouted; 51.80 mW, clock networks 13.87 mW"
 73,saturation ECO half of make signoff (make signoff-sat) of 44f8fd2 on run 68's release 1.2 block,2092.32x1394.82,0.189,0,0.016,0,0,1056984,60.3,signoff_07_release.rst,"clean clone, 7 threads, ahead of run 72's ECO; 6_final.def and 6_final.v byte for byte run 71's; SIGNOFF PASS pmr-sat: 30 passed, scripts/signoff.sh 9 passed; signoff run signoff/pmr_sat.toml --release PASS (31)"
+74,"detailed route (stopped)",2092.32x1394.82,0.202,,0.050,0,,,,signoff_08_release.rst,"release 1.3's RTL from synthesis without spares or SRAM pin buffers, 4 threads; 56,555 logic cells; global-route repair met its 0.2 ns margin; stopped in detailed routing to free the machine"
+75,"floorplan (stopped)",2092.32x1394.82,,,,,,,,signoff_08_release.rst,"first spare stage with the SRAM pin buffers; stopped before placement when the reviewed stage replaced it (run 76)"
+76,"limits stage (working copy of 0287424 with 3ffcbca's ECO fix)",2092.32x1394.82,0.093,0,0.033,0,0,1077300,61.0,spares_01_clusters.rst,"52 spare clusters, 1,011 cells; 405 + 16 SRAM pin buffers; ECO round 1 stopped with GRT-0013 (unbuffer move), fixed and resumed; ECO states -0.997/-0.059, +0.014/-0.156, +0.096/+0.046; limits +0.093/+0.033, 0 electrical misses; tie nets named as tie cells (structure); spare supply pins on no net (grid)"
+77,"detailed route (stopped)",2092.32x1394.82,,,,0,,,,signoff_08_release.rst,"clean clone of 10bef50; stopped once run 76 showed the ECO's GRT-0013, which it would have met"
+78,"whole run (make signoff) of 3ffcbca",2092.32x1394.82,0.093,0,0.033,0,0,1077300,61.0,signoff_08_release.rst,"clean clone, 7 threads; every stage equal to run 76's but the tie-net names; limits +0.093/+0.033, 0 electrical misses, worst SRAM pin 82% of its slew limit; sign-off's grid check fails on 1,806 spare supply pins (fixed in 6f62b17)"

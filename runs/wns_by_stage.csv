@@ -66,3 +66,9 @@ run,stage,source,corner,wns_ns,tns_ns,note
 71,final (saturation ECO),sign-off (signoff run signoff/pmr_sat.toml),slow,0.189,0,"SIGNOFF PASS pmr-sat; typical +1.379, fast +1.716; hold +0.016 at the fast corner"
 72,"final (release 1.2, rebuilt)",sign-off (scripts/signoff.sh and signoff run --release),slow,0.198,,"SIGNOFF PASS; typical +1.381, fast +1.717; hold +0.051; byte for byte run 67's block"
 72,"final (saturation ECO, release 1.3)",sign-off (scripts/signoff.sh with signoff/pmr_sat.toml),slow,0.189,0,"SIGNOFF PASS pmr-sat; typical +1.379, fast +1.716; hold +0.016 at the fast corner"
+78,after the tree (repair),repair_timing on placement estimates,slow,0.071,,"4_1_cts.log; run 76 the same; run 74 without spares +0.181"
+78,global route (repair),repair_timing on global-route estimates,slow,0.202,,"5_1_grt.log; run 76 the same"
+78,routed,sign-off (signoff run --only slack),slow,-0.997,-8.761,"signoff-eco-1; hold -0.059; run 76 the same"
+78,ECO round 1,sign-off (signoff run --only slack),slow,0.014,,"signoff-eco-2; hold -0.156 (bank 2 port registers)"
+78,ECO round 2,sign-off (signoff run --only slack),slow,0.096,0,"signoff-eco-3; hold +0.046; kept"
+78,limits stage,sign-off (signoff run --only slack),slow,0.093,0,"signoff-limits-2; typical +1.300, fast +1.662; hold +0.033; 0 electrical misses"

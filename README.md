@@ -18,23 +18,27 @@ the west, the column of seven accumulator banks with their Metal5 buses
 in the channels, the ground table at the north edge, output scaling east
 of the column, and the scan, reset and clock pins on the south edge.
 
-**Status: release 1.3 is signed off and is the current release.** It
-adds output saturation (STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202;
-doc/interface.rst) as a functional ECO on release 1.2's routed database.
-Run 72 is `make signoff NUM_CORES=7` in a clean clone of commit 44f8fd2,
-uninterrupted: it rebuilt release 1.2 byte for byte as run 67 had made it
-(6_final.def and 6_final.v), signed it off again (`SIGNOFF PASS pmr: 29
-passed`), made the ECO on it and signed the result off with
-signoff/pmr_sat.toml (`SIGNOFF PASS pmr-sat: 30 passed; not applicable: rebuilt, levels, faults, record`); scripts/signoff.sh passed every
-step on both blocks. `signoff run signoff/pmr_sat.toml --release` on run
-72's block gave `SIGNOFF PASS pmr-sat: 31 passed; not applicable: rebuilt, levels, faults`, with signoff/pending empty
-(runs/signoff_07_release.rst, doc/release.rst). The figures below come
-from run 72 at commit 44f8fd2; later commits change documents and records
-only.
+**Status: release 1.3 is signed off and is the current release; release
+1.4 is not signed off yet.** Release 1.3 (run 72, commit 44f8fd2) adds
+output saturation (STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202;
+doc/interface.rst) as a functional ECO on release 1.2's routed database,
+and gave `SIGNOFF PASS pmr-sat: 30 passed` in its whole run and
+`SIGNOFF PASS pmr-sat: 31 passed` with `--release`
+(runs/signoff_07_release.rst, doc/release.rst). Main no longer builds it:
+release 1.3 is rebuilt from its release commit (doc/release.rst,
+Rebuilding a release).
 
-Release 1.2 (run 67, commit 082469b) stays signed off and buildable, and
-is the start of the ECO: rtl/, constraints/, flow/, tb/pmr_tb.sv and
-model/pmr_model_pkg.sv are held by the lock at its content.
+Main now builds release 1.4: release 1.3's function from the RTL (the lock
+holds rtl/, model/ and tb/ with release 1.3's change), with 52 clusters of
+spare cells for metal-only changes and buffers beside the SRAM data pins
+whose driver or loads lie over 100 um away (see Release 1.4 below). Run 78,
+the first whole run of a clean clone (commit 3ffcbca), closed timing and
+the electrical limits after its ECO and limits stages (setup +0.093 ns,
+hold +0.033 ns, no slew, capacitance or fanout miss; worst SRAM pin at
+82% of its slew limit), but its spare gates' supply pins were on no net
+in the database, which sign-off's grid check fails. Commit 6f62b17 fixes
+that, and run 79, its whole `make signoff`, was still running when these
+figures were written. The table's release 1.3 figures come from run 72.
 
 | Figure | Release 1.3 (run 72) | Release 1.2 (run 67; run 72 the same) | Limit or goal |
 |---|---|---|---|
@@ -90,133 +94,55 @@ doc/release.rst.
 The SRAM figures of power rest on the kit's Liberty views, and the power
 figure is an estimate on the workload's activity at the typical corner.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is a functional ECO on release 1.2's routed database, which
-stays frozen (doc/plan.rst, Release 1.3):
-
-- eco/rtl.patch, eco/model.patch and eco/tb.patch change the RTL, the model
-  and the bench; `make eco-src` applies them to a copy in build/eco/src,
-  which eco/design.json names. The patched bench adds the run
-  ``saturation`` and extends ``regs``, ``reset_core`` and ``reset_cfg``
-  (doc/verification.rst); doc/design_review.rst S1 to S8 hold the review
-  of the change.
-- `make eco-synth` synthesizes the patched RTL (files.synth of
-  signoff/pmr_sat.toml) with release 1.2's settings (eco/synth.mk).
-- `make eco-sat` runs the ECO on release 1.2's final database: eco/sat_nets.py
-  finds the nets of release 1.2 that the patch reads, by name or by
-  simulating each lane's cone; eco/sat_patch.py synthesizes
-  eco/sat_patch.sv against them; eco/sat_eco.tcl places the cells on fill
-  sites, stitches scan, joins clocks and buffer trees, repairs only new and
-  joined nets, routes them and writes the database for the final report
-  and GDS. `make eco-picture` marks the new cells (doc/images/pmr_sat_eco.png).
-- `make signoff` builds release 1.2, then signs off release 1.2 and runs
-  the ECO and signs off its result side by side (scripts/signoff.sh with
-  signoff/pmr_sat.toml, name pmr-sat, which holds the ECO to release 1.2's
-  ports, pins, pin order, outline and placement in its [frozen] table).
-
-The ECO's trials (runs 69 to 71) are in runs/eco_05_saturation.rst. Run
-72's ECO gave 6_final.def and 6_final.v byte for byte equal to trial 14's
-(run 71), so the ECO repeats exactly. The GDS has no fill; the kit's
-density deck reads Activ, Metal1 to Metal5 and TopMetal1 under their
-minimums over the block's outline, which the chip's fill must cover
-(doc/integration.rst, Fill and density).
-
-![ECO cells of release 1.3, run 72](doc/images/pmr_sat_eco.png)
-
-The picture shows the ECO's new cells (green) on the block: the register
-file and status logic at the north-west, the lane flags at the east edge
-beside output scaling, and single buffers, delay cells and diodes between.
-
-## Changes in release 1.2
-
-- Clock tree: the tree builder's delay chains and dummy loads are gone,
-  leaf buffers are sized for their load, the alignment balances with
-  sg13g2_buf_2 and sizes up any clock buffer left over the slew aim
-  (flow/clock_sizes.tcl, runs/cts_05_power_tree.rst). The alignment's
-  walk now keeps the register-tree flag per pin.
-- Power: scripts/clock_power.tcl splits the clock networks' power by part
-  on the workload (runs/power_01_clock_network.rst), scripts/signoff.sh
-  holds them to 21.0 mW, and signoff/pmr.toml holds the block to 60.0 mW.
-- scripts/clock_report.tcl reads the cell Liberty from the platform, as
-  sign-off does (runs/clock_report_01_liberty.rst).
-- scripts/gate_copies.tcl adds each gate's enable slack before it was
-  copied (runs/clock_gate_copies_51.tsv, runs/clock_gate_copies_63.tsv).
-- flow/eco.tcl keeps sign-off's wires on every net but the new ones in the
-  guide repair (PMR_ECO_ESTIMATE = changed): on one first round of the
-  power tree the reroute gave back 0.239 ns of the estimate instead of
-  0.468 ns, and the round ended at -0.010 ns instead of -0.291 ns
-  (runs/eco_03_estimate.rst).
-- flow/eco.tcl estimates every net before the repair on sign-off's wires
-  and reads sign-off's SPEF back, so that the buffers the repair inserts
-  drive estimated nets instead of bare pin loads: the second round of run
-  58's block ended at +0.255 ns instead of -0.911 ns
-  (runs/eco_04_new_nets.rst).
-- The ECO's second round, which has no guide repair, runs no
-  repair_design and its setup repair neither buffers nor removes buffers.
-  In run 59 that round's repair buffers took setup from +0.002 to
-  -0.586 ns; on run 58's block the changed round read +0.234 ns
-  (runs/eco_04_new_nets.rst). The ECO's fanout count sets antenna diodes
-  aside, as sign-off does.
-- scripts/check_views.py also compares each SRAM cell of pmr.gds with the
-  kit's GDS (XOR on every layer), each hand-off SDC with the project's SDC
-  written back by OpenROAD on the block at the slow corner, and reads both
-  timing models in Yosys, OpenROAD and OpenSTA with a test top.
-- The alignment leaves the SRAM clock pins out (PMR_CLOCK_ALIGN_SRAMS =
-  0), so the SRAMs' 0.38 ns A_DIN hold no longer needs delay cells on most
-  data bits: 787 hold buffers in run 67 against 1,669 in run 63
-  (runs/cts_06_sram_clocks.rst).
-- doc/design_review.rst: C1 to C4, the power tree read against the
-  requirements, and C5 to C9, the SRAM clocks left out of the alignment.
-
-## What changed since run 39
-
-- RTL: each component's accumulate is a kept module, pmr_bank_accumulate,
-  so that its adder is mapped against its own path instead of as a ripple
-  chain (runs/closure_03_bank_adder.rst, reviewed as A1 to A8 in
-  doc/design_review.rst). Function and latency are unchanged.
-- Placement: after the first placement, each bank's capture and port
-  registers and the logic that drives only its address and enables are
-  anchored by their SRAM pins (PMR_ANCHORS); the sum registers and the
-  scaling lanes are placed freely again, since anchoring them cost 0.6 m
-  of wire in run 44 (runs/closure_05_free_sums.rst). The chains are
-  stitched on the anchored places (reviewed as P1 to P12). The floorplan
-  check holds the anchored groups.
-- Clock: clock-gate copies of fewer than four registers fold into a
-  neighbour, clock nets route on Metal3 to Metal5, and runs of four or
-  more rebuffer cells are taken out after the repair that follows the
-  tree.
-- Repair: 0.2 ns of setup in hand before routing, from the measured gap
-  (runs/closure_02_gap.rst); the ECO rounds repair to 0.35 ns, since each
-  round's reroute gave back 0.36 to 1.16 ns of its own estimate. make eco
-  keeps the best measured state of its rounds (scripts/eco_keep.py), and
-  a limits stage after it sizes up or buffers the drivers of pins at or
-  near their slew and capacitance limits by name, kept only where it
-  removes misses with the slack still passing (make eco-limits).
-- Hand-off: the SDCs are written with the mean-arrival reference pins
-  resolved (flow/handoff_sdc.tcl), and scripts/check_views.py fails an SDC
-  that reads another file.
-- Records: runs/closure_02_gap.rst to closure_05_free_sums.rst (runs 40
-  to 50), eco_02_reroute_loss.rst (where an ECO round's reroute loses
-  setup), signoff_04_release.rst (run 51), cts_04_shared_trunk.rst (a
-  shared clk_core trunk, tried and not taken), clock_gate_copies_44.tsv.
+- Function: rtl/, model/pmr_model_pkg.sv and tb/pmr_tb.sv hold release
+  1.3's change, and design.json runs the bench's `saturation` test
+  (runs/rtl_freeze.rst). Synthesis gives 56,555 logic cells and 6,748
+  flip-flops, 54.7% of the fixed core. On this RTL the bench passes,
+  coverage reads 99.6% of lines and 98.8% of branches, and the mutants'
+  draw catches 26 of 30 and 20 of 20 in control logic.
+- Spare cells (doc/plan.rst, Spare cells; reviewed as P1 to P11 in
+  doc/design_review.rst): flow/spares.tcl places 3 register clusters at
+  the register file and status registers, 8 lane clusters at the output
+  lanes and 41 gate clusters on a lattice and in windows over the bank
+  channels, 1,011 cells in all (1.79% of the logic cells), after the main
+  global placement. Spare flip-flops are clocked and stitched into the
+  chains; register and lane clusters have their own clock gate with the
+  enable tied high. The floorplan check in CI holds the mix, ties, clocks,
+  local counts and the 200 um coverage, and fails without a cluster
+  (tests/spares). runs/spares_01_clusters.rst has the table by type and
+  region.
+- SRAM pins: flow/sram_pins.tcl buffers every SRAM data pin whose driver
+  or loads lie over 100 um away (405 inputs, 16 outputs). On run 78's
+  final database the worst SRAM input slew is 0.491 ns against 0.595 ns
+  (82%, bank 3 A_ADDR[6]) and the worst SRAM output load 29.1 fF against
+  64 fF (45%, table A_DOUT[29]), from 98% and 99% in release 1.3
+  (runs/sram_pins_01_buffers.rst).
+- Metal-only trial: flow/metal_eco.tcl and tests/cases/metal_trial.tcl
+  wire a spare buffer into a register file net in metal and vias only,
+  and `make metal-trial` runs signoff's frozen check with base_layers on
+  the result (signoff/pmr_metal.toml, runs/eco_06_metal_trial.rst).
+- Open: the spare coverage on the final database misses by 0.7 um at one
+  row position, and release 1.4 has no sign-off yet (signoff/pending).
 
 ## Sign-off
 
-`make signoff` builds release 1.2's block from a clean checkout to GDS (synthesis,
+`make signoff` builds the block from a clean checkout to GDS (synthesis,
 floorplan with scan flip-flops and power grid, placement with anchors and
-scan stitching, clock-gate copies, clock trees with the far-sink split,
-branch alignment and repair at both corners, global route with repair,
-detailed route, fill, two ECO rounds on signoff's own extraction with the
-best state kept, the limits stage, final report and GDS), then runs
-scripts/signoff.sh:
+scan stitching, spare cells, SRAM pin buffers, clock-gate copies, clock
+trees with the far-sink split, branch alignment and repair at both
+corners, global route with repair, detailed route, fill, two ECO rounds on
+signoff's own extraction with the best state kept, the limits stage, final
+report and GDS), then runs scripts/signoff.sh:
 
 - `signoff run signoff/pmr.toml --record` (every check; only SIGNOFF PASS
   is signed off; the figures go to runs/signoff.csv);
 - scripts/scan_chains.tcl: the chains traced in the final database;
 - tests/scan_shift/run.sh: a shift through every chain of the final
   netlist in Icarus, and a wrong chain length that must fail;
-- tests/reset_x/run.sh --netlist: no control output unknown after reset;
+- tests/reset_x/run.sh --netlist: no control output unknown after reset,
+  ID 0x504D5202;
 - scripts/clock_report.sh: insertion, skew, clock-network slew per clock,
   corner and mode, the worst setup and hold slack between the two clocks,
   and utilization;
@@ -229,24 +155,9 @@ scripts/signoff.sh:
   kit's GDS, the SDCs against the project's, and the models read in
   Yosys, OpenROAD and OpenSTA.
 
-Beside that script, it runs the ECO on release 1.2's block (`make
-eco-sat`) and the same script on the ECO's block with
-signoff/pmr_sat.toml, its views in build/handoff-sat and the four-state
-reset held to ID 0x504D5202.
-
-Run 72 (release 1.3) took 2 h 40 min on 7 threads: 1 h 44 min to release
-1.2's block, then both sign-offs side by side, release 1.2's in about 39 minutes
-and, beside it, the ECO in 17 minutes (synthesis, sign-off's parasitics,
-eco/sat_eco.tcl, final report and GDS) and release 1.3's scripts/signoff.sh
-in 39 minutes, whose sign-off run took 29 minutes with DRC at 1,724 s
-(runs/signoff_07_release.rst).
-
-Run 67 (release 1.2) took 2 h 13 min on 7 threads: 45 minutes from
-synthesis to the routed block, 30 and 19 minutes for the two ECO rounds
-with their measurements, one minute for the limits stage and 33 minutes
-for scripts/signoff.sh, whose sign-off run took 24 minutes, most of it in
-the DRC decks. The release run beside it took 10 minutes. A second whole
-run shared the machine at the same thread count for the first hour.
+Run 72 (release 1.3, at its own commit) took 2 h 40 min on 7 threads.
+Run 78 (release 1.4 candidate) took 3 h 40 min on 7 threads on a machine
+shared with two other whole runs for its first two hours.
 
 ## Repository
 
@@ -255,12 +166,11 @@ run shared the machine at the same thread count for the first hour.
 | rtl/ | SystemVerilog, one module per file, top `pmr` |
 | model/ | Reference model of the specification, used by the bench |
 | tb/ | Self-checking testbench `pmr_tb` |
-| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), test inputs (cases, fixtures) |
+| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), floorplan check without a spare cluster (spares), ECO parsers (eco_keep, eco_limits), test inputs (cases, fixtures) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage, the fitted layer RC, the hand-off view scripts |
-| scripts/ | Floorplan check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
-| eco/ | Release 1.3: RTL, model and bench patches, the copy's design file and flow settings, the saturation patch and the ECO scripts |
-| signoff/ | Sign-off configurations (pmr for release 1.2, pmr_sat for the ECO), locked limits, open items |
+| scripts/ | Floorplan and spare-cell check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
+| signoff/ | Sign-off configurations (pmr for the block, pmr_metal for the metal-only trial), locked limits, open items |
 | doc/ | Interface, plan, design review, verification, integration notes, release |
 | runs/ | Table of runs, WNS by stage, and a record of each run that decided something |
 
@@ -278,13 +188,14 @@ coverage and mutants (`signoff run signoff/pmr.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset check
 (tests/reset_x/run.sh), the ECO's state choice and limit-report parser on
 written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
-and 6 builds (tests/num_units/run.sh), release 1.3's patched bench (`make
-eco-src` and `signoff run signoff/pmr_sat.toml --only lock,design,bench`),
-the flow through global placement
-with scan stitching and its constraint and floorplan checks (`make
-ci-flow`), and `signoff run --early` on the placed database. `.ci/run` with
-an empty HOME took 13 minutes with CI_CORES=8 in a clean clone of commit
-1b4f60b (8 passed, 0 failed), after the release run had ended.
+and 6 builds (tests/num_units/run.sh), the flow through global placement
+with scan stitching, spare cells and its constraint and floorplan checks
+(`make ci-flow`), the floorplan check on a copy of the placed database
+without one spare cluster, which must fail (tests/spares/run.sh), and
+`signoff run --early` on the placed database. `.ci/run` with an empty HOME on a clean clone of commit 11c17d9 took 14 minutes with
+CI_CORES=6 and failed one step, the flow to global placement: its placement
+report found the spare cells' supply pins on no net, which commit 6f62b17
+fixes; CI has not been run on that commit yet.
 
 | Command | Result |
 |---|---|
@@ -299,11 +210,10 @@ an empty HOME took 13 minutes with CI_CORES=8 in a clean clone of commit
 | `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS, in two rounds, best state kept |
 | `make eco-limits` | Limits stage: drivers of pins at or near their slew and capacitance limits sized up or buffered, kept where it removes misses |
 | `make handoff` | Hand-off views from the finished block and signoff's parasitics, and their check |
-| `make eco-src` | Release 1.3's sources: the frozen RTL, model and bench with eco/*.patch applied, in build/eco/src |
-| `make eco-synth` | Synthesis of the patched RTL (files.synth of signoff/pmr_sat.toml) |
-| `make eco-sat` | The saturation ECO on release 1.2's finished block, then its final report and GDS |
-| `make eco-picture` | Picture of the ECO's block with the new cells marked |
-| `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh on release 1.2 and on the ECO's block side by side |
+| `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh |
 | `make route-picture` | Picture of the routed block |
+| `make spare-picture` | Picture of the finished block with the spare cells marked |
+| `make spare-table` | Spare cells of the finished block by type and region (build/spare_table.rst) |
+| `make metal-trial` | A spare buffer wired into a register file net in metal only, final report and GDS, and signoff's frozen check with base_layers |
 
 Build products go to build/, which can be a link to a cache folder.
