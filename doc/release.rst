@@ -43,16 +43,16 @@ Contents
 Run
 ---
 
-Run 78 is ``make signoff NUM_CORES=7`` in a clean clone of commit 3ffcbca.
-Its block closed timing and the electrical limits (below), but its 903
+Run 78 is ``make signoff NUM_CORES=7`` in a clean clone of commit 3ffcbca,
+uninterrupted. It gave ``SIGNOFF FAIL pmr: 26 passed; failed: grid, ir,
+clocks``, and the other 8 steps of scripts/signoff.sh passed. Its 903
 spare gates, buffers and tie cells had their supply pins on no net in the
-database: global_connect leaves dont_touch cells alone, and the spare stage
-set dont_touch before the supplies were connected. Sign-off's grid check
-fails on that (``1806 supply pins are on no net of their kind``, found
-with ``signoff run --only grid`` on run 76's block, which is run 78's up to
-the names of the tie nets). Commit 6f62b17 connects the supplies first;
-run 79 is its whole ``make signoff``, which had not ended when this was
-written. Runs 74 to 78 are in runs/signoff_08_release.rst.
+database (grid, ir): global_connect leaves dont_touch cells alone, and the
+spare stage set dont_touch before the supplies were connected; commit
+6f62b17 connects them first. One clock pin, bank 2's port_valid, reads
+217.3 ps against the 150 ps bar at the typical corner (clocks), driven by
+the ECO's split buffer 285 um away. Run 79 (6f62b17) was stopped in its
+final report. The runs are in runs/signoff_08_release.rst.
 
 Figures
 -------
@@ -105,13 +105,14 @@ corner, and their SRAM part rests on the kit's Liberty views.
 Limits of this release
 ----------------------
 
-- Not signed off: run 78 fails sign-off's grid check on the spares'
-  supply pins (fixed in 6f62b17, run 79 not ended).
+- Not signed off: run 78 fails grid and ir on the spares' supply pins
+  (fixed in 6f62b17, no whole run yet) and clocks on one clock pin's slew.
 - On the final database one row position, at (875, 304) um, lies 200.7 um
   from the nearest whole spare cluster, against 200 um; the placed
   database passes (runs/spares_01_clusters.rst).
-- Setup and hold are thinner than release 1.2's, as above; the clock skew
-  and the power on the workload of release 1.4 come from its sign-off run.
+- Setup and hold are thinner than release 1.2's, as above. The clock skew
+  is 0.887 ns (0.716 ns in 1.2, 1.156 ns in 1.3), and the block draws
+  52.68 mW on the workload with clock networks at 14.19 mW (estimates).
 
 Release 1.3
 ===========
@@ -570,8 +571,8 @@ release 1.2's files.
      - Runs
      - State
    * - 1.4
-     - 6f62b17 (run 79 not ended); 3ffcbca for run 78
-     - 76 (trial), 78 (uninterrupted, grid check fails), 79
+     - none yet; run 78 built 3ffcbca, run 79 (6f62b17) was stopped
+     - 76 (trial), 78 (uninterrupted, SIGNOFF FAIL), 79 (stopped)
      - Not signed off
    * - 1.3
      - 44f8fd2 (the later commits change documents and records only)

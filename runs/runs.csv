@@ -77,4 +77,5 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 75,"floorplan (stopped)",2092.32x1394.82,,,,,,,,signoff_08_release.rst,"first spare stage with the SRAM pin buffers; stopped before placement when the reviewed stage replaced it (run 76)"
 76,"limits stage (working copy of 0287424 with 3ffcbca's ECO fix)",2092.32x1394.82,0.093,0,0.033,0,0,1077300,61.0,spares_01_clusters.rst,"52 spare clusters, 1,011 cells; 405 + 16 SRAM pin buffers; ECO round 1 stopped with GRT-0013 (unbuffer move), fixed and resumed; ECO states -0.997/-0.059, +0.014/-0.156, +0.096/+0.046; limits +0.093/+0.033, 0 electrical misses; tie nets named as tie cells (structure); spare supply pins on no net (grid)"
 77,"detailed route (stopped)",2092.32x1394.82,,,,0,,,,signoff_08_release.rst,"clean clone of 10bef50; stopped once run 76 showed the ECO's GRT-0013, which it would have met"
-78,"whole run (make signoff) of 3ffcbca",2092.32x1394.82,0.093,0,0.033,0,0,1077300,61.0,signoff_08_release.rst,"clean clone, 7 threads; every stage equal to run 76's but the tie-net names; limits +0.093/+0.033, 0 electrical misses, worst SRAM pin 82% of its slew limit; sign-off's grid check fails on 1,806 spare supply pins (fixed in 6f62b17)"
+78,"whole run (make signoff) of 3ffcbca",2092.32x1394.82,0.093,0,0.033,0,0,1077300,61.0,signoff_08_release.rst,"clean clone, 7 threads; every stage equal to run 76's but the tie-net names; limits +0.093/+0.033, 0 electrical misses, worst SRAM pin 82% of its slew limit; SIGNOFF FAIL pmr: 26 passed; failed: grid, ir (1,806 spare supply pins on no net, fixed in 6f62b17), clocks (port_valid CLK 217.3 ps at typical); other 8 steps of signoff.sh pass; 52.68 mW, clock networks 14.19 mW, skew 0.887 ns"
+79,"final report (stopped)",2092.32x1394.82,,,,0,,,,signoff_08_release.rst,"clean clone of 6f62b17, 8 threads; stopped at 09:33, since it could not end in the session and would repeat run 78's clock-pin slew miss"

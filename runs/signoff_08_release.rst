@@ -33,13 +33,14 @@ Release 1.4 builds release 1.3's function from the RTL, with spare cells
      - would have met the same GRT-0013
    * - 78
      - clean clone of 3ffcbca, 7 threads
-     - sign-off
-     - as run 76 in every stage; sign-off's grid check fails on the
-       spares' supply pins
+     - sign-off, uninterrupted (05:24 to 09:16)
+     - as run 76 in every stage; ``SIGNOFF FAIL pmr: 26 passed; failed:
+       grid, ir, clocks``; the other 8 steps of scripts/signoff.sh pass
    * - 79
      - clean clone of 6f62b17, 8 threads
-     - running
-     - the release run if it passes
+     - final report, stopped
+     - stopped at 09:33: it could not end before the session, and its
+       block would repeat run 78's clock-pin slew miss
 
 ECO round 1 and GRT-0013
 ------------------------
@@ -111,3 +112,97 @@ its sign-off:
   CI's placement report found the same on 11c17d9. Run 78 was already
   past placement; commit 6f62b17 connects the supplies before dont_touch,
   and run 79 builds it.
+
+Sign-off of run 78
+------------------
+
+scripts/signoff.sh ran every step; only the sign-off run failed::
+
+   SIGNOFF FAIL pmr (not signed off): 26 passed; failed: grid, ir, clocks;
+     not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  signoff run (both modes, every corner) (2332 s)
+   PASS  scan chain structure of the final database (5 s)
+   PASS  scan shift of the final netlist (304 s)
+   PASS  four-state reset of the final netlist (11 s)
+   PASS  clock insertion, skew, slew and utilization (200 s)
+   PASS  clock network power (32 s)
+   PASS  no TopMetal2 in the GDS (3 s)
+   PASS  hand-off views (95 s)
+   PASS  hand-off views against one another (147 s)
+
+- grid: the 1,806 spare supply pins above.
+- ir: ``the current of spare_41_dlygate4sd3_1_0, spare_41_buf_2_0,
+  spare_25_inv_1_0 and 900 more cannot be counted, since their supply pins
+  are on no supply net``, the same fault.
+- clocks: one clock pin over the 150 ps slew bar at the typical corner,
+  ``217.29 ps (at most 150), u_back.u_azimuth.gen_bank[2].port_valid$_DFF_P_/CLK;
+  1 of 6850 pins over``. After the tree this register, a port register of
+  bank 2 anchored in the channel at y = 881 um, sat on the register-tree
+  leaf net clknet_5_30__leaf_clk_core_regs, whose 18 sinks included 12
+  antenna diodes placed by the global route's repair near y = 1,175 to
+  1,262 um. In the ECO, the fanout repair that sets diodes aside split that
+  net, and the split buffer clkfanout_10000024735 (sg13g2_buf_8, at y =
+  1,164 um) drives the register 285 um away together with five diodes. The
+  same branch gave the -0.156 ns hold miss after ECO round 1. This was
+  seen only in run 78's sign-off; no fix was tried. Run 79 has the same
+  block up to the supply connections, so it would miss the same bar.
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+size, structure, equiv, rtl, crossings, placement, macros, routing,
+antenna, power, parasitics, electrical, slack, corners, constrained,
+exceptions, sdc, lvs, drc (all 862 rules, 2,324 s) and goals.
+
+.. list-table:: Run 78 against release 1.3 (run 72), sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 78
+     - Release 1.3 (run 72)
+   * - Setup, slow / typical / fast
+     - +0.093 / +1.300 / +1.662 ns
+     - +0.189 / +1.379 / +1.716 ns
+   * - Hold, fast, both modes
+     - +0.033 ns
+     - +0.016 ns
+   * - Worst SRAM input slew, output load (slow)
+     - 0.491 ns against 0.595 (82%); 29.1 fF against 64 (45%)
+     - 0.584 ns (98%); 63.6 fF (99%)
+   * - Clock-pin slew at typical, clock skew, port skew
+     - 217.3 ps (one pin over 150), 0.887 ns, 0.449 ns
+     - 123.3 ps, 1.156 ns, 0.787 ns
+   * - Power on the workload, clock networks, SRAMs (typical, estimate)
+     - 52.68 mW, 14.19 mW, 5.69 mW
+     - 51.80 mW, 13.87 mW, 5.70 mW
+   * - Logic cells, flip-flops, placed cells
+     - 56,555, 6,748 (6,845 with the spares), 75,422
+     - 56,555, 6,748, 73,432
+   * - Cell area, utilization
+     - 1,077,260 um2, 61.0%
+     - 1,056,984 um2, 60.3%
+   * - Wire, vias
+     - 3.233 m, 449,480
+     - 3.199 m, 442,564
+   * - Scan chains
+     - 855, 866, 851, 850, 850, 859, 849, 865
+     - 838 to 865
+   * - Coverage, mutants
+     - 99.6%, 98.8%; 26 of 30, 20 of 20
+     - the same
+
+Release 1.2 had +0.198 ns of setup, +0.051 ns of hold and 0.716 ns of
+clock skew. Setup is 0.105 ns thinner, on lane 1's round stage (shift[1] to
+window[1]), which release 1.3's saturation logic joins; hold is 0.018 ns
+thinner, on bank 6's A_DIN[4]. The spares' leakage is in the power figure;
+the block's leakage is 0.015 mW in all.
+
+What failed or went unchecked
+-----------------------------
+
+- Release 1.4 is not signed off: grid and ir fail on the spares' supply
+  pins (fixed in 6f62b17, without a whole run), and one clock pin misses
+  the 150 ps slew bar (no fix yet).
+- The spare coverage on the final database misses by 0.7 um at one row
+  position (runs/spares_01_clusters.rst).
+- ``signoff run --release`` was not run, since items are open.
+- The power figures are estimates at the typical corner on the bench's
+  workload, and the SRAM part rests on the kit's Liberty views.

@@ -32,13 +32,15 @@ Main now builds release 1.4: release 1.3's function from the RTL (the lock
 holds rtl/, model/ and tb/ with release 1.3's change), with 52 clusters of
 spare cells for metal-only changes and buffers beside the SRAM data pins
 whose driver or loads lie over 100 um away (see Release 1.4 below). Run 78,
-the first whole run of a clean clone (commit 3ffcbca), closed timing and
-the electrical limits after its ECO and limits stages (setup +0.093 ns,
-hold +0.033 ns, no slew, capacitance or fanout miss; worst SRAM pin at
-82% of its slew limit), but its spare gates' supply pins were on no net
-in the database, which sign-off's grid check fails. Commit 6f62b17 fixes
-that, and run 79, its whole `make signoff`, was still running when these
-figures were written. The table's release 1.3 figures come from run 72.
+an uninterrupted `make signoff` of a clean clone of commit 3ffcbca, gave
+`SIGNOFF FAIL pmr: 26 passed; failed: grid, ir, clocks`, and every other
+step of scripts/signoff.sh passed. Timing and the electrical limits close
+(setup +0.093 ns, hold +0.033 ns, worst SRAM pin at 82% of its slew
+limit), but the spare gates' supply pins were on no net in the database
+(grid, ir; fixed in commit 6f62b17 without a whole run yet), and one clock
+pin, bank 2's port_valid, reads 217 ps against the 150 ps bar at typical
+(no fix yet). Both stand in signoff/pending, so release 1.3 stays current
+(runs/signoff_08_release.rst). The table's figures come from run 72.
 
 | Figure | Release 1.3 (run 72) | Release 1.2 (run 67; run 72 the same) | Limit or goal |
 |---|---|---|---|
@@ -122,9 +124,14 @@ figure is an estimate on the workload's activity at the typical corner.
 - Metal-only trial: flow/metal_eco.tcl and tests/cases/metal_trial.tcl
   wire a spare buffer into a register file net in metal and vias only,
   and `make metal-trial` runs signoff's frozen check with base_layers on
-  the result (signoff/pmr_metal.toml, runs/eco_06_metal_trial.rst).
-- Open: the spare coverage on the final database misses by 0.7 um at one
-  row position, and release 1.4 has no sign-off yet (signoff/pending).
+  the result (signoff/pmr_metal.toml). On run 78's block it passed (`PASS
+  frozen 6 of 6 items passed`; 0 cells added, moved, removed or resized,
+  165 nets rerouted; runs/eco_06_metal_trial.rst).
+- Power on the workload 52.68 mW (clock networks 14.19 mW), clock skew
+  0.887 ns, chains of 849 to 866 (run 78, estimates at typical).
+- Open (signoff/pending): run 78's sign-off fails grid, ir and clocks as
+  above, and the spare coverage on the final database misses by 0.7 um
+  at one row position.
 
 ## Sign-off
 
@@ -156,8 +163,9 @@ report and GDS), then runs scripts/signoff.sh:
   Yosys, OpenROAD and OpenSTA.
 
 Run 72 (release 1.3, at its own commit) took 2 h 40 min on 7 threads.
-Run 78 (release 1.4 candidate) took 3 h 40 min on 7 threads on a machine
-shared with two other whole runs for its first two hours.
+Run 78 (release 1.4 candidate) took 3 h 52 min on 7 threads on a machine
+shared with other whole runs for its first two hours; its sign-off run took
+39 minutes, most of it in the 862 DRC rules (2,324 s).
 
 ## Repository
 
