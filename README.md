@@ -200,10 +200,10 @@ and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching, spare cells and its constraint and floorplan checks
 (`make ci-flow`), the floorplan check on a copy of the placed database
 without one spare cluster, which must fail (tests/spares/run.sh), and
-`signoff run --early` on the placed database. `.ci/run` with an empty HOME on a clean clone of commit 11c17d9 took 14 minutes with
-CI_CORES=6 and failed one step, the flow to global placement: its placement
-report found the spare cells' supply pins on no net, which commit 6f62b17
-fixes; CI has not been run on that commit yet.
+`signoff run --early` on the placed database. `.ci/run` with an empty HOME took 15 minutes with CI_CORES=8 on a clean
+clone of commit cfc11ae (8 passed, 0 failed). On 11c17d9 its placement
+report had found the spare cells' supply pins on no net, which 6f62b17
+fixes.
 
 | Command | Result |
 |---|---|
