@@ -103,7 +103,14 @@ utl::info FLW 160 "Split [llength $candidates] clock nets: $inserted buffers for
 # Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
 # left some gated trees' root buffers driving 9 to 16 pins. The loads of such
 # a net are sorted by x and y and split into ceil(n / 8) groups, each behind
-# a buffer of its own at the group's centre.
+# a buffer of its own at the group's centre. Antenna diodes are no loads:
+# sign-off sets them aside in its fanout count, as the ECO's own count does
+# (eco.tcl). In run 78 the ECO's first round counted the 12 diodes that
+# global routing had put on one register-tree net (five loads), split it
+# in three by y, and left a sg13g2_buf_8 at y = 1164 um driving bank 2's
+# port_valid register at y = 881 um: its clock pin read 217.3 ps against
+# sign-off's 150 ps, and the same branch gave the round's -0.156 ns hold
+# miss (runs/signoff_08_release.rst).
 proc pmr_split_clock_fanout {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -115,7 +122,8 @@ proc pmr_split_clock_fanout {} {
     set driven 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driven 1 }
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal]
+          && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
         lassign [pmr_iterm_xy $iterm] x y
         lappend loads [list $iterm $x $y]
       }

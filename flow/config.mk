@@ -126,6 +126,8 @@ export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(PMR_ROOT)/flow/detail_place.tcl
+# Spare cells are fixed (FIRM) once legalized (detail_place_done.tcl)
+export POST_DETAIL_PLACE_TCL = $(PMR_ROOT)/flow/detail_place_done.tcl
 # SRAM data pins whose driver or loads lie farther than this (um) get a
 # buffer beside the pin before legalization (sram_pins.tcl). In release
 # 1.3, 360 of the 448 bank A_DIN pins had their driver over 100 um away,

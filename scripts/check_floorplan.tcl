@@ -464,6 +464,7 @@ set bad_ties 0
 set bad_outputs 0
 set bad_touch 0
 set bad_clocks 0
+set bad_fixed 0
 set incomplete {}
 set spare_flops {}
 dict for {number members} $clusters {
@@ -507,6 +508,7 @@ dict for {number members} $clusters {
     set is_flop [string match sg13g2_sdf* $master]
     set is_gate [string match sg13g2_slgcp* $master]
     if {($is_flop || $is_gate) == [$cell isDoNotTouch]} { incr bad_touch }
+    if {[$cell getPlacementStatus] ne "FIRM"} { incr bad_fixed }
     if {($is_flop || $is_gate) && [clock_port [$cell findITerm CLK]] ni {clk_core clk_cfg}} { incr bad_clocks }
     if {$is_flop} { lappend spare_flops $cell }
     foreach iterm [$cell getITerms] {
@@ -544,6 +546,7 @@ check [expr {$bad_ties == 0}] "every spare input on a tie cell of its cluster, a
 check [expr {$bad_outputs == 0}] "spare outputs open, spare flip-flops chained, spare clock gates clocking ($bad_outputs exceptions)"
 check [expr {$bad_touch == 0}] "spare gates dont_touch, spare flip-flops and clock gates not ($bad_touch exceptions)"
 check [expr {$bad_clocks == 0}] "spare flip-flops and clock gates clocked from a clock port ($bad_clocks exceptions)"
+check [expr {$bad_fixed == 0}] "spare cells fixed (FIRM) after their legalization ($bad_fixed exceptions)"
 
 # Spare flip-flops where late changes land: the saturation change added 23
 # flip-flops to the register file and status registers and 21 to the lanes

@@ -3,7 +3,9 @@
 #
 # Usage: tests/spares/run.sh PLACED.odb
 # Removes the spare cluster nearest the middle of the west region and
-# expects scripts/check_floorplan.tcl to fail on the coverage of the rows.
+# expects scripts/check_floorplan.tcl to fail on the coverage of the rows;
+# then sets one spare cell back to PLACED and expects it to fail on the
+# spares' fixed placement.
 set -u
 cd "$(dirname "$0")/../.."
 placed=${1:?placed database}
@@ -26,5 +28,21 @@ if [ "$status" -ne 0 ] && grep -q '^  FAIL  every one of .* row positions' "$wor
   echo "spares: PASS: the check fails on the missing cluster"
 else
   echo "spares: FAIL: the check did not fail on the coverage (exit $status)"
+  exit 1
+fi
+
+echo "spares: releasing one spare cell in $placed"
+PMR_DB=$placed PMR_OUT=$work/released.odb \
+  openroad -no_init -no_splash -exit tests/spares/release_spare.tcl > "$work/release.log" 2>&1
+status=$?
+grep '^release_spare:' "$work/release.log"
+[ "$status" -eq 0 ] && [ -f "$work/released.odb" ] || { echo "spares: FAIL: no spare cell was released"; exit 1; }
+PMR_DB=$work/released.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$work/check_released.log" 2>&1
+status=$?
+grep -E 'spare cells fixed|Floorplan check' "$work/check_released.log"
+if [ "$status" -ne 0 ] && grep -q '^  FAIL  spare cells fixed' "$work/check_released.log"; then
+  echo "spares: PASS: the check fails on the released spare cell"
+else
+  echo "spares: FAIL: the check did not fail on the released spare cell (exit $status)"
   exit 1
 fi
