@@ -106,10 +106,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Collect the gates
+# Collect the gates. The spare clock gates stay in their clusters beside
+# the spare flip-flops they clock: they are fixed (FIRM) after detailed
+# placement (detail_place_done.tcl), and moving one stops the stage
+# (ODB-0359).
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend gates $inst
+  }
 }
 
 # Split and place each gate

@@ -140,12 +140,17 @@ scripts/signoff.sh ran every step; only the sign-off run failed::
   bank 2 anchored in the channel at y = 881 um, sat on the register-tree
   leaf net clknet_5_30__leaf_clk_core_regs, whose 18 sinks included 12
   antenna diodes placed by the global route's repair near y = 1,175 to
-  1,262 um. In the ECO, the fanout repair that sets diodes aside split that
-  net, and the split buffer clkfanout_10000024735 (sg13g2_buf_8, at y =
+  1,262 um. In the ECO, the clock fanout split (flow/clock_split.tcl), which
+  counted the diodes as loads where sign-off and the ECO's own count set
+  them aside, split that net of five loads in three by y, and the split
+  buffer clkfanout_10000024735 (sg13g2_buf_8, at y =
   1,164 um) drives the register 285 um away together with five diodes. The
-  same branch gave the -0.156 ns hold miss after ECO round 1. This was
-  seen only in run 78's sign-off; no fix was tried. Run 79 has the same
-  block up to the supply connections, so it would miss the same bar.
+  same branch gave the -0.156 ns hold miss after ECO round 1. Run 79 has
+  the same block up to the supply connections, so it would miss the same
+  bar. The split now sets antenna diodes aside (4b574b8): sourced on run
+  78's routed block as the ECO's first round sources it, it splits no
+  clock net, where before it split two with five buffers (run 80,
+  runs/signoff_09_release.rst).
 
 Every other check passed: lock, design, bench, coverage, mutants, gatesim,
 size, structure, equiv, rtl, crossings, placement, macros, routing,
