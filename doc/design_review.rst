@@ -1240,7 +1240,8 @@ floorplan figures. The fixes are in the plan and in flow/spares.tcl,
 flow/spare_sites.py and flow/clock_split.tcl. The floorplan check named
 below is scripts/check_floorplan.tcl on the placed database in CI
 (``make check-floorplan``), which tests/spares/run.sh shows failing on a
-database with one cluster removed.
+database with one cluster removed and on one with a spare cell no longer
+fixed.
 
 .. list-table::
    :header-rows: 1

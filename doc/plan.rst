@@ -582,7 +582,13 @@ Placement
 ~~~~~~~~~
 
 The spares are created after the main global placement
-(flow/spares.tcl) and legalized with the rest of the cells. Each cluster
+(flow/spares.tcl) and legalized with the rest of the cells, and fixed
+(FIRM) once detailed placement has legalized them
+(flow/detail_place_done.tcl): the clock tree, the repairs and the ECO
+rounds then place their cells around the spares, so the final database
+keeps the placed coverage, and a later ECO's legalizer leaves them where
+the spare table says they are. The spare clock gates stay in their
+clusters when the other clock gates move to their registers. Each cluster
 is placed as a block of rows about as tall as it is wide around its centre.
 Centres are chosen in this order (flow/spare_sites.py):
 

@@ -51,8 +51,14 @@ database (grid, ir): global_connect leaves dont_touch cells alone, and the
 spare stage set dont_touch before the supplies were connected; commit
 6f62b17 connects them first. One clock pin, bank 2's port_valid, reads
 217.3 ps against the 150 ps bar at the typical corner (clocks), driven by
-the ECO's split buffer 285 um away. Run 79 (6f62b17) was stopped in its
-final report. The runs are in runs/signoff_08_release.rst.
+the ECO's split buffer 285 um away: the ECO's clock fanout split counted
+the net's 12 antenna diodes as loads, which commit 4b574b8 stops. The
+same commit fixes the spare cells after their legalization, so the final
+database keeps the placed coverage, and 201270f keeps the spare clock
+gates in their clusters. Run 79 (6f62b17) was stopped in its final
+report, run 80 (4b574b8) stopped in its clock-tree stage on the spare
+clock gate (ODB-0359), and run 81 (201270f) had not finished when this
+was written. The runs are in runs/signoff_08_release.rst.
 
 Figures
 -------
@@ -106,10 +112,12 @@ Limits of this release
 ----------------------
 
 - Not signed off: run 78 fails grid and ir on the spares' supply pins
-  (fixed in 6f62b17, no whole run yet) and clocks on one clock pin's slew.
-- On the final database one row position, at (875, 304) um, lies 200.7 um
-  from the nearest whole spare cluster, against 200 um; the placed
-  database passes (runs/spares_01_clusters.rst).
+  (fixed in 6f62b17) and clocks on one clock pin's slew (fixed in
+  4b574b8); no whole run with the fixes has finished yet.
+- On run 78's final database one row position, at (875, 304) um, lies
+  200.7 um from the nearest whole spare cluster, against 200 um; the placed
+  database passes (runs/spares_01_clusters.rst). Since 4b574b8 the spares
+  are fixed after their legalization; no final database has it yet.
 - Setup and hold are thinner than release 1.2's, as above. The clock skew
   is 0.887 ns (0.716 ns in 1.2, 1.156 ns in 1.3), and the block draws
   52.68 mW on the workload with clock networks at 14.19 mW (estimates).
@@ -571,8 +579,10 @@ release 1.2's files.
      - Runs
      - State
    * - 1.4
-     - none yet; run 78 built 3ffcbca, run 79 (6f62b17) was stopped
-     - 76 (trial), 78 (uninterrupted, SIGNOFF FAIL), 79 (stopped)
+     - none yet; run 78 built 3ffcbca, runs 79 (6f62b17) and 80
+       (4b574b8) were stopped, run 81 builds 201270f
+     - 76 (trial), 78 (uninterrupted, SIGNOFF FAIL), 79 and 80 (stopped),
+       81 (not finished when this was written)
      - Not signed off
    * - 1.3
      - 44f8fd2 (the later commits change documents and records only)

@@ -1,4 +1,4 @@
-Release 1.4 runs (runs 74 to 79)
+Release 1.4 runs (runs 74 to 81)
 ================================
 
 Release 1.4 builds release 1.3's function from the RTL, with spare cells
@@ -41,6 +41,17 @@ Release 1.4 builds release 1.3's function from the RTL, with spare cells
      - final report, stopped
      - stopped at 09:33: it could not end before the session, and its
        block would repeat run 78's clock-pin slew miss
+   * - 80
+     - clean clone of 4b574b8, 14 threads
+     - clock tree, stopped by its own stage
+     - the spares are now fixed after detailed placement, and the
+       clock-gate placement before the tree moved a spare clock gate:
+       ``[ERROR ODB-0359] Attempt to change the origin of FIRM instance
+       spare_01_slgcp_1_0``; fixed in 201270f
+   * - 81
+     - clean clone of 201270f, 14 threads
+     - started 14:43; not finished when this record was written
+     - the candidate release run with the three fixes below
 
 ECO round 1 and GRT-0013
 ------------------------
@@ -200,14 +211,42 @@ window[1]), which release 1.3's saturation logic joins; hold is 0.018 ns
 thinner, on bank 6's A_DIN[4]. The spares' leakage is in the power figure;
 the block's leakage is 0.015 mW in all.
 
+Fixes after run 78
+------------------
+
+- Supplies (grid, ir): the spare stage connects the spare cells' supplies
+  before it makes them dont_touch (6f62b17). CI's placement report reads
+  no cell with a supply pin on no net since.
+- Clock-pin slew (clocks): the clock fanout split sets antenna diodes aside
+  as sign-off and the ECO's own fanout count do (flow/clock_split.tcl,
+  4b574b8). Sourced on run 78's routed block (5_route.odb) as the ECO's
+  first round sources it, the split before the fix reported ``Split 2
+  clock nets over a fanout of 8 with 5 buffers`` and after it ``Split 0
+  clock nets over a fanout of 8 with 0 buffers``: the leaf net of bank 2's
+  port_valid keeps its own buffer beside the register.
+- Spare coverage: the spare cells are fixed (FIRM) once detailed placement
+  has legalized them (flow/detail_place_done.tcl, 4b574b8), so the tree,
+  the repairs and the ECO rounds place their cells around them. The
+  floorplan check holds it (``spare cells fixed (FIRM) after their
+  legalization``), and tests/spares/run.sh sees it fail on a copy of the
+  placed database with one spare cell set back to PLACED. On run 80's
+  placed database the check passes, 0 of 49,899 row positions uncovered.
+- The clock-gate placement before the tree leaves the spare clock gates in
+  their clusters (flow/clock_gates.tcl, 201270f), since moving a fixed
+  cell stopped run 80.
+
+Run 81 builds all of them. Until its sign-off passes, release 1.4 is not
+signed off.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.4 is not signed off: grid and ir fail on the spares' supply
-  pins (fixed in 6f62b17, without a whole run), and one clock pin misses
-  the 150 ps slew bar (no fix yet).
-- The spare coverage on the final database misses by 0.7 um at one row
-  position (runs/spares_01_clusters.rst).
+- Release 1.4 is not signed off: run 78 failed grid, ir and clocks, and
+  the fixes above have no finished whole run yet (run 81 was still
+  running).
+- The spare coverage on run 78's final database misses by 0.7 um at one
+  row position (runs/spares_01_clusters.rst); the fix is checked on run
+  80's placed database only.
 - ``signoff run --release`` was not run, since items are open.
 - The power figures are estimates at the typical corner on the bench's
   workload, and the SRAM part rests on the kit's Liberty views.

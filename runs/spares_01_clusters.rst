@@ -64,9 +64,12 @@ final database one position, at (875, 304) um beside the west halo of bank
 The legalizations after the clock tree and the repairs moved spare cells
 by a few microns, and the stage's 15 um margin does not cover the cluster's
 own width at that point. The item stands in signoff/pending
-(own:spare_coverage). The fix is to fix the spares in place after their
-legalization, so that the check of the placed database holds for the
-final one; it needs a new whole run and was not made.
+(own:spare_coverage). Since 4b574b8 the spares are fixed (FIRM) after
+detailed placement (flow/detail_place_done.tcl), so that the check of the
+placed database holds for the final one, and the floorplan check fails on
+a spare cell left PLACED (tests/spares/run.sh). On run 80's placed
+database every row position is covered; no final database with the fix
+exists yet (run 81, runs/signoff_08_release.rst).
 
 Clock and chains
 ----------------

@@ -37,10 +37,14 @@ an uninterrupted `make signoff` of a clean clone of commit 3ffcbca, gave
 step of scripts/signoff.sh passed. Timing and the electrical limits close
 (setup +0.093 ns, hold +0.033 ns, worst SRAM pin at 82% of its slew
 limit), but the spare gates' supply pins were on no net in the database
-(grid, ir; fixed in commit 6f62b17 without a whole run yet), and one clock
-pin, bank 2's port_valid, reads 217 ps against the 150 ps bar at typical
-(no fix yet). Both stand in signoff/pending, so release 1.3 stays current
-(runs/signoff_08_release.rst). The table's figures come from run 72.
+(grid, ir), and one clock pin, bank 2's port_valid, read 217 ps against
+the 150 ps bar at typical: the ECO's clock fanout split had counted
+antenna diodes as loads. Both have fixes (6f62b17, 4b574b8), and the spare
+cells are now fixed after their legalization so the final database keeps
+the placed coverage (4b574b8, 201270f). Run 81, a whole run of 201270f
+with all of them, had not finished when this was written, so release 1.4
+is not signed off and release 1.3 stays current (signoff/pending,
+runs/signoff_08_release.rst). The table's figures come from run 72.
 
 | Figure | Release 1.3 (run 72) | Release 1.2 (run 67; run 72 the same) | Limit or goal |
 |---|---|---|---|
@@ -130,8 +134,9 @@ figure is an estimate on the workload's activity at the typical corner.
 - Power on the workload 52.68 mW (clock networks 14.19 mW), clock skew
   0.887 ns, chains of 849 to 866 (run 78, estimates at typical).
 - Open (signoff/pending): run 78's sign-off fails grid, ir and clocks as
-  above, and the spare coverage on the final database misses by 0.7 um
-  at one row position.
+  above, and the spare coverage on its final database misses by 0.7 um at
+  one row position. The fixes are in main; their whole run (run 81) had
+  not finished when this was written.
 
 ## Sign-off
 
@@ -174,7 +179,7 @@ shared with other whole runs for its first two hours; its sign-off run took
 | rtl/ | SystemVerilog, one module per file, top `pmr` |
 | model/ | Reference model of the specification, used by the bench |
 | tb/ | Self-checking testbench `pmr_tb` |
-| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), floorplan check without a spare cluster (spares), ECO parsers (eco_keep, eco_limits), test inputs (cases, fixtures) |
+| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), floorplan check without a spare cluster or with a spare cell not fixed (spares), ECO parsers (eco_keep, eco_limits), test inputs (cases, fixtures) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage, the fitted layer RC, the hand-off view scripts |
 | scripts/ | Floorplan and spare-cell check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
@@ -199,7 +204,8 @@ written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
 and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching, spare cells and its constraint and floorplan checks
 (`make ci-flow`), the floorplan check on a copy of the placed database
-without one spare cluster, which must fail (tests/spares/run.sh), and
+without one spare cluster and on one with a spare cell no longer fixed,
+which must both fail (tests/spares/run.sh), and
 `signoff run --early` on the placed database. `.ci/run` with an empty HOME took 15 minutes with CI_CORES=8 on a clean
 clone of commit cfc11ae (8 passed, 0 failed). On 11c17d9 its placement
 report had found the spare cells' supply pins on no net, which 6f62b17
