@@ -206,10 +206,10 @@ with scan stitching, spare cells and its constraint and floorplan checks
 (`make ci-flow`), the floorplan check on a copy of the placed database
 without one spare cluster and on one with a spare cell no longer fixed,
 which must both fail (tests/spares/run.sh), and
-`signoff run --early` on the placed database. `.ci/run` with an empty HOME took 15 minutes with CI_CORES=8 on a clean
-clone of commit cfc11ae (8 passed, 0 failed). On 11c17d9 its placement
-report had found the spare cells' supply pins on no net, which 6f62b17
-fixes.
+`signoff run --early` on the placed database. `.ci/run` with an empty
+HOME took 20 minutes with CI_CORES=4 on a clean clone of commit 201270f,
+beside a whole run on 14 threads (8 passed, 0 failed); both spare cases
+of tests/spares failed the floorplan check as they must.
 
 | Command | Result |
 |---|---|
