@@ -42,8 +42,10 @@ the 150 ps bar at typical: the ECO's clock fanout split had counted
 antenna diodes as loads. Both have fixes (6f62b17, 4b574b8), and the spare
 cells are now fixed after their legalization so the final database keeps
 the placed coverage (4b574b8, 201270f). Run 81, a whole run of 201270f
-with all of them, had not finished when this was written, so release 1.4
-is not signed off and release 1.3 stays current (signoff/pending,
+with all of them, had not finished when this was written: it routed
+clean, and its first ECO round split no clock net and left hold at
++0.045 ns (run 78: -0.156 ns on the split branch). Release 1.4 is not
+signed off and release 1.3 stays current (signoff/pending,
 runs/signoff_08_release.rst). The table's figures come from run 72.
 
 | Figure | Release 1.3 (run 72) | Release 1.2 (run 67; run 72 the same) | Limit or goal |
