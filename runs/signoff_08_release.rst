@@ -50,13 +50,20 @@ Release 1.4 builds release 1.3's function from the RTL, with spare cells
        spare_01_slgcp_1_0``; fixed in 201270f
    * - 81
      - clean clone of 201270f, 14 threads
-     - started 14:43; in ECO round 2 when this record was written
+     - started 14:43; in scripts/signoff.sh's sign-off run when this
+       record was written
      - the candidate release run with the fixes below; detailed route
        clean at 15:33 (0 violations); sign-off on the routed block -0.995
        ns setup (27 endpoints, lane 5's scaling), -0.023 ns hold (bank 6's
        A_DIN[6]); ECO round 1 split no clock net and gave -0.044 ns setup
        (one endpoint) and +0.045 ns hold, where run 78's round 1 gave
-       -0.156 ns hold on the split branch
+       -0.156 ns hold on the split branch; round 2 (kept) +0.089 ns setup,
+       +0.051 ns hold; the limits stage found no electrical miss and left
+       the block unchanged. In the sign-off run, lock, design, placement,
+       bench, structure, antenna, size, coverage, grid, crossings,
+       parasitics, electrical, corners, slack, equiv, macros, mutants,
+       constrained, exceptions, clocks, sdc, routing, gatesim, power and
+       rtl had passed by 16:22; ir, drc, lvs and the rest were running
 
 ECO round 1 and GRT-0013
 ------------------------
