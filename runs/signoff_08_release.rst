@@ -63,7 +63,8 @@ Release 1.4 builds release 1.3's function from the RTL, with spare cells
        bench, structure, antenna, size, coverage, grid, crossings,
        parasitics, electrical, corners, slack, equiv, macros, mutants,
        constrained, exceptions, clocks, sdc, routing, gatesim, power and
-       rtl had passed by 16:22; ir, drc, lvs and the rest were running
+       rtl had passed by 16:22, ir and lvs by 16:38; drc and the rest
+       were running
 
 ECO round 1 and GRT-0013
 ------------------------

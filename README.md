@@ -45,9 +45,9 @@ the placed coverage (4b574b8, 201270f). Run 81, a whole run of 201270f
 with all of them, had not finished when this was written: it routed
 clean, its first ECO round split no clock net (hold +0.045 ns, against
 run 78's -0.156 ns on the split branch), the second ended at +0.089 ns
-setup and +0.051 ns hold, and in its sign-off run grid, clocks,
-electrical, slack and 21 other checks had passed, with ir, drc and lvs
-still running. Release 1.4 is not
+setup and +0.051 ns hold, and in its sign-off run grid, ir, clocks,
+electrical, slack, lvs and 21 other checks had passed, with drc and the
+steps after the sign-off run still running. Release 1.4 is not
 signed off and release 1.3 stays current (signoff/pending,
 runs/signoff_08_release.rst). The table's figures come from run 72.
 
