@@ -80,4 +80,5 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 78,"whole run (make signoff) of 3ffcbca",2092.32x1394.82,0.093,0,0.033,0,0,1077300,61.0,signoff_08_release.rst,"clean clone, 7 threads; every stage equal to run 76's but the tie-net names; limits +0.093/+0.033, 0 electrical misses, worst SRAM pin 82% of its slew limit; SIGNOFF FAIL pmr: 26 passed; failed: grid, ir (1,806 spare supply pins on no net, fixed in 6f62b17), clocks (port_valid CLK 217.3 ps at typical); other 8 steps of signoff.sh pass; 52.68 mW, clock networks 14.19 mW, skew 0.887 ns"
 79,"final report (stopped)",2092.32x1394.82,,,,0,,,,signoff_08_release.rst,"clean clone of 6f62b17, 8 threads; stopped at 09:33, since it could not end in the session and would repeat run 78's clock-pin slew miss"
 80,"clock tree (stopped by its own stage)",2092.32x1394.82,,,,,,,,signoff_08_release.rst,"clean clone of 4b574b8, 14 threads; spares fixed after detailed placement, and the clock-gate placement moved a spare clock gate (ODB-0359); the placed database passes the floorplan check, 0 of 49,899 row positions uncovered; fixed in 201270f"
-81,"whole run (make signoff) of 201270f, running",2092.32x1394.82,0.089,0,0.051,0,,,,signoff_08_release.rst,"clean clone, 14 threads, started 14:43; routed clean at 15:33; sign-off on the routed block -0.995/-0.023; ECO round 1 split no clock net, -0.044/+0.045; round 2 kept +0.089/+0.051; limits stage unchanged; in the sign-off run when this row was written, with grid, ir, clocks, electrical, slack and lvs passed"
+81,"whole run (make signoff) of 201270f, sign-off step stopped",2092.32x1394.82,0.089,0,0.051,0,,,,signoff_08_release.rst,"clean clone, 14 threads, started 14:43; routed clean at 15:33; sign-off on the routed block -0.995/-0.023; ECO round 1 split no clock net, -0.044/+0.045; round 2 kept +0.089/+0.051; limits stage unchanged; its sign-off run had passed 28 checks (grid, ir, clocks, electrical, slack, lvs among them) when the session ended it in drc at 16:46; scripts/signoff.sh rerun on its finished build from 17:12 (7 threads)"
+82,"whole run (make signoff) of 201270f, running",2092.32x1394.82,,,,,,,,signoff_08_release.rst,"clean clone, 8 threads, started 17:12, uninterrupted run for the release record since run 81 was stopped"

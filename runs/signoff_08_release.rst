@@ -248,15 +248,29 @@ Fixes after run 78
   their clusters (flow/clock_gates.tcl, 201270f), since moving a fixed
   cell stopped run 80.
 
-Run 81 builds all of them. Until its sign-off passes, release 1.4 is not
-signed off.
+Run 81 builds all of them. Until a whole run of them passes, release 1.4
+is not signed off.
+
+Runs 81 and 82
+--------------
+
+Run 81 (a clean clone of 201270f, ``make signoff NUM_CORES=14``) routed
+clean; sign-off read -0.995 / -0.023 ns on the routed block, -0.044 /
++0.045 ns after the first ECO round (no clock net split) and +0.089 /
++0.051 ns after the second, which was kept; the limits stage left the
+block unchanged. Its sign-off run had passed 28 checks, grid, ir, clocks,
+electrical, slack and lvs among them, when the end of the working session
+stopped it in drc. It is not an uninterrupted run, so it is not the
+release run: scripts/signoff.sh is run again on its finished build for
+the figures, and run 82, a clean clone of the same commit with
+``make signoff NUM_CORES=8``, is the uninterrupted run.
 
 What failed or went unchecked
 -----------------------------
 
 - Release 1.4 is not signed off: run 78 failed grid, ir and clocks, and
-  the fixes above have no finished whole run yet (run 81 was still
-  running).
+  the fixes above have no finished whole run yet (run 81 was stopped in
+  drc by the end of a working session; run 82 was running).
 - The spare coverage on run 78's final database misses by 0.7 um at one
   row position (runs/spares_01_clusters.rst); the fix is checked on run
   80's placed database only.

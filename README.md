@@ -42,12 +42,13 @@ the 150 ps bar at typical: the ECO's clock fanout split had counted
 antenna diodes as loads. Both have fixes (6f62b17, 4b574b8), and the spare
 cells are now fixed after their legalization so the final database keeps
 the placed coverage (4b574b8, 201270f). Run 81, a whole run of 201270f
-with all of them, had not finished when this was written: it routed
-clean, its first ECO round split no clock net (hold +0.045 ns, against
-run 78's -0.156 ns on the split branch), the second ended at +0.089 ns
-setup and +0.051 ns hold, and in its sign-off run grid, ir, clocks,
-electrical, slack, lvs and 21 other checks had passed, with drc and the
-steps after the sign-off run still running. Release 1.4 is not
+with all of them, routed clean, its first ECO round split no clock net
+(hold +0.045 ns, against run 78's -0.156 ns on the split branch), the
+second ended at +0.089 ns setup and +0.051 ns hold, and its sign-off run
+had passed 28 checks (grid, ir, clocks, electrical, slack and lvs among
+them) when the end of a working session stopped it in drc. Run 82, an
+uninterrupted whole run of the same commit, was running when this was
+written. Release 1.4 is not
 signed off and release 1.3 stays current (signoff/pending,
 runs/signoff_08_release.rst). The table's figures come from run 72.
 
@@ -140,7 +141,7 @@ figure is an estimate on the workload's activity at the typical corner.
   0.887 ns, chains of 849 to 866 (run 78, estimates at typical).
 - Open (signoff/pending): run 78's sign-off fails grid, ir and clocks as
   above, and the spare coverage on its final database misses by 0.7 um at
-  one row position. The fixes are in main; their whole run (run 81) had
+  one row position. The fixes are in main; their whole run (run 82) had
   not finished when this was written.
 
 ## Sign-off
