@@ -67,7 +67,10 @@ proc pmr_eco_fanout_count {} {
 }
 set fanouts [pmr_eco_fanout_count]
 utl::info FLW 156 "ECO: $slews slew, $caps capacitance and $fanouts fanout violations on sign-off parasitics."
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $fanouts == 0} {
+# The limits stage goes on where everything passes, since it also acts on
+# SRAM pins near their limits (scripts/eco_limits.sh)
+set limits_only [expr {[info exists ::env(PMR_ECO_LIMITS_ONLY)] && $::env(PMR_ECO_LIMITS_ONLY)}]
+if {!$limits_only && $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $fanouts == 0} {
   utl::info FLW 153 "ECO: timing and limits pass on sign-off parasitics; the database is unchanged."
   exit 0
 }
@@ -91,7 +94,6 @@ set guide_repair [expr {$incremental && [info exists ::env(PMR_ECO_GUIDE_REPAIR)
 # in run 49 a third full round's repair_design put sg13g2_buf_1 wire
 # buffers up to 450 um from their loads, and the rerouted block read a
 # 0.955 ns slew at an SRAM input and 392 fF on one of them.
-set limits_only [expr {[info exists ::env(PMR_ECO_LIMITS_ONLY)] && $::env(PMR_ECO_LIMITS_ONLY)}]
 source $::env(PMR_ROOT)/flow/clone_registers.tcl
 if {!$limits_only} {
   # Clock nets over the fanout limit get buffers (clock_split.tcl); the far
@@ -140,7 +142,11 @@ if {!$limits_only} {
 # limit fixes ended with more misses than it started with
 if {$limits_only} {
   source $::env(PMR_ROOT)/flow/eco_limits.tcl
-  pmr_fix_limits $::env(PMR_ECO_LIMIT_MARGIN)
+  lassign [pmr_fix_limits $::env(PMR_ECO_LIMIT_MARGIN)] resized buffered
+  if {$resized + $buffered == 0} {
+    utl::info FLW 212 "ECO limits: no pin at or near its limit; the database is unchanged."
+    exit 0
+  }
   pmr_eco_slack "after the limit fixes on sign-off parasitics"
 }
 

@@ -15,7 +15,8 @@
 #   - a driver with no larger size (a hold delay cell, a macro) gets a
 #     sg13g2_buf_4 by the listed load pin, which then drives only that pin.
 # The caller times, legalizes and routes the changed cells as for any
-# other repair. A limit line that does not parse is an error.
+# other repair; pmr_fix_limits returns the number of drivers resized and of
+# buffers inserted. A limit line that does not parse is an error.
 
 proc pmr_limit_report {} {
   sta::redirect_string_begin
@@ -196,4 +197,5 @@ proc pmr_fix_limits {margin} {
     }
   }
   utl::info FLW 208 "ECO limits: [llength $rows] pins within [expr {$margin * 100}]% of their limit or over it; $resized drivers resized, $buffered buffers inserted."
+  return [list $resized $buffered]
 }

@@ -62,6 +62,9 @@ step "flow to global placement" make ci-flow NUM_CORES="$cores"
 # Check that the floorplan check fails without a spare cluster
 step "floorplan check without a spare cluster" bash tests/spares/run.sh "$(make -s placed-odb)"
 
+# Check that the SRAM pin check gives its figures and fails on a bad input
+step "SRAM pin check" bash tests/sram_pins/run.sh "$(make -s placed-odb)"
+
 # Run the early sign-off on the placed database
 step "signoff early" signoff_verdict build/ci-early --early "$(make -s placed-odb)"
 

@@ -17,11 +17,13 @@ signoff's slack check, and this script keeps the measured states:
       on a tie. Where that is not the last state, it copies it back into
       RESULTS_DIR and prints 'restored', else 'kept'
 
-  eco_keep.py limits BEFORE_TXT AFTER_TXT STATE_DIR RESULTS_DIR
+  eco_keep.py limits BEFORE_TXT AFTER_TXT STATE_DIR RESULTS_DIR [SRAM_BEFORE SRAM_AFTER]
       after the limits stage (make eco-limits): keeps its block where the
       slack still passes, or is no worse, and the pins over a slew or
-      capacitance limit are fewer; else copies STATE_DIR (saved before the
-      stage) back into RESULTS_DIR and prints 'restored'
+      capacitance limit are fewer, or as many and the SRAM pins over 95%
+      of their limit (the logs of scripts/sram_pins_check.tcl) fewer; else
+      copies STATE_DIR (saved before the stage) back into RESULTS_DIR and
+      prints 'restored'
 
 A slack run whose verdict is FAIL still gives its figures where every
 failure is a measured slack or limit miss, or a pending row with nothing
@@ -157,17 +159,46 @@ def electrical_misses(path):
     return misses
 
 
-def limits(before_txt, after_txt, state_dir, results_dir):
+SRAM_COUNT = re.compile(r"^sram_pins: (\d+) pins of (\d+) SRAMs on .*, (\d+) over ([\d.]+)% of their limit$", re.M)
+
+
+def sram_over(path):
+    """SRAM pins over the share of their limit in a log of
+    scripts/sram_pins_check.tcl, which must end in its verdict."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    text = open(path, encoding="utf-8", errors="replace").read()
+    found = SRAM_COUNT.findall(text)
+    if len(found) != 1:
+        fail(f"{path} has no count of SRAM pins")
+    pins, macros, over, share = found[0]
+    if int(pins) == 0 or int(macros) == 0:
+        fail(f"{path} counts no SRAM pins")
+    lines = [line for line in text.splitlines() if line.strip()]
+    verdict = lines[-1] if lines else ""
+    if verdict not in ("sram_pins: PASS", "sram_pins: FAIL"):
+        fail(f"{path} does not end in the check's verdict")
+    if (verdict == "sram_pins: PASS") != (int(over) == 0):
+        fail(f"{path}: verdict '{verdict}' with {over} pins over")
+    return int(over)
+
+
+def limits(before_txt, after_txt, state_dir, results_dir, sram_before=None, sram_after=None):
     """Keep the limits stage's block only where its slack still passes (or
-    is no worse) and it has fewer electrical misses; else restore."""
+    is no worse) and it has fewer electrical misses, or as many and fewer
+    SRAM pins over 95% of their limit; else restore."""
     b_setup, b_hold = figures(before_txt)
     a_setup, a_hold = figures(after_txt)
     b_miss = electrical_misses(before_txt)
     a_miss = electrical_misses(after_txt)
+    b_sram = sram_over(sram_before) if sram_before else 0
+    a_sram = sram_over(sram_after) if sram_after else 0
     slack_ok = (a_setup >= 0 or a_setup >= b_setup) and (a_hold >= 0 or a_hold >= b_hold)
-    print(f"eco_keep: before the limits stage: setup {b_setup:.3f} ns, hold {b_hold:.3f} ns, {b_miss} electrical misses")
-    print(f"eco_keep: after it: setup {a_setup:.3f} ns, hold {a_hold:.3f} ns, {a_miss} electrical misses")
-    if slack_ok and a_miss < b_miss:
+    print(f"eco_keep: before the limits stage: setup {b_setup:.3f} ns, hold {b_hold:.3f} ns, {b_miss} electrical misses, "
+          f"{b_sram} SRAM pins over 95%")
+    print(f"eco_keep: after it: setup {a_setup:.3f} ns, hold {a_hold:.3f} ns, {a_miss} electrical misses, "
+          f"{a_sram} SRAM pins over 95%")
+    if slack_ok and (a_miss < b_miss or (a_miss == b_miss and a_sram < b_sram)):
         print("kept the limits stage")
         return
     for name in FILES:
@@ -183,8 +214,8 @@ if __name__ == "__main__":
         save(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "choose":
         choose(*sys.argv[2:])
-    elif len(sys.argv) == 6 and sys.argv[1] == "limits":
+    elif len(sys.argv) in (6, 8) and sys.argv[1] == "limits":
         limits(*sys.argv[2:])
     else:
         fail("usage: eco_keep.py save STATE_DIR RESULTS_DIR SIGNOFF_TXT | choose STATES_DIR RESULTS_DIR"
-             " | limits BEFORE_TXT AFTER_TXT STATE_DIR RESULTS_DIR")
+             " | limits BEFORE_TXT AFTER_TXT STATE_DIR RESULTS_DIR [SRAM_BEFORE SRAM_AFTER]")

@@ -75,4 +75,26 @@ else
   echo "eco_keep test: FAIL: limits stage not kept after a failing measurement"; cat "$work/out.txt"; failed=1
 fi
 expect fail python3 scripts/eco_keep.py limits "$cases/limits_before.txt" "$cases/round2.txt" "$work/limits-state" "$work/limits-results"
+# SRAM pins over 95% of their limit (scripts/sram_pins_check.tcl logs):
+# with no electrical miss before or after, the stage is kept where it
+# takes the SRAM pins over 95% from 1 to 0, and undone where it adds one
+echo after > "$work/limits-results/6_1_fill.odb"
+expect pass python3 scripts/eco_keep.py limits "$cases/limits_passing.txt" "$cases/limits_passing.txt" \
+  "$work/limits-state" "$work/limits-results" "$cases/sram_over.txt" "$cases/sram_pass.txt"
+if grep -q '^kept the limits stage' "$work/out.txt" && [ "$(cat "$work/limits-results/6_1_fill.odb")" = after ]; then
+  echo "eco_keep test: ok: limits stage kept (SRAM pins over 95% from 1 to 0, no electrical miss)"
+else
+  echo "eco_keep test: FAIL: limits stage not kept for the SRAM pins"; cat "$work/out.txt"; failed=1
+fi
+expect pass python3 scripts/eco_keep.py limits "$cases/limits_passing.txt" "$cases/limits_passing.txt" \
+  "$work/limits-state" "$work/limits-results" "$cases/sram_pass.txt" "$cases/sram_over.txt"
+if grep -q '^restored the state before' "$work/out.txt" && [ "$(cat "$work/limits-results/6_1_fill.odb")" = before ]; then
+  echo "eco_keep test: ok: state before the limits stage restored (SRAM pins over 95% from 0 to 1)"
+else
+  echo "eco_keep test: FAIL: state before the limits stage not restored for the SRAM pins"; cat "$work/out.txt"; failed=1
+fi
+for bad in sram_no_count sram_mismatch sram_no_verdict sram_missing; do
+  expect fail python3 scripts/eco_keep.py limits "$cases/limits_passing.txt" "$cases/limits_passing.txt" \
+    "$work/limits-state" "$work/limits-results" "$cases/sram_over.txt" "$cases/$bad.txt"
+done
 [ $failed -eq 0 ] && echo "eco_keep test: pass" || { echo "eco_keep test: FAIL"; exit 1; }
