@@ -213,7 +213,9 @@ cycles. Before the sweep, no run reset the core with port_pending set.
 Checks of the finished block
 ----------------------------
 
-``make signoff`` runs these after signoff's own run (scripts/signoff.sh):
+``make signoff`` runs these after signoff's own run (scripts/signoff.sh),
+except the SRAM pin check, which the limits stage (scripts/eco_limits.sh)
+runs on each of its sign-off measurements of the finished block:
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +223,16 @@ Checks of the finished block
    * - Check
      - What it does
      - Seen to fail on
+   * - ``scripts/sram_pins_check.tcl``
+     - Every SRAM signal pin of the block on the database and slow
+       extraction of the limits stage's sign-off run: the slew of each
+       input and the load of each output against the SRAM's own Liberty
+       limit, worst first; fails where one is over 95% of it, and on a
+       missing file, a Liberty without the limits or a block without SRAM
+       pins. The limits stage acts on the pins it lists.
+     - run 81's finished block (bank 5 A_ADDR[6] at 95.3%); in CI
+       (tests/sram_pins/run.sh) a share of 5% on the placed database, a
+       missing database and a Liberty list without the SRAMs
    * - ``scripts/scan_chains.tcl``
      - Traces each chain in the final database from scan_in[k] to
        scan_out[k] through buffers, flip-flops and lockup latches; fails on

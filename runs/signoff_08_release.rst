@@ -1,4 +1,4 @@
-Release 1.4 runs (runs 74 to 81)
+Release 1.4 runs (runs 74 to 83)
 ================================
 
 Release 1.4 builds release 1.3's function from the RTL, with spare cells
@@ -251,8 +251,8 @@ Fixes after run 78
 Run 81 builds all of them. Until a whole run of them passes, release 1.4
 is not signed off.
 
-Runs 81 and 82
---------------
+Runs 81 to 83
+-------------
 
 Run 81 (a clean clone of 201270f, ``make signoff NUM_CORES=14``) routed
 clean; sign-off read -0.995 / -0.023 ns on the routed block, -0.044 /
@@ -261,16 +261,28 @@ clean; sign-off read -0.995 / -0.023 ns on the routed block, -0.044 /
 block unchanged. Its sign-off run had passed 28 checks, grid, ir, clocks,
 electrical, slack and lvs among them, when the end of the working session
 stopped it in drc. It is not an uninterrupted run, so it is not the
-release run: scripts/signoff.sh is run again on its finished build for
-the figures, and run 82, a clean clone of the same commit with
-``make signoff NUM_CORES=8``, is the uninterrupted run.
+release run; scripts/signoff.sh was run again on its finished build.
+
+Its final block passed sign-off's electrical check, but bank 5's A_ADDR[6]
+read 0.5674 ns against its 0.5952 ns slew limit, 95.3%, over the 95% that
+release 1.4 holds every SRAM pin to; run 78's worst had been 82%. The
+cause and the fix (e63d8e5: the limits stage measures every SRAM pin and
+buffers those over 95%) are in runs/sram_pins_01_buffers.rst. On a copy of
+run 81's block the limits stage of e63d8e5 put three buffers by the address
+pins and left setup and hold at +0.089 / +0.051 ns, worst SRAM pin 83.4%.
+
+Run 82, a clean clone of 201270f started beside run 81's sign-off, was
+stopped in global placement once the address pin was found, since it
+would have repeated it. Run 83 is ``make signoff NUM_CORES=8`` in a clean
+clone of e63d8e5.
 
 What failed or went unchecked
 -----------------------------
 
 - Release 1.4 is not signed off: run 78 failed grid, ir and clocks, and
   the fixes above have no finished whole run yet (run 81 was stopped in
-  drc by the end of a working session; run 82 was running).
+  drc by the end of a working session and its SRAM address pin read 95.3%
+  of its limit; run 83 was running).
 - The spare coverage on run 78's final database misses by 0.7 um at one
   row position (runs/spares_01_clusters.rst); the fix is checked on run
   80's placed database only.

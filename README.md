@@ -46,9 +46,12 @@ with all of them, routed clean, its first ECO round split no clock net
 (hold +0.045 ns, against run 78's -0.156 ns on the split branch), the
 second ended at +0.089 ns setup and +0.051 ns hold, and its sign-off run
 had passed 28 checks (grid, ir, clocks, electrical, slack and lvs among
-them) when the end of a working session stopped it in drc. Run 82, an
-uninterrupted whole run of the same commit, was running when this was
-written. Release 1.4 is not
+them) when the end of a working session stopped it in drc. Its final
+block read bank 5's A_ADDR[6] at 95.3% of its slew limit, over the 95%
+that release 1.4 holds SRAM pins to; the limits stage now measures every
+SRAM pin and buffers those over 95% (e63d8e5; on a copy of run 81's block
+the worst went to 83.4% at unchanged slack). Run 83, an uninterrupted
+whole run of e63d8e5, was running when this was written. Release 1.4 is not
 signed off and release 1.3 stays current (signoff/pending,
 runs/signoff_08_release.rst). The table's figures come from run 72.
 
@@ -141,7 +144,7 @@ figure is an estimate on the workload's activity at the typical corner.
   0.887 ns, chains of 849 to 866 (run 78, estimates at typical).
 - Open (signoff/pending): run 78's sign-off fails grid, ir and clocks as
   above, and the spare coverage on its final database misses by 0.7 um at
-  one row position. The fixes are in main; their whole run (run 82) had
+  one row position. The fixes are in main; their whole run (run 83) had
   not finished when this was written.
 
 ## Sign-off
@@ -185,10 +188,10 @@ shared with other whole runs for its first two hours; its sign-off run took
 | rtl/ | SystemVerilog, one module per file, top `pmr` |
 | model/ | Reference model of the specification, used by the bench |
 | tb/ | Self-checking testbench `pmr_tb` |
-| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), floorplan check without a spare cluster or with a spare cell not fixed (spares), ECO parsers (eco_keep, eco_limits), test inputs (cases, fixtures) |
+| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), floorplan check without a spare cluster or with a spare cell not fixed (spares), SRAM pin check on a bad input (sram_pins), ECO parsers (eco_keep, eco_limits), test inputs (cases, fixtures) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage, the fitted layer RC, the hand-off view scripts |
-| scripts/ | Floorplan and spare-cell check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
+| scripts/ | Floorplan and spare-cell check, SRAM pin check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
 | signoff/ | Sign-off configurations (pmr for the block, pmr_metal for the metal-only trial), locked limits, open items |
 | doc/ | Interface, plan, design review, verification, integration notes, release |
 | runs/ | Table of runs, WNS by stage, and a record of each run that decided something |
@@ -211,8 +214,10 @@ and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching, spare cells and its constraint and floorplan checks
 (`make ci-flow`), the floorplan check on a copy of the placed database
 without one spare cluster and on one with a spare cell no longer fixed,
-which must both fail (tests/spares/run.sh), and
-`signoff run --early` on the placed database. `.ci/run` with an empty
+which must both fail (tests/spares/run.sh), the SRAM pin check on the
+placed database, which must fail at a share of 5% and without its inputs
+(tests/sram_pins/run.sh), and `signoff run --early` on the placed
+database. `.ci/run` with an empty
 HOME took 20 minutes with CI_CORES=4 on a clean clone of commit 201270f,
 beside a whole run on 14 threads (8 passed, 0 failed); both spare cases
 of tests/spares failed the floorplan check as they must.
