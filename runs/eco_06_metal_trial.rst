@@ -1,5 +1,5 @@
-Metal-only trial on the spare cells (runs 76 and 78)
-====================================================
+Metal-only trial on the spare cells (runs 76, 78 and 83)
+========================================================
 
 The trial shows that a spare cell can be wired into the block by changing
 metal and vias alone. It is not a release. ``make metal-trial`` copies the
@@ -24,6 +24,36 @@ spare dont_touch again, removes the three nets' wires and routes them with
 the incremental global route and detailed route. It then holds every cell
 to its master, place and orientation from before the change, and stops on
 a net left without wires or an antenna violation.
+
+Result on run 83's block
+------------------------
+
+``make metal-trial NUM_CORES=4`` on run 83's finished block (the release
+1.4 block; its 6_final.odb copied at 20:09, md5 equal to the limits
+stage's output)::
+
+   [INFO FLW-0332] Metal change: spare_00_buf_2_0 drives hold23937/A, taken from net
+     table_write_data\[11\].
+   [INFO FLW-0336] Metal change: 3 nets routed again, no cell changed.
+   PASS  frozen       6 of 6 items passed, 96 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Detailed route
+     - 10 min 36 s on 4 threads; 434 violations in the work regions
+       first, 2 after the fourth iteration and none after the fifth
+   * - Antennas (check_antennas)
+     - none
+   * - Figures of the frozen check
+     - cells added 0, removed 0, resized 0, moved 0; nets rerouted 153;
+       ports, pins, pin order, outline, placement and base_layers: 0
+       changes
+
+The same trial on the copy of run 81's block with the limits stage of
+e63d8e5 (the same final database) gave the same figures.
 
 Result on run 78's block
 ------------------------
@@ -63,6 +93,7 @@ start netlist. Run 78's block has the renamed nets, and the trial passed on
 it.
 
 Not checked: timing, equivalence and the remaining sign-off checks of the
-changed block, which a real change would need. The trial's block also
-carries run 78's open grid fault (spare supply pins on no net in the
-database), which the frozen check does not read.
+changed block, which a real change would need. Run 78's block also
+carried its open grid fault (spare supply pins on no net in the
+database), which the frozen check does not read; run 83's block has none
+(its grid and ir checks pass).

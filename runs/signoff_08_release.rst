@@ -1,4 +1,4 @@
-Release 1.4 runs (runs 74 to 83)
+Release 1.4 runs (runs 74 to 84)
 ================================
 
 Release 1.4 builds release 1.3's function from the RTL, with spare cells
@@ -273,19 +273,124 @@ pins and left setup and hold at +0.089 / +0.051 ns, worst SRAM pin 83.4%.
 
 Run 82, a clean clone of 201270f started beside run 81's sign-off, was
 stopped in global placement once the address pin was found, since it
-would have repeated it. Run 83 is ``make signoff NUM_CORES=8`` in a clean
-clone of e63d8e5.
+would have repeated it.
+
+Run 83
+------
+
+Run 83 is ``make signoff NUM_CORES=8`` in a clean clone of e63d8e5,
+from 17:41 to 20:45 (3 h 4 min), without a stop. Every stage up to the
+limits stage wrote the same databases as run 81 (the flow's sha1 of each
+.odb, from 1_synth to 6_1_fill, and the ECO rounds' figures: -0.995 /
+-0.023, -0.044 / +0.045, +0.089 / +0.051 ns). The limits stage then found
+bank 5's A_ADDR[6] at 95.3% and put three sg13g2_buf_4 by the address
+pins (6 nets rerouted); its final 6_final.def, 6_final.v and 6_final.odb
+are byte for byte those of the trial on a copy of run 81's block
+(runs/sram_pins_01_buffers.rst)::
+
+   eco_keep: before the limits stage: setup 0.089 ns, hold 0.051 ns, 0 electrical misses, 1 SRAM pins over 95%
+   eco_keep: after it: setup 0.089 ns, hold 0.051 ns, 0 electrical misses, 0 SRAM pins over 95%
+   kept the limits stage
+
+scripts/signoff.sh::
+
+   SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff.sh: summary of signoff/pmr.toml
+     PASS  signoff run (both modes, every corner) (2078 s)
+     PASS  scan chain structure of the final database (5 s)
+     PASS  scan shift of the final netlist (441 s)
+     PASS  four-state reset of the final netlist (11 s)
+     PASS  clock insertion, skew, slew and utilization (218 s)
+     PASS  clock network power (38 s)
+     PASS  no TopMetal2 in the GDS (2 s)
+     PASS  hand-off views (121 s)
+     PASS  hand-off views against one another (165 s)
+   signoff.sh: 9 passed, 0 failed
+
+The drc check ran all 862 rules (2,072 s). runs/signoff.csv holds the
+figures that its sign-off run recorded.
+
+Run 83's folder was written during its sign-off. From 20:10 to 20:40 a
+``make route-picture`` was run in run 83's clone for the layout picture;
+that target depends on ``eco-limits``, so make ran the ECO target again
+beside scripts/signoff.sh: it wrote the GDS from 6_final.def again at about
+20:10, measured the finished block in build/signoff-eco-1 and -2 (which
+replaced run 83's own measurements there; their figures stand in the run's
+log, above), ran two ECO rounds that found timing and limits passing and
+changed nothing (FLW-0153), and wrote 6_final.odb, .def, .v, .spef and the
+GDS again from the unchanged 6_1_fill.odb at about 20:20 and 20:33. It was
+stopped at 20:40, in its third measurement. The rewritten 6_final.def, .v
+and .odb are byte for byte those that the limits stage wrote at 19:49 (the
+same md5 as the trial's copy); the GDS and the SPEF were written again from
+them. Sign-off's run (19:54 to 20:29) and the later steps read these files
+while they were rewritten with the same content, so no figure is expected
+to differ, but the run's folder was not left alone. Run 84 is therefore
+the release run: ``make signoff NUM_CORES=14`` in a clean clone of
+e63d8e5, started at 20:41, with nothing else run in its folder until it
+ends. The spare table, the spare picture and the metal trial's start
+were taken from run 83's 6_final.odb at 20:09 to 20:10, before it was
+written again; the density figures from a copy of its GDS made at about
+20:12, which may be the one written again from the same DEF; the route
+picture from the trial's folder, whose final database is the same.
+
+Results of run 83
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 83
+     - Release 1.3 (run 72)
+   * - Setup, slow / typical / fast
+     - +0.089 / +1.312 / +1.670 ns
+     - +0.189 / +1.379 / +1.716 ns
+   * - Hold, fast, both modes
+     - +0.051 ns
+     - +0.016 ns
+   * - Worst SRAM input slew, output load (slow)
+     - 0.496 ns against 0.595 (83.4%, bank 1 A_ADDR[5]); 29.0 fF against
+       64 (45.3%, table A_DOUT[29])
+     - 0.584 ns (98%); 63.6 fF (99%)
+   * - Clock-pin slew at typical, clock skew, port skew (slow)
+     - 112.8 ps, 0.770 ns, 0.406 ns
+     - 123.3 ps, 1.156 ns, 0.787 ns
+   * - Power on the workload, clock networks, SRAMs (typical, estimate)
+     - 52.74 mW, 14.27 mW, 5.69 mW
+     - 51.80 mW, 13.87 mW, 5.70 mW
+   * - Logic cells, flip-flops, placed cells
+     - 56,555, 6,748 (6,845 with the spares), 75,436
+     - 56,555, 6,748, 73,432
+   * - Cell area, utilization
+     - 1,077,625 um2, 61.0%
+     - 1,056,984 um2, 60.3%
+   * - Wire, vias
+     - 3.233 m, 448,819
+     - 3.199 m, 442,564
+   * - Static IR drop, VDD / VSS
+     - 0.100% (1.20 mV) / 0.076% (0.91 mV)
+     - 0.118% / 0.081%
+   * - Scan chains
+     - 856, 867, 852, 851, 851, 859, 849, 865
+     - 838 to 865
+   * - Spare cells on the final database
+     - 1,011 in 52 clusters, all fixed; 0 of 49,899 row positions over
+       200 um from a whole cluster
+     - none
+   * - Coverage, mutants
+     - 99.6%, 98.8%; 26 of 30, 20 of 20
+     - the same
+
+Setup is 0.109 ns thinner than release 1.2's +0.198 ns; doc/release.rst
+gives the path and what bounds it. Hold equals release 1.2's +0.051 ns,
+and the clock skew (0.770 ns) is 0.054 ns above release 1.2's 0.716 ns.
 
 What failed or went unchecked
 -----------------------------
 
-- Release 1.4 is not signed off: run 78 failed grid, ir and clocks, and
-  the fixes above have no finished whole run yet (run 81 was stopped in
-  drc by the end of a working session and its SRAM address pin read 95.3%
-  of its limit; run 83 was running).
-- The spare coverage on run 78's final database misses by 0.7 um at one
-  row position (runs/spares_01_clusters.rst); the fix is checked on run
-  80's placed database only.
+- Release 1.4 is not yet released: run 83 passed every check and step,
+  but its folder was written during its sign-off, as above; run 84, the
+  untouched release run, had not finished when this was written.
 - ``signoff run --release`` was not run, since items are open.
 - The power figures are estimates at the typical corner on the bench's
   workload, and the SRAM part rests on the kit's Liberty views.

@@ -1,12 +1,13 @@
-Spare cells (runs 76 and 78)
-============================
+Spare cells (runs 76, 78 and 83)
+================================
 
 Release 1.4 carries spare cells for metal-only changes (doc/plan.rst,
 Spare cells). flow/spares.tcl creates them after the main global placement,
 with centres from flow/spare_sites.py, and the floorplan check holds them
 on the placed database in CI. Run 76 was the first whole flow with the
 stage (from a working copy, stopped by the ECO's GRT-0013 and then finished
-with the fix), and run 78 is the release run at commit 3ffcbca. Both
+with the fix), run 78 the first uninterrupted whole run (3ffcbca), and
+run 83 the release run (e63d8e5). Runs 76 and 78
 placed the same cells: the stage is deterministic and the two placed and
 routed databases agree up to the names of the tie nets (below).
 
@@ -26,12 +27,13 @@ bank column. "ties" counts 245 tie cells and 14 spare antenna diodes.
 Spares by type and region
 -------------------------
 
-``make spare-table`` on run 78's final database (scripts/check_floorplan.tcl
-with PMR_SPARE_TABLE) wrote runs/spare_cells_78.rst. West is the region
+``make spare-table`` on run 83's final database (scripts/check_floorplan.tcl
+with PMR_SPARE_TABLE) wrote runs/spare_cells_83.rst; run 78's table was the
+same cell for cell. West is the region
 west of the bank column and its side halo, column the bank column with its
 channels and halos, east the output region.
 
-.. include:: spare_cells_78.rst
+.. include:: spare_cells_83.rst
 
 Totals: 97 flip-flops (44 needed by the saturation change), 11 clock gates
 (1), 534 gates (about 210) and 110 buffers and delay cells (about 45). 26
@@ -68,8 +70,13 @@ own width at that point. The item stands in signoff/pending
 detailed placement (flow/detail_place_done.tcl), so that the check of the
 placed database holds for the final one, and the floorplan check fails on
 a spare cell left PLACED (tests/spares/run.sh). On run 80's placed
-database every row position is covered; no final database with the fix
-exists yet (run 81, runs/signoff_08_release.rst).
+database every row position is covered, and on the final databases of
+runs 81 and 83 too::
+
+   ok    spare cells fixed (FIRM) after their legalization (0 exceptions)
+   ok    every one of 49899 row positions (10 um apart) within 200 um of a whole cluster (0 not: )
+
+(``make spare-table`` on run 83's 6_final.odb; runs/signoff_08_release.rst).
 
 Clock and chains
 ----------------

@@ -76,3 +76,7 @@ run,stage,source,corner,wns_ns,tns_ns,note
 81,ECO round 1,sign-off (signoff run --only slack),slow,-0.044,-0.044,"signoff-eco-2; hold +0.045; no clock net split"
 81,ECO round 2,sign-off (signoff run --only slack),slow,0.089,0,"signoff-eco-3; hold +0.051; kept; the limits stage left it unchanged"
 81,limits stage of e63d8e5 (copy of the block),sign-off (signoff run --only slack),slow,0.089,0,"signoff-limits-2 of the copy; hold +0.051; 3 buffers at SRAM address pins, worst SRAM slew 95.3% to 83.4%; kept"
+83,routed block,sign-off (signoff run --only slack),slow,-0.995,-10.060,"signoff-eco-1 (replaced later, figures in the run log); run 81 the same"
+83,ECO round 2,sign-off (signoff run --only slack),slow,0.089,0,"hold +0.051; kept; round 1 -0.044/+0.045 as in run 81"
+83,limits stage,sign-off (signoff run --only slack),slow,0.089,0,"signoff-limits-2; hold +0.051; 3 buffers at SRAM address pins, worst SRAM slew 95.3% to 83.4%"
+83,final,sign-off (scripts/signoff.sh),slow,0.089,0,"SIGNOFF PASS pmr: 29 passed; typical +1.312, fast +1.670; hold +0.051"
