@@ -6,91 +6,118 @@ processor's top level. It sits between the azimuth focuser (west) and the
 downlink formatter (east), with its control port towards the north. This page
 gives what you need to place, power, clock and time it at the top.
 
-Release 1.3 is the current release. It is release 1.2's routed block
-with the saturation ECO (STATUS.SAT and SAT_COUNT, :doc:`interface`),
-built in run 72, a whole ``make signoff`` in a clean clone of the release
-commit: the run rebuilt release 1.2 byte for byte as run 67 had made it,
-then made the ECO on it. Its sign-off reported ``SIGNOFF PASS pmr-sat: 30 passed; not applicable: rebuilt, levels, faults, record``, every
-other step of ``make signoff`` passed, and ``signoff run
-signoff/pmr_sat.toml --release`` reported ``SIGNOFF PASS pmr-sat: 31 passed; not applicable: rebuilt, levels, faults``
-(:doc:`release`). Its views (build/handoff-sat) were built from its routed
-database in run 72, and scripts/check_views.py passed on them.
+These notes describe release 1.4. It has release 1.3's function
+(STATUS.SAT and SAT_COUNT, :doc:`interface`) built from the RTL, with
+spare cells for metal-only changes and buffers at the far SRAM pins. Run
+83, a whole ``make signoff`` in a clean clone of the release commit
+(e63d8e5), built it and reported ``SIGNOFF PASS pmr: 29 passed``, and
+every other step of ``make signoff`` passed; its views (build/handoff)
+were built from its routed database, and scripts/check_views.py passed on
+them. Run 84, the untouched release run of the same commit, had not
+finished when this was written, and release 1.3 stays the current release
+until it and ``signoff run --release`` pass (:doc:`release`).
 
-The ECO keeps the outline, the pins, the supply straps and every placed
-cell of release 1.2, so most of these notes hold for both releases. The
-figures below are release 1.2's, from run 67, unless they name run 72;
-the section "Release 1.3" lists every figure that the ECO changed, and
-where each differs it replaces release 1.2's.
+The outline, the supply straps and the pins' edges and layers are those
+of releases 1.2 and 1.3, so most of these notes hold for all three; the
+pins' positions along their edges are new (see Outline and pins). The
+figures below are release 1.2's, from run 67, unless they name a later
+run; the section "Release 1.4" lists the figures of run 83 that replace
+them.
 
-Release 1.3
+Release 1.4
 -----------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Release 1.4 (run 83)
      - Release 1.3 (run 72)
-     - Release 1.2 (run 67)
    * - Function
+     - as release 1.3
      - STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202 (:doc:`interface`,
        Output saturation)
-     - ID 0x504D5201; no saturation count
    * - Outline, pins, abstract
-     - pmr.lef byte for byte release 1.2's; sign-off's [frozen] check
-       found no change of ports, pins, pin order, outline or placement
-     - as below
+     - outline, pin edges and layers as releases 1.2 and 1.3; 326 of 342
+       pins at new positions along their edges, up to 658 um away (take
+       them from run 83's pmr.lef)
+     - release 1.2's pmr.lef byte for byte
    * - Timing models, clock tree path (min to max, ns)
-     - clk_core 1.53 to 3.12 (slow), 0.69 to 1.32 (fast); clk_cfg 1.09 to
-       1.41 (slow), 0.48 to 0.62 (fast)
-     - clk_core 1.53 to 2.73, 0.69 to 1.27; clk_cfg 1.08 to 1.40, 0.48 to
-       0.61
+     - clk_core 1.55 to 2.64 (slow), 0.67 to 1.22 (fast); clk_cfg 1.15 to
+       1.39 (slow), 0.51 to 0.61 (fast)
+     - clk_core 1.53 to 3.12, 0.69 to 1.32; clk_cfg 1.09 to 1.41, 0.48 to
+       0.62
    * - clk_core insertion at registers and latches, min / mean / max (ns,
        clock report)
-     - 2.185 / 2.573 / 3.399 (slow), 0.941 / 1.104 / 1.420 (fast), over
-       6,626; SRAM clock pins within 1 ps of release 1.2's
-     - 2.185 / 2.570 / 2.937, 0.941 / 1.103 / 1.349, over 6,584
+     - 2.089 / 2.571 / 2.898 (slow), 0.921 / 1.104 / 1.319 (fast), over
+       6,715; SRAM clock pins 1.747 to 2.201 (slow), 0.734 to 1.045 (fast)
+     - 2.185 / 2.573 / 3.399, 0.941 / 1.104 / 1.420, over 6,626
    * - clk_cfg insertion, min / mean / max (ns)
-     - 1.311 / 1.428 / 1.553 (slow), 0.555 / 0.606 / 0.660 (fast), 126
+     - 1.333 / 1.480 / 1.533 (slow), 0.576 / 0.631 / 0.655 (fast), 135
        sinks
-     - 1.309 / 1.421 / 1.549, 0.554 / 0.604 / 0.658, 124 sinks
+     - 1.311 / 1.428 / 1.553, 0.555 / 0.606 / 0.660, 126 sinks
    * - Skew allowed between the clock pins (clk_cfg after clk_core)
+     - at most 0.494 ns after and 0.070 ns before
      - at most 0.623 ns after and 0.058 ns before
-     - at most 0.549 ns after and 0.053 ns before
+   * - Port skew, functional mode, slow corner (clk_core, clk_cfg)
+     - 0.406 ns, 0.139 ns
+     - 0.787 ns (clk_core)
    * - Power on the workload (typical, estimate)
-     - 51.80 mW; clock networks 13.87 mW, SRAMs 5.70 mW
-     - 51.62 mW; 13.80 mW, 5.70 mW
+     - 52.74 mW; clock networks 14.27 mW, SRAMs 5.69 mW
+     - 51.80 mW; 13.87 mW, 5.70 mW
    * - Block's own static drop, VDD and VSS
+     - 0.100% (1.20 mV) and 0.076% (0.91 mV)
      - 0.118% (1.41 mV) and 0.081% (0.98 mV)
-     - the same
+   * - Worst SRAM input slew and output load (slow)
+     - 0.496 ns of 0.595 (83.4%); 29.0 fF of 64 (45.3%)
+     - 0.584 ns (98%); 63.6 fF (99%)
    * - Scan chains
-     - 838, 865, 839, 838, 841, 840, 840 and 847 flip-flops (6,748); 865
-       shift cycles fill every chain
-     - 8 of 838 (6,704)
+     - 855, 866, 851, 850, 850, 859, 849 and 865 flip-flops (6,845, with
+       97 spares); 866 shift cycles fill every chain; lockup latches in
+       chains 0 to 4
+     - 838 to 865 (6,748); lockup latches in chains 1 to 4
    * - scan_in arcs in the models
+     - scan_in[0] to [4] to clk_cfg, the others to clk_core
      - scan_in[1] to [4] to clk_cfg, the others to clk_core
-     - the same
 
-The latest clk_core register pins are the ECO's counter
-(u_status.sat_count), whose clock gate hangs one level above the leaves of
-the register tree, so the models' maximum clock tree path is 0.39 ns longer
-at the slow corner than in release 1.2. Its minimum, set by the SRAM clock
-pins, and the registers at the ports are unchanged: the port skew in
-functional mode is 0.328 ns at the slow corner (0.325 ns in release 1.2).
-Balance the top's registers on the block's ports against the models of the
-release that you integrate. The skew window between the two clock pins
-comes from the clock report's worst slacks between the clocks at the fast
-corner (0.058 ns from clk_cfg to clk_core and 0.623 ns from clk_core to
-clk_cfg); at the slow corner the worst setup slack from clk_core to
-clk_cfg is 0.905 ns (1.330 ns in release 1.2), on the read path from
-u_front.u_control.idle through the ECO's read multiplexer, so it does not
-bind.
+Where the rest of these notes give a figure of run 67 that the table above
+changes (the power, clock, scan and pin figures), take the table's.
+Balance the top's registers on the block's ports against the models of
+the release that you integrate. The skew window between the two clock
+pins comes from the clock report's worst hold slacks between the clocks
+at the fast corner (0.070 ns from clk_cfg to clk_core, into a scan input
+behind chain 2's lockup latch, and 0.494 ns from clk_core to clk_cfg); at
+the slow corner the worst setup slack from clk_core to clk_cfg is 1.365
+ns, on the read path from u_front.u_control.idle, so it does not bind.
 
-Where the rest of these notes give a figure of run 67 that the table
-above changes (the power, clock and scan figures), take the table's for
-release 1.3. The views of release 1.3 are written by the same scripts:
-``make handoff-views HANDOFF_RESULTS=build/eco/flow/results/ihp-sg13g2/pmr/sat
-PMR_SIGNOFF_OUT=build/signoff/pmr-sat PMR_HANDOFF=build/handoff-sat`` after
-the ECO's sign-off run, as ``make signoff`` does.
+Spare cells
+-----------
+
+The block holds 1,011 spare cells in 52 clusters for changes in the metal
+and via layers (:doc:`plan`, Spare cells). Every input of a spare is tied
+to a tie cell of its cluster (spare_NN_tielo_K and spare_NN_tiehi_K, at
+most eight pins each), and every output is open, except that the spare
+flip-flops are clocked and stitched into the scan chains and the register
+and lane clusters' flip-flops sit behind the cluster's own clock gate,
+whose enable is tied high. Spare gates and tie cells are dont_touch in the
+database. The cells are named ``spare_NN_TYPE_K``, where NN is the
+cluster. The table gives them by type and region on run 83's final
+database (runs/spares_01_clusters.rst, ``make spare-table``):
+
+.. include:: ../runs/spare_cells_83.rst
+
+To use a spare, move its input pins from the tie net to the new logic,
+connect its output, and route only the nets that changed
+(flow/metal_eco.tcl; ``make metal-trial`` shows one such change). A spare
+flip-flop keeps its clock and its place in the chain; a gated register
+takes a spare of a register or lane cluster and moves the gate's enable
+pin from its tie cell. Each register and lane cluster also holds spare
+antenna diodes (sg13g2_antennanp) for long new routes. On run 83's final
+database every one of 49,899 row positions, 10 um apart, lies within 200
+um of a whole cluster. ``make metal-trial`` on run 83's block wired
+spare_00_buf_2_0 into a register file net with 3 nets routed again, and
+signoff's frozen check with base_layers found 0 cells added, removed,
+resized or moved (153 nets rerouted; runs/eco_06_metal_trial.rst).
 
 Views
 -----
@@ -181,10 +208,11 @@ Outline and pins
 
 The block is 2,111.52 x 1,417.50 um with its origin at the lower left
 corner. The pins are 0.20 x 0.72 um and lie on the die edge. Positions are
-pin centres from pmr.lef of run 67. The pin placer runs after global
-placement, so positions along each edge move from run to run while edges
-and layers stay. Take the exact positions from the pmr.lef that comes with
-the views.
+pin centres from pmr.lef of run 83 (release 1.4). The pin placer runs after
+global placement, so positions along each edge move from run to run while
+edges and layers stay: against release 1.2's pmr.lef (run 67), 326 of the
+342 pins of release 1.4 lie elsewhere on their edge, up to 658 um away.
+Take the exact positions from the pmr.lef that comes with the views.
 
 .. list-table::
    :header-rows: 1
@@ -196,23 +224,23 @@ the views.
    * - west
      - Metal3
      - s_axis_tdata[79:0]
-     - y = 308.7 to 1,073.1
+     - y = 283.5 to 996.7
    * - west
      - Metal3
      - s_axis_tvalid, s_axis_tlast
-     - y = 1,184.8, 1,195.7
+     - y = 1,285.6, 1,281.4
    * - east
      - Metal3
      - m_axis_tdata[127:0]
-     - y = 277.6 to 1,375.5
+     - y = 275.1 to 1,381.4
    * - east
      - Metal3
      - m_axis_tvalid, m_axis_tlast
-     - y = 1,164.7, 1,163.8
+     - y = 1,223.5, 1,185.7
    * - north
      - Metal4
      - s_axil_* (all 106 pins)
-     - x = 319.2 to 420.0
+     - x = 250.1 to 420.0
    * - south
      - Metal4
      - clk_cfg, clk_core
@@ -220,7 +248,7 @@ the views.
    * - south
      - Metal4
      - rst_core_n, rst_cfg_n, scan_mode
-     - x = 418.1, 424.8, 419.0
+     - x = 192.5, 200.2, 190.6
    * - south
      - Metal4
      - scan_in[7:0], scan_out[7:0], scan_en
@@ -272,11 +300,11 @@ Fill and density
 ----------------
 
 pmr.gds carries no fill: no shape of the kit's filler datatype (22) on any
-layer, in either release. The block meets no density rule on its own, and
+layer, in any release. The block meets no density rule on its own, and
 the chip's fill must cover its area. The kit's density deck
-(``run_drc.py --density_only``, KLayout), run by hand on release 1.3's
-GDS as run 73 built it (its records equal run 72's but for the
-structures' dates), read the following over the block's outline:
+(``run_drc.py --density_only``, KLayout), run by hand on release 1.4's
+GDS (run 83's 6_final.gds, on 2 threads), read the following over the
+block's outline:
 
 .. list-table::
    :header-rows: 1
@@ -285,16 +313,16 @@ structures' dates), read the following over the block's outline:
      - Block, without fill
      - Kit's global limits
    * - Activ
-     - 31.2%
+     - 31.3%
      - 35% to 55%
    * - GatPoly
-     - 19.0%
+     - 18.9%
      - at least 15%
    * - Metal1
-     - 27.8%
+     - 28.0%
      - 35% to 60%
    * - Metal2, Metal3, Metal4
-     - 14.9%, 19.4%, 15.1%
+     - 15.1%, 19.3%, 15.2%
      - 35% to 60%
    * - Metal5
      - 5.7%
@@ -484,13 +512,15 @@ Scan uses eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, with
 scan_mode and scan_en high during shift. The SRAMs' BIST ports are tied
 inactive inside the wrappers.
 
-The chains are stitched by placement (flow/scan_stitch.tcl): the 6,704
-flip-flops are split into eight columns of equal count, so chains hold 838
-flip-flops each (run 67). In each column the clk_cfg flip-flops come first
+The chains are stitched by placement (flow/scan_stitch.tcl): the
+flip-flops are split into eight columns of equal count, and the spare
+flip-flops are spliced in after the nearest register of their own clock
+(flow/spares.tcl), so in release 1.4 the chains hold 849 to 866 flip-flops
+(run 83). In each column the clk_cfg flip-flops come first
 and the clk_core ones after them. Where a chain passes from clk_cfg to
 clk_core a lockup latch (sg13g2_dllrq_1, open while clk_cfg is low) keeps
-half a cycle of hold and adds no shift cycle. Chains 1 to 4 have one
-(run 67). Both clocks must be driven from the same tester edge during
+half a cycle of hold and adds no shift cycle. Chains 0 to 4 have one in
+release 1.4 (run 83; chains 1 to 4 in release 1.2, run 67). Both clocks must be driven from the same tester edge during
 shift. No chain ends on a reset synchronizer's first stage. The list of
 chains, cell by cell, is written with the layout (scan_chains.txt) and
 traced again in the final database by scripts/scan_chains.tcl.

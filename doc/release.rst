@@ -1,13 +1,20 @@
 Release 1.4
 ===========
 
-Release 1.4 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 78
+Release 1.4 of Ruff-PMR is the hard block ``pmr`` on IHP SG13G2 as run 83
 built it from the RTL: release 1.3's function (STATUS.SAT, SAT_COUNT at
-0x028, ID 0x504D5202), with 52 clusters of spare cells for metal-only
-changes and buffers beside the SRAM data pins whose driver or loads lie
-over 100 um away. The outline, the pins and the supply straps are those of
-releases 1.2 and 1.3; the placement is new. Release 1.4 is not signed off
-yet, and release 1.3 stays the current release.
+0x028, ID 0x504D5202), with 1,011 spare cells in 52 clusters for
+metal-only changes, buffers beside the SRAM data pins whose driver or
+loads lie over 100 um away, and every SRAM pin within 95% of its slew and
+load limits. The outline, the supply straps and the pins' edges and
+layers are those of releases 1.2 and 1.3; the placement is new, and with it the pins' positions along their edges (326 of 342
+pins moved, by up to 658 um against release 1.2's pmr.lef). Run 83 built
+it and passed every check of the sign-off and every step of
+scripts/signoff.sh. Its folder was written during its sign-off by a second
+make (with the same content), so run 84, an untouched whole run of the
+same commit, is the release run; it had not finished when this was
+written, ``signoff run --release`` has not been run, and release 1.3
+stays the current release until both pass (signoff/pending).
 
 Contents
 --------
@@ -21,7 +28,8 @@ Contents
      - rtl/, model/, tb/ (held by the lock), design.json
    * - Constraints, unchanged since release 1.2
      - constraints/
-   * - Flow, with the spare stage and the SRAM pin buffers
+   * - Flow, with the spare stage, the SRAM pin buffers and the limits
+       stage's SRAM pin check
      - flow/, Makefile, scripts/
    * - Sign-off configuration
      - signoff/pmr.toml
@@ -31,40 +39,40 @@ Contents
    * - Hand-off views: GDS with the SRAMs merged, abstract LEF, Liberty at
        the slow and fast corners, the final netlist with and without
        physical-only cells, sign-off's SPEF at both corners, both SDCs
-     - build/handoff of run 78 (not committed), rebuilt by ``make
+     - build/handoff of run 83 (not committed), rebuilt by ``make
        signoff``
    * - Interface, plan, integration notes, verification, design review
      - doc/
    * - Run records and the sign-off figures
-     - runs/spares_01_clusters.rst, runs/spare_cells_78.rst,
+     - runs/spares_01_clusters.rst, runs/spare_cells_83.rst,
        runs/sram_pins_01_buffers.rst, runs/eco_06_metal_trial.rst,
        runs/signoff_08_release.rst, runs/signoff.csv
 
 Run
 ---
 
-Run 78 is ``make signoff NUM_CORES=7`` in a clean clone of commit 3ffcbca,
-uninterrupted. It gave ``SIGNOFF FAIL pmr: 26 passed; failed: grid, ir,
-clocks``, and the other 8 steps of scripts/signoff.sh passed. Its 903
-spare gates, buffers and tie cells had their supply pins on no net in the
-database (grid, ir): global_connect leaves dont_touch cells alone, and the
-spare stage set dont_touch before the supplies were connected; commit
-6f62b17 connects them first. One clock pin, bank 2's port_valid, reads
-217.3 ps against the 150 ps bar at the typical corner (clocks), driven by
-the ECO's split buffer 285 um away: the ECO's clock fanout split counted
-the net's 12 antenna diodes as loads, which commit 4b574b8 stops. The
-same commit fixes the spare cells after their legalization, so the final
-database keeps the placed coverage, and 201270f keeps the spare clock
-gates in their clusters. Run 79 (6f62b17) was stopped in its final
-report, run 80 (4b574b8) stopped in its clock-tree stage on the spare
-clock gate (ODB-0359), and run 81 (201270f) had not finished when this
-was written. The runs are in runs/signoff_08_release.rst.
+Run 83 is ``make signoff NUM_CORES=8`` in a clean clone of commit
+e63d8e5, without a stop (3 h 4 min). It gave::
+
+   SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the other 8 steps of scripts/signoff.sh passed. From 20:10 to 20:40 a
+``make route-picture`` in the same clone ran the ECO target again beside
+its sign-off (the target depends on eco-limits) and wrote 6_final.* again
+from the unchanged 6_1_fill.odb; the .def, .v and .odb came out byte for
+byte the same. Run 84 (``make signoff NUM_CORES=14``, a clean clone of
+e63d8e5, from 20:41) is the release run. Its stages equal run
+81's (201270f) up to the limits stage, by the databases' hashes; the
+limits stage then put three sg13g2_buf_4 by the bank address pins that
+run 81 had left at up to 95.3% of their slew limit
+(runs/sram_pins_01_buffers.rst). The runs before it (78 to 82) and what
+each fixed are in runs/signoff_08_release.rst.
 
 Figures
 -------
 
-Figures of run 78's final database from the limits stage's sign-off run
-(``--only slack`` with the electrical limits, sign-off's own extraction),
+Sign-off's figures of run 83 (scripts/signoff.sh; sign-off's own
+extraction; power at the typical corner on the workload, an estimate),
 against release 1.3 (run 72):
 
 .. list-table::
@@ -72,55 +80,98 @@ against release 1.3 (run 72):
 
    * - Figure
      - Specification or goal
-     - Run 78
+     - Run 83
      - Release 1.3 (run 72)
    * - Setup, slow / typical / fast
-     - 137.5 MHz at 1.08 V, 125 C
-     - +0.093 / +1.300 / +1.662 ns
+     - 137.5 MHz at 1.08 V, 125 C; release 1.2's +0.198 ns
+     - +0.089 / +1.312 / +1.670 ns
      - +0.189 / +1.379 / +1.716 ns
    * - Hold, fast corner, both modes
-     - met
-     - +0.033 ns
+     - met; release 1.2's +0.051 ns
+     - +0.051 ns
      - +0.016 ns
    * - Electrical
      - Liberty limits; SRAM pins at most 95%
-     - no miss; worst SRAM input slew 0.491 ns against 0.595 (82%), SRAM
-       output 29.1 fF against 64 (45%)
+     - no miss; worst SRAM input slew 0.496 ns against 0.595 (83.4%),
+       SRAM output 29.0 fF against 64 (45.3%)
      - no miss; 0.584 ns (98%), 63.6 fF (99%)
+   * - Clock-pin slew (typical), clock skew, port skew (slow)
+     - 150 ps; skew near release 1.2's 0.716 ns
+     - 112.8 ps, 0.770 ns, 0.406 ns
+     - 123.3 ps, 1.156 ns, 0.787 ns
+   * - Power on the workload, clock networks (typical, estimate)
+     - at most 60.0 mW, 21.0 mW
+     - 52.74 mW (SRAMs 5.69, leakage 0.015), 14.27 mW
+     - 51.80 mW, 13.87 mW
+   * - Static IR drop, VDD / VSS
+     - 2% per rail
+     - 0.100% (1.20 mV) / 0.076% (0.91 mV)
+     - 0.118% / 0.081%
+   * - DRC, LVS, routing
+     - kit deck clean; clean
+     - 862 rules clean; LVS pass; 0 opens, shorts or rule violations
+     - the same
+   * - Latency, throughput
+     - exactly 18 cycles; 2 cycles per pixel
+     - 18 (spread 0) on RTL and final netlist; 2.0
+     - the same
+   * - Logic cells, flip-flops, placed cells, utilization
+     - within the lock's ceiling
+     - 56,555, 6,748 (6,845 with the spares), 75,436; 61.0%
+     - 56,555, 6,748, 73,432; 60.3%
    * - Spare cells
-     - saturation change's mix at least, at most 2% of the logic cells
+     - saturation change's mix at least, at most 2% of the logic cells;
+       every row position within 200 um of a cluster
      - 1,011 in 52 clusters, 1.78% of 56,716 logic cells; 97 flip-flops,
-       11 clock gates, 534 gates, 110 buffers and delay cells
+       11 clock gates, 534 gates, 110 buffers and delay cells; 0 of
+       49,899 row positions uncovered on the final database
      - none
    * - Scan chains
-     - 8 within 10%
-     - 849 to 866 (at placement)
+     - 8 within 10%, shift through every chain
+     - 849 to 866 flip-flops (2.0% apart), lockup latches in chains 0 to
+       4; shift passes
      - 838 to 865
+   * - Coverage, mutants
+     - 1.3's bars
+     - 99.6% lines, 98.8% branches; 26 of 30, 20 of 20
+     - the same
 
-Setup is 0.105 ns thinner than release 1.2's +0.198 ns. The worst path
-lies inside lane 1's round stage, from the shift register to the window
-register (u_back.gen_lane[1].u_scale.shift[1] to window[1]), which
-release 1.3's saturation logic joins; in release 1.2 the worst path was
-lane 5's product_sum to product. Hold is 0.018 ns thinner than release
-1.2's +0.051 ns, on bank 6's A_DIN[4] from its sum register; the limits
-stage's resizing took it from +0.046 ns to +0.033 ns.
-
-The power figures are estimates on the workload's activity at the typical
-corner, and their SRAM part rests on the kit's Liberty views.
+Setup is 0.109 ns thinner than release 1.2's +0.198 ns and 0.100 ns
+thinner than release 1.3's. The worst path is lane 5's product sum, from
+the gain register u_back.gen_lane[5].u_scale.gain[3] to product_sum[13],
+the stage before the one that bounded release 1.2 (lane 5's product_sum
+to product).
+In run 83 one sg13g2_xnor2_1 of its adder drives 96 fF of wire to a
+buffer of the placement's repair and takes 1.01 ns of the path's 6.26 ns
+at the slow corner; the gain register reaches its loads through three
+buffers at slews of 0.41 to 0.77 ns. The two ECO rounds repair on
+sign-off's extraction with a setup margin of 0.35 ns, and the second
+round, which ended at +0.089 ns, is kept (the first ended at -0.044 ns);
+no third round is run (in run 49 a third round left slew misses at SRAM
+inputs). The new placement (spare clusters fixed in the rows, 405 SRAM
+input buffers, release 1.3's saturation logic in the output lanes) is
+what moved this path; no single cause was isolated. Hold equals release
+1.2's +0.051 ns, from lane 0's resample result[48] into the azimuth
+column register of component 8. Clock skew is 0.770 ns, against
+0.716 ns in 1.2 and 1.156 ns in 1.3.
 
 Limits of this release
 ----------------------
 
-- Not signed off: run 78 fails grid and ir on the spares' supply pins
-  (fixed in 6f62b17) and clocks on one clock pin's slew (fixed in
-  4b574b8); no whole run with the fixes has finished yet.
-- On run 78's final database one row position, at (875, 304) um, lies
-  200.7 um from the nearest whole spare cluster, against 200 um; the placed
-  database passes (runs/spares_01_clusters.rst). Since 4b574b8 the spares
-  are fixed after their legalization; no final database has it yet.
-- Setup and hold are thinner than release 1.2's, as above. The clock skew
-  is 0.887 ns (0.716 ns in 1.2, 1.156 ns in 1.3), and the block draws
-  52.68 mW on the workload with clock networks at 14.19 mW (estimates).
+- Not released yet: run 84, the untouched release run, and ``signoff run
+  --release`` are open (signoff/pending).
+- Setup is thinner than release 1.2's, as above.
+- The pins moved along their edges against releases 1.2 and 1.3 (see
+  above); a top level built for release 1.3's pmr.lef must take the new
+  positions from release 1.4's.
+- Inside the clk_core tree one trunk net, from clkbuf_5_16__f_clk_core
+  (a sg13g2_buf_16 at (1548, 790) um, in the bank column's channel) to five
+  buffers up to 665 um south of it, reaches a 0.48 ns slew at the typical corner
+  (0.57 ns at the slow) at its far end (clock report). Sign-off's 150 ps
+  bar holds at the clock pins of the sinks (112.8 ps worst); the
+  trunk's slew is within the cells' Liberty limits and was left alone.
+- The power figures are estimates at the typical corner on the bench's
+  workload, and their SRAM part rests on the kit's Liberty views.
 
 Release 1.3
 ===========
@@ -579,11 +630,12 @@ release 1.2's files.
      - Runs
      - State
    * - 1.4
-     - none yet; run 78 built 3ffcbca, runs 79 (6f62b17) and 80
-       (4b574b8) were stopped, run 81 builds 201270f
-     - 76 (trial), 78 (uninterrupted, SIGNOFF FAIL), 79 and 80 (stopped),
-       81 (not finished when this was written)
-     - Not signed off
+     - e63d8e5 (the later commits change documents and records only)
+     - 83 (without a stop, SIGNOFF PASS, its folder written during sign-off
+       by a second make); 84 (the release run, not finished when this was
+       written); earlier runs 76 to 82 in runs/signoff_08_release.rst
+     - Signed off in run 83; not released until run 84 and ``--release``
+       pass
    * - 1.3
      - 44f8fd2 (the later commits change documents and records only)
      - 72 (uninterrupted, with release 1.2 rebuilt byte for byte); release

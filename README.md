@@ -10,101 +10,91 @@ sends each scaled matrix as two 128-bit beats exactly 18 core cycles after
 the input beat that completes it. It is one flat hard block on IHP SG13G2 at
 137.5 MHz, with an AXI4-Lite control port on a 68.75 MHz clock.
 
-![Routed block, run 67](doc/images/pmr_routed.png)
+![Routed block, run 83](doc/images/pmr_routed.png)
 
-The picture shows the routed block of run 67, release 1.2 (signal and
-clock wiring on Metal2 to Metal5, supply straps hidden): the front end in
+The picture shows release 1.4's routed block, run 83's final database
+(signal and clock wiring on Metal2 to Metal5, supply straps hidden): the
+front end in
 the west, the column of seven accumulator banks with their Metal5 buses
 in the channels, the ground table at the north edge, output scaling east
 of the column, and the scan, reset and clock pins on the south edge.
 
-**Status: release 1.3 is signed off and is the current release; release
-1.4 is not signed off yet.** Release 1.3 (run 72, commit 44f8fd2) adds
-output saturation (STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202;
-doc/interface.rst) as a functional ECO on release 1.2's routed database,
-and gave `SIGNOFF PASS pmr-sat: 30 passed` in its whole run and
-`SIGNOFF PASS pmr-sat: 31 passed` with `--release`
-(runs/signoff_07_release.rst, doc/release.rst). Main no longer builds it:
-release 1.3 is rebuilt from its release commit (doc/release.rst,
-Rebuilding a release).
+**Status: release 1.4 passes the whole sign-off in run 83; its release
+run (run 84) had not finished when this was written, so release 1.3 stays
+the current release.** Release 1.4 is release 1.3's function (output
+saturation: STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202;
+doc/interface.rst) built from the RTL, with 1,011 spare cells in 52
+clusters for metal-only changes, buffers beside the SRAM data pins whose
+driver or loads lie over 100 um away, and every SRAM pin within 95% of its
+slew and load limits. Run 83 is `make signoff NUM_CORES=8` in a clean
+clone of commit e63d8e5, without a stop: `SIGNOFF PASS pmr: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record`, and the other 8
+steps of scripts/signoff.sh passed. During its sign-off a second make run
+in its folder wrote its final files again (byte for byte the same .def,
+.v and .odb) and replaced its ECO measurement folders, so run 84, an
+untouched whole run of e63d8e5, is the release run, and `signoff run
+--release` waits for it (signoff/pending, runs/signoff_08_release.rst,
+doc/release.rst). The 1.4 figures below come from run 83 at commit
+e63d8e5; later commits change documents and records only.
 
-Main now builds release 1.4: release 1.3's function from the RTL (the lock
-holds rtl/, model/ and tb/ with release 1.3's change), with 52 clusters of
-spare cells for metal-only changes and buffers beside the SRAM data pins
-whose driver or loads lie over 100 um away (see Release 1.4 below). Run 78,
-an uninterrupted `make signoff` of a clean clone of commit 3ffcbca, gave
-`SIGNOFF FAIL pmr: 26 passed; failed: grid, ir, clocks`, and every other
-step of scripts/signoff.sh passed. Timing and the electrical limits close
-(setup +0.093 ns, hold +0.033 ns, worst SRAM pin at 82% of its slew
-limit), but the spare gates' supply pins were on no net in the database
-(grid, ir), and one clock pin, bank 2's port_valid, read 217 ps against
-the 150 ps bar at typical: the ECO's clock fanout split had counted
-antenna diodes as loads. Both have fixes (6f62b17, 4b574b8), and the spare
-cells are now fixed after their legalization so the final database keeps
-the placed coverage (4b574b8, 201270f). Run 81, a whole run of 201270f
-with all of them, routed clean, its first ECO round split no clock net
-(hold +0.045 ns, against run 78's -0.156 ns on the split branch), the
-second ended at +0.089 ns setup and +0.051 ns hold, and its sign-off run
-had passed 28 checks (grid, ir, clocks, electrical, slack and lvs among
-them) when the end of a working session stopped it in drc. Its final
-block read bank 5's A_ADDR[6] at 95.3% of its slew limit, over the 95%
-that release 1.4 holds SRAM pins to; the limits stage now measures every
-SRAM pin and buffers those over 95% (e63d8e5; on a copy of run 81's block
-the worst went to 83.4% at unchanged slack). Run 83, an uninterrupted
-whole run of e63d8e5, was running when this was written. Release 1.4 is not
-signed off and release 1.3 stays current (signoff/pending,
-runs/signoff_08_release.rst). The table's figures come from run 72.
+Release 1.3 (run 72, commit 44f8fd2) and release 1.2 (run 67, commit
+082469b) stay signed off and are rebuilt from their release commits
+(doc/release.rst, Rebuilding a release); main no longer builds them.
 
-| Figure | Release 1.3 (run 72) | Release 1.2 (run 67; run 72 the same) | Limit or goal |
-|---|---|---|---|
-| Setup, slow / typical / fast | +0.189 / +1.379 / +1.716 ns | +0.198 / +1.381 / +1.717 ns | met |
-| Hold, fast, both modes | +0.016 ns | +0.051 ns | met |
-| Block on the workload (estimate) | 51.80 mW | 51.62 mW | at most 60.0 mW |
-| Clock networks (scripts/clock_power.tcl) | 13.87 mW | 13.80 mW | at most 21.0 mW |
-| Cells added, moved, removed, resized | 304, 0, 0, 0 | | at most 400 added, none moved |
-| Nets rerouted | 1,055 | | recorded |
-| Flip-flops, scan chains | 6,748 in chains of 838 to 865 | 6,704 in 8 chains of 838 | 8 chains within 10% |
-| Clock-pin slew at typical, clock skew | 123.3 ps, 1.156 ns | 103.3 ps, 0.716 ns | 150 ps |
-| Wire, vias | 3.199 m, 442,564 | 3.161 m, 438,479 | Metal2 to Metal5, clean |
+| Figure | Release 1.4 (run 83) | Release 1.3 (run 72) | Release 1.2 (run 67) | Limit or goal |
+|---|---|---|---|---|
+| Setup, slow / typical / fast | +0.089 / +1.312 / +1.670 ns | +0.189 / +1.379 / +1.716 ns | +0.198 / +1.381 / +1.717 ns | met; 1.2's as the aim |
+| Hold, fast, both modes | +0.051 ns | +0.016 ns | +0.051 ns | met; 1.2's as the aim |
+| Worst SRAM input slew, output load (slow) | 0.496 ns of 0.595 (83.4%); 29.0 fF of 64 (45.3%) | 0.584 ns (98%); 63.6 fF (99%) | 0.584 ns; 62.5 fF | at most 95% |
+| Block on the workload (estimate) | 52.74 mW | 51.80 mW | 51.62 mW | at most 60.0 mW |
+| Clock networks (scripts/clock_power.tcl) | 14.27 mW | 13.87 mW | 13.80 mW | at most 21.0 mW |
+| Clock-pin slew at typical, clock skew | 112.8 ps, 0.770 ns | 123.3 ps, 1.156 ns | 103.3 ps, 0.716 ns | 150 ps; skew near 0.716 ns |
+| Flip-flops, scan chains | 6,748 and 97 spares in chains of 849 to 866 | 6,748 in chains of 838 to 865 | 6,704 in 8 chains of 838 | 8 chains within 10% |
+| Spare cells | 1,011 in 52 clusters (1.78% of the logic cells) | none | none | the saturation change's mix, at most 2% |
+| Placed cells, utilization | 75,436, 61.0% | 73,432, 60.3% | 73,128, 60.1% | the lock's ceiling |
+| Wire, vias | 3.233 m, 448,819 | 3.199 m, 442,564 | 3.161 m, 438,479 | Metal2 to Metal5, clean |
+| Cells added, moved, removed, resized by the ECO | (built from the RTL) | 304, 0, 0, 0 | | at most 400 added, none moved |
 
-Hold is 0.035 ns thinner than in release 1.2. Sign-off's worst hold path
-runs from the output register m_axis_tdata[44] into the scan input of lane
-2's new flag register, its successor in chain 7, whose leaf of the
-register tree arrives 0.157 ns after the launching gated branch. The
-latest clk_core register pins are now the ECO's counter (3.399 ns at the
-slow corner, against 2.937 ns), which sets the wider clock skew; in
-functional mode the port skew stays at 0.328 ns (0.325 ns in 1.2). The ground
-table's A_DOUT[11] reads 63.6 fF against its limit of 64 fF, 1.1 fF more
-than in 1.2, from coupling to new wires beside its unchanged route.
+Setup in release 1.4 is 0.109 ns thinner than release 1.2's: the worst
+path is lane 5's product sum (gain[3] to product_sum[13]), where one
+sg13g2_xnor2_1 drives 96 fF of wire to a repair buffer (1.01 ns of the
+path) after the gain register's three fanout buffers; the second ECO
+round, which ended there, is kept (doc/release.rst). Hold equals release
+1.2's, from lane 0's resample result into an azimuth column register.
+The clock skew is back near release 1.2's: release 1.3's ECO counter is
+now in the register tree. The pins lie on the same edges and layers as in
+releases 1.2 and 1.3, but 326 of 342 are at new positions along their
+edges (doc/integration.rst, Outline and pins).
 
 ## Targets and results
 
-Run 72's figures come from scripts/signoff.sh at the end of its `make
-signoff` in a clean clone of 44f8fd2 (runs/signoff_07_release.rst); run
-67's from the same script on release 1.2 (runs/signoff_06_release.rst),
-which run 72 repeated on a byte-identical block. Sign-off's figures are on
-its own extraction at three corners. runs/signoff.csv holds run 72's
-records of both configurations. Releases 1.0 and 1.1 are in
-doc/release.rst.
+Run 83's figures come from scripts/signoff.sh at the end of its `make
+signoff` in a clean clone of e63d8e5 (runs/signoff_08_release.rst); run
+72's from the same script in a clean clone of 44f8fd2
+(runs/signoff_07_release.rst); run 67's from the same script on release
+1.2 (runs/signoff_06_release.rst), which run 72 repeated on a
+byte-identical block. Sign-off's figures are on its own extraction at
+three corners. runs/signoff.csv holds run 83's records. Releases 1.0 and
+1.1 are in doc/release.rst.
 
-| Target | Specification | Run 72 (release 1.3) | Run 67 (release 1.2) |
-|---|---|---|---|
-| Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0 cycles per pixel |
-| Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | exactly 18 (spread 0) |
-| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.189 ns at the slow corner, no endpoint misses (typical +1.379, fast +1.716) | +0.198 ns (typical +1.381, fast +1.717) |
-| Hold | met at every corner, both modes | +0.016 ns (fast), both modes | +0.051 ns (fast), both modes |
-| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.584 ns against 0.595, SRAM output 63.6 fF against 64 (slow) | none; 0.584 ns, 62.5 fF |
-| Clock tree | fanout 8 | clk_core insertion 2.19 to 3.40 ns at the registers and 1.74 to 2.16 ns at the SRAMs (slow, clock report); clock-pin slew 123.3 ps at typical | 2.19 to 2.94 ns and 1.73 to 2.16 ns; 103.3 ps |
-| Cells | about 31,000 planned, 62,000 locked | 56,555 logic cells, 6,748 flip-flops, 73,432 placed | 56,054 logic cells, 6,704 flip-flops, 73,128 placed |
-| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um (unchanged); 60.3% | same core; 60.1% routed |
-| Routing | Metal2 to Metal5, clean | 3.20 m of wire, 442,564 vias, no open, short or rule violation, antennas clean | 3.16 m, 438,479 vias, clean |
-| DRC | kit deck clean | clean (862 rules) | clean (862 rules) |
-| LVS | clean | pass | pass |
-| Static IR drop | 2% per rail | 0.118% VDD (1.41 mV), 0.081% VSS | the same |
-| Power | estimate | 51.80 mW on the workload (clock network 13.87 mW, SRAMs 5.70 mW) | 51.62 mW (13.80 mW, 5.70 mW) |
-| Scan | 8 chains within 10%, lockups, shift | chains of 838, 865, 839, 838, 841, 840, 840 and 847; shift passes through all chains of the final netlist | 8 chains of 838; shift passes |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches (patched RTL) | 99.6% lines, 98.7% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | same |
+| Target | Specification | Run 83 (release 1.4) | Run 72 (release 1.3) | Run 67 (release 1.2) |
+|---|---|---|---|---|
+| Throughput | 1 pixel every 2 core cycles | 2.0 cycles per pixel | 2.0 cycles per pixel | 2.0 cycles per pixel |
+| Latency | at most 22 cycles, identical for every pixel | exactly 18 (spread 0) | exactly 18 (spread 0) | exactly 18 (spread 0) |
+| Clock, setup | 137.5 MHz at 1.08 V, 125 C | +0.089 ns at the slow corner, no endpoint misses (typical +1.312, fast +1.670) | +0.189 ns at the slow corner, no endpoint misses (typical +1.379, fast +1.716) | +0.198 ns (typical +1.381, fast +1.717) |
+| Hold | met at every corner, both modes | +0.051 ns (fast), both modes | +0.016 ns (fast), both modes | +0.051 ns (fast), both modes |
+| Electrical | Liberty limits | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.496 ns against 0.595 (83.4%), SRAM output 29.0 fF against 64 (45.3%) (slow) | no slew, capacitance or fanout miss at any corner, both modes; worst SRAM input slew 0.584 ns against 0.595, SRAM output 63.6 fF against 64 (slow) | none; 0.584 ns, 62.5 fF |
+| Clock tree | fanout 8 | clk_core insertion 2.09 to 2.90 ns at the registers and 1.75 to 2.20 ns at the SRAMs (slow, clock report); clock-pin slew 112.8 ps at typical | clk_core insertion 2.19 to 3.40 ns at the registers and 1.74 to 2.16 ns at the SRAMs (slow, clock report); clock-pin slew 123.3 ps at typical | 2.19 to 2.94 ns and 1.73 to 2.16 ns; 103.3 ps |
+| Cells | about 31,000 planned, 62,000 locked | 56,555 logic cells, 6,748 flip-flops and 1,011 spare cells, 75,436 placed | 56,555 logic cells, 6,748 flip-flops, 73,432 placed | 56,054 logic cells, 6,704 flip-flops, 73,128 placed |
+| Outline | 1.5:1, 54% | core 2,092.32 x 1,394.82 um (unchanged); 61.0% | core 2,092.32 x 1,394.82 um (unchanged); 60.3% | same core; 60.1% routed |
+| Routing | Metal2 to Metal5, clean | 3.23 m of wire, 448,819 vias, no open, short or rule violation, antennas clean | 3.20 m of wire, 442,564 vias, no open, short or rule violation, antennas clean | 3.16 m, 438,479 vias, clean |
+| DRC | kit deck clean | clean (862 rules) | clean (862 rules) | clean (862 rules) |
+| LVS | clean | pass | pass | pass |
+| Static IR drop | 2% per rail | 0.100% VDD (1.20 mV), 0.076% VSS | 0.118% VDD (1.41 mV), 0.081% VSS | the same |
+| Power | estimate | 52.74 mW on the workload (clock network 14.27 mW, SRAMs 5.69 mW) | 51.80 mW on the workload (clock network 13.87 mW, SRAMs 5.70 mW) | 51.62 mW (13.80 mW, 5.70 mW) |
+| Scan | 8 chains within 10%, lockups, shift | 8 chains of 849 to 866 flip-flops (spares included), lockups in chains 0 to 4; shift passes through all chains of the final netlist | chains of 838, 865, 839, 838, 841, 840, 840 and 847; shift passes through all chains of the final netlist | 8 chains of 838; shift passes |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 99.6% lines, 98.8% branches (patched RTL) | 99.6% lines, 98.7% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (pass) | 26 of 30, 20 of 20 (pass) | same |
 
 The SRAM figures of power rest on the kit's Liberty views, and the power
 figure is an estimate on the workload's activity at the typical corner.
@@ -128,24 +118,29 @@ figure is an estimate on the workload's activity at the typical corner.
   local counts and the 200 um coverage, and fails without a cluster
   (tests/spares). runs/spares_01_clusters.rst has the table by type and
   region.
+- Spare table (runs/spare_cells_83.rst, `make spare-table`) and picture
+  (doc/images/pmr_spares.png, `make spare-picture`) come from run 83's
+  final database, on which every one of 49,899 row positions lies within
+  200 um of a whole cluster and every spare is fixed.
 - SRAM pins: flow/sram_pins.tcl buffers every SRAM data pin whose driver
-  or loads lie over 100 um away (405 inputs, 16 outputs). On run 78's
-  final database the worst SRAM input slew is 0.491 ns against 0.595 ns
-  (82%, bank 3 A_ADDR[6]) and the worst SRAM output load 29.1 fF against
-  64 fF (45%, table A_DOUT[29]), from 98% and 99% in release 1.3
+  or loads lie over 100 um away (405 inputs, 16 outputs), and the limits
+  stage measures every SRAM pin with scripts/sram_pins_check.tcl on
+  sign-off's slow extraction and buffers those over 95% of their limit
+  (e63d8e5; run 81's bank 5 A_ADDR[6] read 95.3%). On run 83's final
+  database the worst SRAM input slew is 0.496 ns against 0.595 ns (83.4%,
+  bank 1 A_ADDR[5]) and the worst SRAM output load 29.0 fF against 64 fF
+  (45.3%, table A_DOUT[29]), from 98% and 99% in release 1.3
   (runs/sram_pins_01_buffers.rst).
 - Metal-only trial: flow/metal_eco.tcl and tests/cases/metal_trial.tcl
   wire a spare buffer into a register file net in metal and vias only,
   and `make metal-trial` runs signoff's frozen check with base_layers on
-  the result (signoff/pmr_metal.toml). On run 78's block it passed (`PASS
+  the result (signoff/pmr_metal.toml). On run 83's block it passed (`PASS
   frozen 6 of 6 items passed`; 0 cells added, moved, removed or resized,
-  165 nets rerouted; runs/eco_06_metal_trial.rst).
-- Power on the workload 52.68 mW (clock networks 14.19 mW), clock skew
-  0.887 ns, chains of 849 to 866 (run 78, estimates at typical).
-- Open (signoff/pending): run 78's sign-off fails grid, ir and clocks as
-  above, and the spare coverage on its final database misses by 0.7 um at
-  one row position. The fixes are in main; their whole run (run 83) had
-  not finished when this was written.
+  153 nets rerouted, 10.6 minutes of detailed routing on 4 threads;
+  runs/eco_06_metal_trial.rst).
+- Open (signoff/pending): run 84, the untouched release run of e63d8e5,
+  had not finished when this was written, and `signoff run --release`
+  waits for it.
 
 ## Sign-off
 
@@ -176,10 +171,11 @@ report and GDS), then runs scripts/signoff.sh:
   kit's GDS, the SDCs against the project's, and the models read in
   Yosys, OpenROAD and OpenSTA.
 
-Run 72 (release 1.3, at its own commit) took 2 h 40 min on 7 threads.
-Run 78 (release 1.4 candidate) took 3 h 52 min on 7 threads on a machine
-shared with other whole runs for its first two hours; its sign-off run took
-39 minutes, most of it in the 862 DRC rules (2,324 s).
+Run 83 (release 1.4) took 3 h 4 min on 8 threads; its sign-off run took
+35 minutes, most of it in the 862 DRC rules (2,072 s). Run 72 (release
+1.3, at its own commit) took 2 h 40 min on 7 threads. A target such as
+`make route-picture` depends on the whole flow: run it only in a folder
+whose run has ended.
 
 ## Repository
 
