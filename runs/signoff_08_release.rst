@@ -371,7 +371,7 @@ Results of run 83
      - 0.100% (1.20 mV) / 0.076% (0.91 mV)
      - 0.118% / 0.081%
    * - Scan chains
-     - 856, 867, 852, 851, 851, 859, 849, 865
+     - 855, 866, 851, 850, 850, 859, 849, 865 flip-flops (6,845)
      - 838 to 865
    * - Spare cells on the final database
      - 1,011 in 52 clusters, all fixed; 0 of 49,899 row positions over
