@@ -13,9 +13,9 @@ spare cells for metal-only changes and buffers at the far SRAM pins. Run
 (e63d8e5), built it and reported ``SIGNOFF PASS pmr: 29 passed``, and
 every other step of ``make signoff`` passed; its views (build/handoff)
 were built from its routed database, and scripts/check_views.py passed on
-them. Run 84, the untouched release run of the same commit, had not
-finished when this was written, and release 1.3 stays the current release
-until it and ``signoff run --release`` pass (:doc:`release`).
+them. Run 84, the untouched release run of the same commit, built the same
+block and passed in the same way, and ``signoff run --release`` passed on
+it: release 1.4 is the current release (:doc:`release`).
 
 The outline, the supply straps and the pins' edges and layers are those
 of releases 1.2 and 1.3, so most of these notes hold for all three; the

@@ -12,9 +12,14 @@ pins moved, by up to 658 um against release 1.2's pmr.lef). Run 83 built
 it and passed every check of the sign-off and every step of
 scripts/signoff.sh. Its folder was written during its sign-off by a second
 make (with the same content), so run 84, an untouched whole run of the
-same commit, is the release run; it had not finished when this was
-written, ``signoff run --release`` has not been run, and release 1.3
-stays the current release until both pass (signoff/pending).
+same commit, is the release run; it gave the same verdict and the same databases. The
+block is signed off and is the current release. ``signoff run
+signoff/pmr.toml --release`` gave the following on run 84's block, in a
+clean clone of 7ddb5bf (signoff/pending empty; design, constraints, flow
+and sign-off configuration equal to e63d8e5's), with 590 DRC rules (it
+leaves out the kit's extra rules at this size)::
+
+   SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Contents
 --------
@@ -61,7 +66,11 @@ and the other 8 steps of scripts/signoff.sh passed. From 20:10 to 20:40 a
 its sign-off (the target depends on eco-limits) and wrote 6_final.* again
 from the unchanged 6_1_fill.odb; the .def, .v and .odb came out byte for
 byte the same. Run 84 (``make signoff NUM_CORES=14``, a clean clone of
-e63d8e5, from 20:41) is the release run. Its stages equal run
+e63d8e5, from 20:41) is the release run: without a stop (2 h 12 min), it
+gave ``SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, every step of scripts/signoff.sh passed, and every
+stage's database, the final 6_final.def, 6_final.v and 6_final.odb, and
+sign-off's figures equal run 83's (its GDS differs from run 83's only in its date
+records). Its stages equal run
 81's (201270f) up to the limits stage, by the databases' hashes; the
 limits stage then put three sg13g2_buf_4 by the bank address pins that
 run 81 had left at up to 95.3% of their slew limit
@@ -158,8 +167,6 @@ column register of component 8. Clock skew is 0.770 ns, against
 Limits of this release
 ----------------------
 
-- Not released yet: run 84, the untouched release run, and ``signoff run
-  --release`` are open (signoff/pending).
 - Setup is thinner than release 1.2's, as above.
 - The pins moved along their edges against releases 1.2 and 1.3 (see
   above); a top level built for release 1.3's pmr.lef must take the new
@@ -631,16 +638,15 @@ release 1.2's files.
      - State
    * - 1.4
      - e63d8e5 (the later commits change documents and records only)
-     - 83 (without a stop, SIGNOFF PASS, its folder written during sign-off
-       by a second make); 84 (the release run, not finished when this was
-       written); earlier runs 76 to 82 in runs/signoff_08_release.rst
-     - Signed off in run 83; not released until run 84 and ``--release``
-       pass
+     - 84 (uninterrupted, the release run; ``--release`` on its block
+       in a clean clone of 7ddb5bf); 83 (the same block, its folder written during sign-off by a
+       second make); earlier runs 76 to 82 in runs/signoff_08_release.rst
+     - Current release, signed off (run 84 and ``--release``)
    * - 1.3
      - 44f8fd2 (the later commits change documents and records only)
      - 72 (uninterrupted, with release 1.2 rebuilt byte for byte); release
        runs in the same clone
-     - Current release, signed off
+     - Superseded by release 1.4, signed off
    * - 1.2
      - 082469b (the later commits change documents, records and
        signoff/pending only); also built by 1.3's ``make signoff``

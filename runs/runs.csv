@@ -83,4 +83,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 81,"whole run (make signoff) of 201270f, sign-off step stopped",2092.32x1394.82,0.089,0,0.051,0,,,,signoff_08_release.rst,"clean clone, 14 threads, started 14:43; routed clean at 15:33; sign-off on the routed block -0.995/-0.023; ECO round 1 split no clock net, -0.044/+0.045; round 2 kept +0.089/+0.051; limits stage unchanged; its sign-off run had passed 28 checks (grid, ir, clocks, electrical, slack, lvs among them) when the session ended it in drc at 16:46; scripts/signoff.sh rerun on its finished build from 17:12 (7 threads)"
 82,"whole run (make signoff) of 201270f, stopped",2092.32x1394.82,,,,,,,,signoff_08_release.rst,"clean clone, 8 threads, started 17:12; stopped in global placement at 17:14, since run 81's final block showed bank 5 A_ADDR[6] at 95.3% of its slew limit, which this run would repeat"
 83,"whole run (make signoff) of e63d8e5",2092.32x1394.82,0.089,0,0.051,0,0,1077625,61.0,signoff_08_release.rst,"clean clone, 8 threads, 3 h 4 min without a stop; every stage to the ECO rounds equal to run 81; limits stage: 3 buffers at SRAM address pins, worst SRAM slew 83.4%, load 45.3%; SIGNOFF PASS pmr: 29 passed, all 9 steps of signoff.sh pass; 52.74 mW, clock networks 14.27 mW, skew 0.770 ns; its folder was written during its sign-off by a second make (same content), so run 84 is the release run"
-84,"whole run (make signoff) of e63d8e5, running",2092.32x1394.82,,,,,,,,signoff_08_release.rst,"clean clone, 14 threads, started 20:41; the release run, nothing else run in its folder"
+84,"whole run (make signoff) of e63d8e5",2092.32x1394.82,0.089,0,0.051,0,0,1077625,61.0,signoff_08_release.rst,"the release run: clean clone, 14 threads, 2 h 12 min without a stop, nothing else run in its folder; databases equal to run 83's; limits stage kept (3 buffers, worst SRAM slew 95.3% to 83.4%); SIGNOFF PASS pmr: 29 passed, all 9 steps of signoff.sh pass; signoff run --release on its block (clean clone of 7ddb5bf, pending empty): SIGNOFF PASS pmr: 30 passed"

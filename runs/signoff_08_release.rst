@@ -50,8 +50,8 @@ Release 1.4 builds release 1.3's function from the RTL, with spare cells
        spare_01_slgcp_1_0``; fixed in 201270f
    * - 81
      - clean clone of 201270f, 14 threads
-     - started 14:43; in scripts/signoff.sh's sign-off run when this
-       record was written
+     - started 14:43; stopped in sign-off's drc check by the end of a
+       working session
      - the candidate release run with the fixes below; detailed route
        clean at 15:33 (0 violations); sign-off on the routed block -0.995
        ns setup (27 endpoints, lane 5's scaling), -0.023 ns hold (bank 6's
@@ -63,8 +63,22 @@ Release 1.4 builds release 1.3's function from the RTL, with spare cells
        bench, structure, antenna, size, coverage, grid, crossings,
        parasitics, electrical, corners, slack, equiv, macros, mutants,
        constrained, exceptions, clocks, sdc, routing, gatesim, power and
-       rtl had passed by 16:22, ir and lvs by 16:38; drc and the rest
-       were running
+       rtl had passed by 16:22, ir and lvs by 16:38; bank 5 A_ADDR[6]
+       at 95.3% of its slew limit (below)
+   * - 82
+     - clean clone of 201270f, 8 threads
+     - global placement, stopped
+     - would have repeated run 81's address pin
+   * - 83
+     - clean clone of e63d8e5, 8 threads
+     - sign-off, without a stop (17:41 to 20:45)
+     - ``SIGNOFF PASS pmr: 29 passed``, all 9 steps; its folder was
+       written during sign-off by a second make (below)
+   * - 84
+     - clean clone of e63d8e5, 14 threads
+     - sign-off, uninterrupted (20:41 to 22:52)
+     - the release run: run 83's databases and figures, ``SIGNOFF PASS
+       pmr: 29 passed``, all 9 steps; ``--release`` passed on its block
 
 ECO round 1 and GRT-0013
 ------------------------
@@ -385,12 +399,61 @@ Setup is 0.109 ns thinner than release 1.2's +0.198 ns; doc/release.rst
 gives the path and what bounds it. Hold equals release 1.2's +0.051 ns,
 and the clock skew (0.770 ns) is 0.054 ns above release 1.2's 0.716 ns.
 
+Run 84, the release run
+-----------------------
+
+Run 84 is ``make signoff NUM_CORES=14`` in a clean clone of e63d8e5,
+started at 20:41 and ended at 22:52 (2 h 12 min) without a stop, with
+nothing else run in its folder. It built the same block as run 83: the
+placed, clock-tree, routed and final databases (3_place.odb, 4_cts.odb,
+5_route.odb, 6_final.odb, .def and .v) have run 83's md5, and the GDS
+equals run 83's apart from its date records. The thread count (14 against
+8) changed no result. The limits stage found bank 5 A_ADDR[6] at 95.3%
+of its slew limit, added the same 3 buffers and was kept::
+
+   eco_keep: before the limits stage: setup 0.089 ns, hold 0.051 ns, 0 electrical misses, 1 SRAM pins over 95%
+   eco_keep: after it: setup 0.089 ns, hold 0.051 ns, 0 electrical misses, 0 SRAM pins over 95%
+   kept the limits stage
+
+scripts/signoff.sh passed every step, and its sign-off run ran all 862 DRC
+rules (1,525 s) and LVS (575 s)::
+
+   SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+     PASS  signoff run (both modes, every corner) (1530 s)
+     PASS  scan chain structure of the final database (5 s)
+     PASS  scan shift of the final netlist (184 s)
+     PASS  four-state reset of the final netlist (8 s)
+     PASS  clock insertion, skew, slew and utilization (145 s)
+     PASS  clock network power (23 s)
+     PASS  no TopMetal2 in the GDS (1 s)
+     PASS  hand-off views (71 s)
+     PASS  hand-off views against one another (115 s)
+   signoff.sh: 9 passed, 0 failed
+
+Every figure in the table of run 83 above is also run 84's (sign-off's
+report.json, the SRAM pin report, the clock reports and the scan chain
+list were compared), and the runs/signoff.csv that it recorded equals the
+committed one.
+
+With signoff/pending empty (7ddb5bf, whose design, constraints, flow and
+sign-off configuration equal e63d8e5's), ``signoff run signoff/pmr.toml
+--release -D work=/var/cache/pmr-r84/build/flow -j 14`` ran in a clean
+clone of 7ddb5bf on run 84's block after run 84 had ended (03:28 to
+03:40 on the next day, 11.5 minutes, with 590 DRC rules: it leaves out
+the kit's extra rules at this size)::
+
+   SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check found the committed runs/signoff.csv equal to the
+block's figures. Release 1.4 is signed off and is the current release.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.4 is not yet released: run 83 passed every check and step,
-  but its folder was written during its sign-off, as above; run 84, the
-  untouched release run, had not finished when this was written.
-- ``signoff run --release`` was not run, since items are open.
+- Run 83's folder was written during its sign-off, as above; run 84 is
+  the release run, and run 83's figures stand only as equal to run 84's.
+- ``signoff run --release`` ran 590 of the 862 DRC rules; the whole run's
+  sign-off (runs 83 and 84) ran all 862.
 - The power figures are estimates at the typical corner on the bench's
   workload, and the SRAM part rests on the kit's Liberty views.

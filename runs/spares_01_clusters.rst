@@ -7,7 +7,8 @@ with centres from flow/spare_sites.py, and the floorplan check holds them
 on the placed database in CI. Run 76 was the first whole flow with the
 stage (from a working copy, stopped by the ECO's GRT-0013 and then finished
 with the fix), run 78 the first uninterrupted whole run (3ffcbca), and
-run 83 the release run (e63d8e5). Runs 76 and 78
+runs 83 and 84 whole runs of the release commit (e63d8e5;
+run 84 is the release run, with run 83's databases). Runs 76 and 78
 placed the same cells: the stage is deterministic and the two placed and
 routed databases agree up to the names of the tie nets (below).
 

@@ -80,3 +80,8 @@ run,stage,source,corner,wns_ns,tns_ns,note
 83,ECO round 2,sign-off (signoff run --only slack),slow,0.089,0,"hold +0.051; kept; round 1 -0.044/+0.045 as in run 81"
 83,limits stage,sign-off (signoff run --only slack),slow,0.089,0,"signoff-limits-2; hold +0.051; 3 buffers at SRAM address pins, worst SRAM slew 95.3% to 83.4%"
 83,final,sign-off (scripts/signoff.sh),slow,0.089,0,"SIGNOFF PASS pmr: 29 passed; typical +1.312, fast +1.670; hold +0.051"
+84,routed block,sign-off (signoff run --only slack),slow,-0.995,-10.060,"signoff-eco-1; equal to run 83"
+84,ECO round 1,sign-off (signoff run --only slack),slow,-0.044,-0.044,"signoff-eco-2; hold +0.045"
+84,ECO round 2,sign-off (signoff run --only slack),slow,0.089,0,"signoff-eco-3; hold +0.051; kept"
+84,limits stage,sign-off (signoff run --only slack),slow,0.089,0,"signoff-limits-2; hold +0.051; 3 buffers at SRAM address pins, worst SRAM slew 95.3% to 83.4%; kept"
+84,final,sign-off (scripts/signoff.sh),slow,0.089,0,"SIGNOFF PASS pmr: 29 passed, all 9 steps; typical +1.312, fast +1.670; hold +0.051; the release run"

@@ -19,9 +19,7 @@ the west, the column of seven accumulator banks with their Metal5 buses
 in the channels, the ground table at the north edge, output scaling east
 of the column, and the scan, reset and clock pins on the south edge.
 
-**Status: release 1.4 passes the whole sign-off in run 83; its release
-run (run 84) had not finished when this was written, so release 1.3 stays
-the current release.** Release 1.4 is release 1.3's function (output
+**Status: release 1.4 is signed off and is the current release.** Release 1.4 is release 1.3's function (output
 saturation: STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202;
 doc/interface.rst) built from the RTL, with 1,011 spare cells in 52
 clusters for metal-only changes, buffers beside the SRAM data pins whose
@@ -32,10 +30,12 @@ not applicable: frozen, rebuilt, levels, faults, record`, and the other 8
 steps of scripts/signoff.sh passed. During its sign-off a second make run
 in its folder wrote its final files again (byte for byte the same .def,
 .v and .odb) and replaced its ECO measurement folders, so run 84, an
-untouched whole run of e63d8e5, is the release run, and `signoff run
---release` waits for it (signoff/pending, runs/signoff_08_release.rst,
-doc/release.rst). The 1.4 figures below come from run 83 at commit
-e63d8e5; later commits change documents and records only.
+untouched whole run of e63d8e5, is the release run: `make signoff
+NUM_CORES=14` in a clean clone, without a stop (2 h 12 min), gave `SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+with all 9 steps, and its stages and final files equal run 83's. `signoff
+run signoff/pmr.toml --release` on run 84's block, in a clean clone of
+7ddb5bf with signoff/pending empty, gave `SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults` (runs/signoff_08_release.rst, doc/release.rst). The 1.4 figures below come from run 83 at commit
+e63d8e5, and run 84 gave the same; later commits change documents and records only.
 
 Release 1.3 (run 72, commit 44f8fd2) and release 1.2 (run 67, commit
 082469b) stay signed off and are rebuilt from their release commits
@@ -138,9 +138,7 @@ figure is an estimate on the workload's activity at the typical corner.
   frozen 6 of 6 items passed`; 0 cells added, moved, removed or resized,
   153 nets rerouted, 10.6 minutes of detailed routing on 4 threads;
   runs/eco_06_metal_trial.rst).
-- Open (signoff/pending): run 84, the untouched release run of e63d8e5,
-  had not finished when this was written, and `signoff run --release`
-  waits for it.
+- Nothing is open in signoff/pending.
 
 ## Sign-off
 
