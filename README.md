@@ -212,8 +212,9 @@ which must both fail (tests/spares/run.sh), the SRAM pin check on the
 placed database, which must fail at a share of 5% and without its inputs
 (tests/sram_pins/run.sh), and `signoff run --early` on the placed
 database. `.ci/run` with an empty
-HOME took 18 minutes with CI_CORES=4 on a clean clone of commit 01c9090,
-beside a whole run on 8 threads (9 passed, 0 failed); both spare cases
+HOME took 19 minutes with CI_CORES=8 (its default) on a clean clone of
+commit 14b6d1e, alone on the machine (9 passed, 0 failed; the flow to
+global placement took 13 of them); both spare cases
 of tests/spares failed the floorplan check and the SRAM pin check failed
 at a share of 5% and without its inputs, as they must.
 
