@@ -32,7 +32,7 @@ in its folder wrote its final files again (byte for byte the same .def,
 .v and .odb) and replaced its ECO measurement folders, so run 84, an
 untouched whole run of e63d8e5, is the release run: `make signoff
 NUM_CORES=14` in a clean clone, without a stop (2 h 12 min), gave `SIGNOFF PASS pmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-with all 9 steps, and its stages and final files equal run 83's. `signoff
+with all 9 steps, and its stage databases, final DEF and netlist equal run 83's (the GDS differs only in its date records). `signoff
 run signoff/pmr.toml --release` on run 84's block, in a clean clone of
 7ddb5bf with signoff/pending empty, gave `SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults` (runs/signoff_08_release.rst, doc/release.rst). The 1.4 figures below come from run 83 at commit
 e63d8e5, and run 84 gave the same; later commits change documents and records only.
