@@ -237,6 +237,7 @@ eco-synth: eco-src
 # report and GDS of the changed block. It needs release 1.4's finished block
 # (make eco-limits), which `make signoff` builds first.
 GROUP_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/pmr/group
+PMR_GROUP_CELLS_FILE ?= eco/group_cells.tcl
 
 group-change: eco-synth
 	[ -f $(FLOW_RESULTS)/6_final.odb ] || { echo "group-change: release 1.4's database is missing: make eco-limits first"; exit 1; }
@@ -255,6 +256,14 @@ group-spare-table:
 group-picture:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/group_picture.tcl RUN_LOG_NAME_STEM=6_9_group_picture \
 	  PMR_GROUP_CELLS=$(CURDIR)/eco/group_cells.tcl NUM_CORES=1
+
+# Setup and hold of the change's new paths on placement parasitics
+group-estimate:
+	mkdir -p $(GROUP_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(GROUP_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(GROUP_RESULTS)/6_0_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/group_estimate.tcl RUN_LOG_NAME_STEM=6_0_group_estimate \
+	  PMR_GROUP_CELLS=$(CURDIR)/$(PMR_GROUP_CELLS_FILE)
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

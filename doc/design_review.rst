@@ -1350,3 +1350,107 @@ equivalence see only unread logic. The chains stay within 10%, since the
 spares are spread over all eight chains and fewer than 100 in all, and no
 chain end changes. The spares' clock power, about
 1 mW, fits the clock budget's margin.
+
+Group counter
+-------------
+
+The plan of the group counter (release 1.5, :doc:`plan`, Group counter) and
+its first netlist edit were read against the specification and the spare
+plan of release 1.4 before sign-off. The gate list was evaluated with each
+cell's Liberty function against the RTL patch, and the edit was timed on
+release 1.4's database with placement parasitics. The slack figures in the
+rows are those estimates of the first mapping, before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A group boundary can come on every core cycle, so the count's carry
+       has one core cycle. In the first mapping the carry rippled through 14
+       stages in nine clusters, out to x = 665 um and back, and missed setup
+       at the slow corner by 1.52 ns on 15 of the 16 counter flip-flops.
+     - serious
+     - The count is split into two bytes behind their own clock gates: the
+       low byte (clusters 03 and 07) counts at each event, the high byte
+       (cluster 02) when the low byte is all ones, from a two-level AND of
+       its bits. Each carry is 7 stages deep, and eco/group_map.py holds the
+       gates to the clusters within 700 um with a cost on routes over
+       150 um. make group-estimate times every new endpoint before routing.
+     - Timing of signoff/pmr_group.toml; ``group_count``, ``group_wrap``
+   * - G2
+     - k_n drove 16 pins over about 1,050 um: fanout 16 against the Liberty
+       limit of 8 and 4.5 ns of slew.
+     - serious
+     - Each byte has its own k_n, with 7 and 8 loads. eco/group_eco.tcl
+       stops on a touched net with more than 8 loads.
+     - Slew, capacitance and fanout checks of the group sign-off; the
+       fanout step of eco/group_eco.tcl
+   * - G3
+     - The old D nets of the read data and error registers ran to merge
+       gates far from u_regs, and rdata[10] fell from +2.06 ns to -1.39 ns.
+     - serious
+     - The merges may take only clusters 00, 01, 02 and 45, next to u_regs,
+       in one of three forms (mux2, a21oi with an inverter, or an AND into
+       an xor2, since the old D net is zero whenever the select is high).
+     - clk_cfg setup and port budgets in the group sign-off; ``regs``,
+       ``group_count``
+   * - G4
+     - STROBE (clk_cfg) reaches SEEN and CLR through two gates, and at the
+       fast corner they missed hold by 0.30 and 0.21 ns, so the clear could
+       land at w + 1.
+     - serious
+     - A spare dlygate4sd3_1 stands ahead of each D pin.
+     - Hold at the fast corner in the group sign-off; ``group_clear``
+   * - G5
+     - The core reset net that the edit taps (a buf_1 with 7 loads) would
+       reach 10 loads.
+     - minor
+     - A spare buf_2 takes the reset once and drives the new gates.
+     - Fanout check of the group sign-off and of eco/group_eco.tcl
+   * - G6
+     - The gates' SCE joined scan-enable nets that already had 8 loads.
+     - minor
+     - Each gate's SCE takes the least loaded scan-enable net among its own
+       flip-flops.
+     - Fanout check in the shift mode; scan shift of scripts/signoff.sh
+   * - G7
+     - The spare plan says that a change that needs an enable moves only the
+       gate's enable pin. SCE is tied low, so a gate whose GATE follows logic
+       would stay closed in shift and break its flip-flops' chain.
+     - minor
+     - GATE and SCE both move; the spare plan says so.
+     - Scan shift of scripts/signoff.sh
+   * - G8
+     - The interface's scan section gave the chains of releases 1.2 and 1.3
+       only.
+     - minor
+     - It gives the chains of release 1.4, which release 1.5 keeps.
+     - Scan chain structure of scripts/signoff.sh for both releases
+   * - G9
+     - The plan listed the clusters of one mapping, which each new mapping
+       changed.
+     - minor
+     - The plan names the clusters by role and refers to
+       eco/group_cells.tcl for every cell.
+     - Reading of the plan
+
+The review also worked through the following and found no fault. The
+counter's enable and next state agree with the RTL on all 2^21
+combinations of the count, the reset, the line flags and the clear pulse,
+the wrap and a count at the clear included. The strobe's D agrees on every
+word address, byte strobe pattern and handshake, and the read decode
+selects 0x02C and ID alone, never the table range or another unmapped
+address. Every pin kept on its tie-low leaves the gate with the function
+that the table needs. RST and NRST are the scan-mode mux's output and its
+inversion, as in the RTL. Both scan-enable nets trace to scan_en through
+buffers only. No SCD, SCE or Q pin of a spare flip-flop is cut, so the
+chain order and ends are unchanged, and tie cells only lose loads. The
+byte split, the reset buffer and the delay cells came after this
+evaluation; the bench on the changed netlist and equivalence in the group
+sign-off cover them.

@@ -634,4 +634,8 @@ shift (see doc/integration.rst). In release 1.2 each chain holds 838
 flip-flops (6,704 in all). Release 1.3 adds the ECO's 44 flip-flops to the
 chains of their nearest registers: chains 0 to 7 hold 838, 865, 839, 838,
 841, 840, 840 and 847 flip-flops (6,748 in all), as traced on the ECO's
-database of run 71.
+database of run 71. Release 1.4 adds 97 spare flip-flops, each in the chain
+of its nearest register of the same clock: chains 0 to 7 hold 855, 866,
+851, 850, 850, 859, 849 and 865 flip-flops (6,845 in all), as traced on
+run 84's database. Release 1.5 uses 19 of those spares in place and keeps
+the same chains.

@@ -561,8 +561,10 @@ takes its clock from the clock's root net and joins the register tree. In
 a register or lane cluster the flip-flops sit behind the cluster's own
 clock gate, whose enable is tied high and whose clock is the root net, so
 the tree builder and the branch alignment treat it as any other gated
-branch. A later change that needs an enable moves only the gate's enable
-pin from its tie cell to the new logic. The register file's cluster runs on
+branch. A later change that needs an enable moves the gate's enable pin
+from its tie cell to the new logic, and its test enable (SCE, tied low) to
+a scan enable net, or the gate stays closed in shift and its flip-flops
+break their chain. The register file's cluster runs on
 clk_cfg, like the register file, and every other cluster on clk_core. Each
 spare flip-flop is spliced into the scan chain after the nearest register
 of its own clock, between two registers of that clock, so no chain gains a
@@ -712,13 +714,14 @@ below has a register for each RTL register:
 Netlist edit
 ~~~~~~~~~~~~
 
-eco/group_map.py writes the logic as 103 gates of the spare types and
-assigns them to spare cells, and eco/group_cells.tcl holds the result: each
-spare cell with the signal on each pin. eco/group_nets.tcl finds the
-release 1.4 nets that the change reads or cuts by query (the line flags'
-Q nets, the core reset's buffer tree behind the synchronizer's scan-mode
-mux, the AXI4-Lite port buffers, and the D nets of the read data, read
-error and write error registers).
+eco/group_map.py writes the logic as gates of the spare types, about 115
+with the delay cells and buffers, and assigns them to spare cells by
+annealing on wire length, with a cost on routes over 150 um. Its result,
+eco/group_cells.tcl, lists each spare cell by name with the signal on each
+pin. eco/group_nets.tcl finds the release 1.4 nets that the change reads or
+cuts by query: the line flags' Q nets, the core reset's buffer tree behind
+the synchronizer's scan-mode mux, the AXI4-Lite port buffers, and the D
+nets of the read data, read error and write error registers.
 
 .. list-table::
    :header-rows: 1
@@ -726,45 +729,52 @@ error and write error registers).
    * - Part
      - Spare cells
      - Nets cut or joined
-   * - Counter
-     - 16 flip-flops of clusters 01 and 02 (clk_core) and both clusters'
-       clock gates
-     - Each flip-flop's D leaves its tie-high for the next count. Both
-       gates' GATE leaves its tie-high for the enable, and their SCE leaves
-       its tie-low for the scan enable net of their own flip-flops, so that
-       shift still clocks them.
+   * - Count, low byte
+     - The four flip-flops of clusters 03 and 07 (clk_core) behind their
+       own clock gates, both enabled by the event, the clear or the reset;
+       its carry and next-count gates in the clusters around them
+     - D leaves its tie-high. Both gates' GATE leaves its tie-high for the
+       enable, and SCE leaves its tie-low for the least loaded scan enable
+       net of its own flip-flops, so that shift still clocks them.
+   * - Count, high byte
+     - The eight flip-flops of cluster 02 behind its clock gate, enabled
+       when the low byte is all ones at an event, at a clear or at the
+       reset; its gates in clusters 01, 02, 45 and 49
+     - As for the low byte.
    * - Clear
-     - 1 flip-flop of cluster 00 (clk_cfg) for the strobe, the flip-flops
-       of clusters 45 and 49 (clk_core, no clock gate) for strobe_seen and
-       the pulse
+     - The flip-flop of cluster 00 (clk_cfg) for the strobe; those of
+       clusters 45 and 49 (clk_core, no clock gate) for strobe_seen and
+       the pulse, each behind two delay cells for hold
      - D leaves its tie-high.
-   * - Logic
-     - 103 gates of clusters 00, 01, 02, 03, 07, 33, 40, 43, 45, 46 and 49
-     - Inputs leave their tie-lows, except those that eco/group_cells.tcl
-       keeps there (a mux2 used as an AND with one input inverted, a nor3 or
-       o21ai used as a two-input gate).
-   * - Cuts
-     - none
+   * - Decodes and merges
+     - Gates of clusters 00, 01, 02 and 45 for the read data merges, which
+       take a mux2, an a21oi with an inverter, or an AND into an xor2;
+       the read and write decodes wherever the annealing puts them
      - The D pins of s_axil_rdata[15:0], read_error_held and
        write_error_held move to new nets. Their old nets feed the new gates,
        which give the count on a read of 0x02C, bit 0 of the new ID, and OKAY
        in place of SLVERR for 0x02C.
 
+Gates keep an input on its tie-low where the table says so (a mux2 used as
+an AND with one input inverted, a nor3 or o21ai used as a two-input gate).
 The spare flip-flops stay in their chains: their SCD, SCE and Q nets are
 not cut, and Q gains the counter's loads. Unused spares keep their ties,
-and tie cells only lose loads. A new route that breaks the antenna rule
-gets the antennanp of its nearest cluster.
+and tie cells only lose loads. A buf_2 takes the core reset once, since the
+tree's nets near the counter carry seven loads. A new route that breaks
+the antenna rule gets the antennanp of its nearest cluster within 200 um,
+and eco/group_eco.tcl stops on any net still in violation, on a touched
+net with more than 8 loads, on an unrouted net and on a changed cell.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The counter's own paths (Q through the carry chain to D) and its enable
-(line flags to the clock gates' GATE pins) are clk_core paths of one core
-cycle. The clear strobe crosses from clk_cfg to clk_core, and the count
-crosses from clk_core to the read data registers on clk_cfg, both over the
-edge-aligned clocks with one core cycle, as SAT_COUNT's paths do. The port
-inputs reach the read and write decodes in clk_cfg's cycle less their
-input budgets. The figures of the routed change stand in
-runs/eco_07_group_counter.rst. Hold on the short new paths is judged at the
-fast corner after routing; a path short of hold gets a spare dlygate4sd3_1
-of a nearby cluster.
+A group can end on every core cycle, so the count has one core cycle. The
+two bytes keep each carry to 7 stages, and the high byte's enable comes
+from a two-level AND of the low byte. The clear strobe crosses from clk_cfg
+to clk_core, and the count crosses from clk_core to the read data registers
+on clk_cfg, both over the edge-aligned clocks with one core cycle, as
+SAT_COUNT's paths do. The read data merges sit on release 1.4's read paths,
+which had about 2 ns to spare from the port budgets, so they stay next to
+u_regs. make group-estimate times every endpoint that the change feeds on
+placement parasitics before routing; runs/eco_07_group_counter.rst gives
+those figures and the routed ones.

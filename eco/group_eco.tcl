@@ -22,117 +22,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-proc group_touch {net} {
-  if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
-}
-
-# Move one pin to a net, clearing the dont_touch marks of spares and ties
-proc group_connect {iterm net} {
-  set old [$iterm getNet]
-  foreach marked [list $old $net] {
-    if {$marked ne "NULL"} { $marked setDoNotTouch 0 }
-  }
-  [$iterm getInst] setDoNotTouch 0
-  group_touch $old
-  group_touch $net
-  if {$old ne "NULL"} { $iterm disconnect }
-  $iterm connect $net
-}
-
-proc group_spare {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 370 "Group change: spare $name is missing."
-  }
-  return $inst
-}
-
 # The global router follows the edits from here on
 source $::env(PMR_ROOT)/flow/global_route.tcl
 global_route -start_incremental
 
-# Find the nets that the counter reads and the pins it cuts
-set signals [group_fixed_nets]
-
-# Take each spare flip-flop's own Q net, still in its scan chain
-foreach row $group_cells {
-  lassign $row name pins
-  if {[dict exists $pins Q]} {
-    set inst [group_spare $name]
-    set q [[$inst findITerm Q] getNet]
-    if {$q eq "NULL"} {
-      utl::error FLW 371 "Group change: spare flip-flop $name has no Q net."
-    }
-    dict set signals [dict get $pins Q] $q
-  }
-}
-
-# Check that every spare is still unused
-foreach row $group_cells {
-  lassign $row name pins
-  set inst [group_spare $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && ![dict exists $pins Q] && [$iterm getNet] ne "NULL"} {
-      utl::error FLW 372 "Group change: spare $name already drives [[$iterm getNet] getName]."
-    }
-  }
-}
-
-# Create a net for each new gate output
-foreach row $group_cells {
-  lassign $row name pins
-  if {[dict exists $pins Q]} continue
-  set out [lindex $pins end]
-  if {[dict exists $signals $out]} {
-    utl::error FLW 373 "Group change: $out has two drivers."
-  }
-  set net [odb::dbNet_create $block "group_$out"]
-  dict set signals $out $net
-  group_touch $net
-}
-
-# Wire the spare cells' pins; T keeps a pin on its tie-low
-foreach row $group_cells {
-  lassign $row name pins
-  set inst [group_spare $name]
-  foreach {pin signal} $pins {
-    if {$signal eq "T" || $pin eq "Q"} continue
-    if {![dict exists $signals $signal]} {
-      utl::error FLW 374 "Group change: $name/$pin reads $signal, which nothing drives."
-    }
-    group_connect [$inst findITerm $pin] [dict get $signals $signal]
-  }
-  $inst setDoNotTouch 1
-}
-
-# Move the cut pins onto the new nets
-foreach cut $group_cuts {
-  lassign $cut pin signal
-  set split [string last / $pin]
-  # Bus bits in the database's names carry escaped brackets
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 375 "Group change: cell of $pin is missing."
-  }
-  group_connect [$inst findITerm [string range $pin [expr {$split + 1}] end]] [dict get $signals $signal]
-}
-
-# Let scan enable open the counter's clock gates, as every other gate's test enable does
-foreach cluster {01 02} {
-  set gate [group_spare spare_${cluster}_slgcp_1_0]
-  set flop [group_spare spare_${cluster}_sdfrbpq_1_0]
-  group_connect [$gate findITerm SCE] [[$flop findITerm SCE] getNet]
-}
-utl::info FLW 376 "Group change: [llength $group_cells] spare cells wired, [llength $group_cuts] pins cut over."
+source $::env(PMR_ROOT)/eco/group_edit.tcl
 
 # Route the touched nets again
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-
-# Hop long new routes up a layer where they would break the antenna rule
-repair_antennas -jumper_only -iterations 3
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_group.rpt -droute_end_iter 64 -verbose 1
 global_connect
@@ -149,6 +49,18 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $before]} {
   utl::error FLW 377 "Group change: cells differ from the start: [lrange $changed 0 9]."
 }
 
+# No touched net over the Liberty fanout limit of 8
+set crowded {}
+foreach net [dict values $touched] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  if {$loads > 8 && ![string match spare_*_tie* [$net getName]]} { lappend crowded "[$net getName] ($loads)" }
+}
+if {[llength $crowded]} {
+  utl::error FLW 383 "Group change: nets over 8 loads: $crowded."
+}
+
 # Every touched net has wires again
 set unrouted {}
 foreach net [dict values $touched] {
@@ -159,41 +71,53 @@ if {[llength $unrouted]} {
   utl::error FLW 378 "Group change: nets without wires: $unrouted."
 }
 # Give each new route that breaks the antenna rule the nearest free spare
-# diode, then route those nets again
+# diode within 200 um of a load, then route those nets again; a reroute
+# can move the violation, so up to three rounds
 set diodes {}
-set diode_nets {}
-foreach net [dict values $touched] {
-  if {[check_antennas -net [$net getName]] == 0} continue
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks [[$iterm getInst] getLocation] }
+for {set round 1} {$round <= 3} {incr round} {
+  set diode_nets {}
+  set round_diodes {}
+  # Read the violating nets from the checker's report, touched or not
+  set report $::env(REPORTS_DIR)/6_0_group_antenna_$round.rpt
+  check_antennas -report_file $report
+  set violating {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { lappend violating [$block findNet $name] }
   }
-  set best "NULL"
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || ![string match spare_* [$inst getName]]} continue
-    if {[lsearch -exact $diodes [$inst getName]] >= 0} continue
-    if {![string match *tielo* [[[$inst findITerm A] getNet] getName]]} continue
-    lassign [$inst getLocation] dx dy
-    foreach sink $sinks {
-      lassign $sink sx sy
-      set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
+  close $file
+  foreach net $violating {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks [[$iterm getInst] getLocation] }
+    }
+    set best "NULL"
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || ![string match spare_* [$inst getName]]} continue
+      if {[lsearch -exact $diodes [$inst getName]] >= 0} continue
+      if {![string match *tielo* [[[$inst findITerm A] getNet] getName]]} continue
+      lassign [$inst getLocation] dx dy
+      foreach sink $sinks {
+        lassign $sink sx sy
+        set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
       }
     }
+    if {$best eq "NULL" || $best_distance > 200000} {
+      utl::error FLW 381 "Group change: no spare diode left within 200 um of [$net getName]."
+    }
+    lappend diodes [$best getName]
+    lappend round_diodes [$best getName]
+    lappend diode_nets $net
+    utl::info FLW 382 "Group change: round $round, [$best getName] protects [$net getName], [expr {$best_distance / 1000.0}] um from its nearest load."
   }
-  if {$best eq "NULL" || $best_distance > 200000} {
-    utl::error FLW 381 "Group change: no spare diode left within 200 um of [$net getName]."
-  }
-  lappend diodes [$best getName]
-  lappend diode_nets $net
-  utl::info FLW 382 "Group change: [$best getName] protects [$net getName], [expr {$best_distance / 1000.0}] um from its nearest load."
-}
-if {[llength $diodes]} {
+  if {![llength $round_diodes]} break
   global_route -start_incremental
-  foreach name $diodes net $diode_nets {
+  foreach name $round_diodes net $diode_nets {
     set diode [$block findInst $name]
     set tie [[$diode findITerm A] getNet]
     group_connect [$diode findITerm A] $net
@@ -203,8 +127,9 @@ if {[llength $diodes]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_group_diodes.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_group_diodes_$round.rpt -droute_end_iter 64 -verbose 1
   global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_0_group_diodes_$round.odb
 }
 set antennas [check_antennas -verbose]
 if {$antennas > 0} {
