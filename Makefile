@@ -7,14 +7,35 @@ NUM_CORES ?= 4
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/base
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+# Release 1.4.1 is release 1.4's locked RTL with the control port's reset
+# mend (eco/reset_rtl.patch), built by the locked flow from a patched copy
+SRC := build/src
+SRC_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/reset_design.json))
 
-.PHONY: eco-src eco-synth group-change group-picture group-spare-table signoff-base signoff-group metal-trial spare-picture spare-table ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(SRC_FILES)"
+
+.PHONY: src metal-trial spare-picture spare-table ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 handoff handoff-views signoff clean
 
+# Release 1.4.1 sources: the locked RTL, model and testbench copied to
+# build/src with eco/reset_*.patch applied. The copy is replaced only when its
+# content changes, so later stages keep their dates.
+src:
+	rm -rf $(SRC).new
+	mkdir -p $(SRC).new
+	cp -r rtl model tb $(SRC).new/
+	for part in rtl model tb; do \
+	  [ ! -s eco/reset_$$part.patch ] || patch -p1 -s --no-backup-if-mismatch -d $(SRC).new < eco/reset_$$part.patch || exit 1; \
+	done
+	if [ -d $(SRC) ] && diff -r -q $(SRC) $(SRC).new > /dev/null; then \
+	  rm -rf $(SRC).new; \
+	else \
+	  rm -rf $(SRC) && mv $(SRC).new $(SRC); \
+	fi
+
 # Synthesis, with the cell count and the outline it needs
-synth:
+synth: src
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/synth_report.tcl RUN_LOG_NAME_STEM=1_3_synth_report
 
@@ -161,22 +182,13 @@ handoff-views:
 handoff: handoff-views
 	$(PYTHON_EXE) scripts/check_views.py --self-test $(PMR_HANDOFF)
 
-# Whole sign-off: release 1.4's block from a clean checkout to GDS,
+# Whole sign-off: release 1.4.1's block from a clean checkout to GDS,
 # signoff's run of every check and the project's own checks on it
-# (scripts/signoff.sh), and the same for release 1.5, the group counter made
-# in the metal of that block. Each step runs even if one before it failed,
-# and the target fails if any did. The two sign-offs run side by side once
-# the change is routed.
+# (scripts/signoff.sh). Each step runs even if one before it failed, and the
+# target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory eco-limits
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-group
-
-signoff-base:
 	bash scripts/signoff.sh
-
-signoff-group: group-change
-	PMR_SIGNOFF_CONFIG=signoff/pmr_group.toml PMR_RESULTS=$(GROUP_RESULTS) PMR_SIGNOFF_OUT=build/signoff/pmr-group \
-	  PMR_HANDOFF=build/handoff-group PMR_LOG_PREFIX=build/group- PMR_ID=504D5203 bash scripts/signoff.sh
 
 # Picture of the finished block with the spare cells marked
 spare-picture:
@@ -205,65 +217,6 @@ metal-trial:
 	signoff run signoff/pmr_metal.toml --only frozen -j $(NUM_CORES) --out build/signoff/pmr-metal \
 	  > build/signoff-metal.txt 2>&1; status=$$?; cat build/signoff-metal.txt; \
 	  [ $$status -eq 0 ] && tail -n 1 build/signoff-metal.txt | grep -q '^SIGNOFF P'
-
-# Release 1.5 sources: the frozen RTL, model and testbench copied to
-# build/eco/src with eco/*.patch applied. The copy is replaced only when its
-# content changes, so later stages keep their dates.
-ECO_SRC := build/eco/src
-
-eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl model tb $(ECO_SRC).new/
-	for part in rtl model tb; do \
-	  [ ! -s eco/$$part.patch ] || patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < eco/$$part.patch || exit 1; \
-	done
-	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
-	  rm -rf $(ECO_SRC).new; \
-	else \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
-	fi
-
-# Synthesis of the patched RTL, which sign-off takes as files.synth
-ECO_FLOW := build/eco/flow
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/eco/synth.mk WORK_HOME=$(CURDIR)/$(ECO_FLOW) NUM_CORES=$(NUM_CORES)
-
-eco-synth: eco-src
-	$(ECO_ORFS) synth
-
-# Release 1.5: the group counter wired from release 1.4's spare cells in the
-# metal (eco/group_eco.tcl, cells by eco/group_cells.tcl), then the final
-# report and GDS of the changed block. It needs release 1.4's finished block
-# (make eco-limits), which `make signoff` builds first.
-GROUP_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/pmr/group
-PMR_GROUP_CELLS_FILE ?= eco/group_cells.tcl
-
-group-change: eco-synth
-	[ -f $(FLOW_RESULTS)/6_final.odb ] || { echo "group-change: release 1.4's database is missing: make eco-limits first"; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.odb $(GROUP_RESULTS)/6_0_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(GROUP_RESULTS)/6_0_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/group_eco.tcl RUN_LOG_NAME_STEM=6_0_group_eco \
-	  PMR_GROUP_CELLS=$(CURDIR)/eco/group_cells.tcl
-	$(ECO_ORFS) do-6_report do-gds
-
-# Spare cells used and left in release 1.5's block (runs/ record)
-group-spare-table:
-	PMR_DB=$(GROUP_RESULTS)/6_final.odb PMR_SPARE_TABLE=build/group_spare_table.rst \
-	  openroad -no_init -no_splash -exit eco/group_spares.tcl
-
-# Picture of release 1.5's block with the used spares and new nets marked
-group-picture:
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/group_picture.tcl RUN_LOG_NAME_STEM=6_9_group_picture \
-	  PMR_GROUP_CELLS=$(CURDIR)/eco/group_cells.tcl NUM_CORES=1
-
-# Setup and hold of the change's new paths on placement parasitics
-group-estimate:
-	mkdir -p $(GROUP_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(GROUP_RESULTS)/6_0_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(GROUP_RESULTS)/6_0_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/group_estimate.tcl RUN_LOG_NAME_STEM=6_0_group_estimate \
-	  PMR_GROUP_CELLS=$(CURDIR)/$(PMR_GROUP_CELLS_FILE)
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

@@ -63,8 +63,10 @@ set_output_delay {*}$cfg_arrival -min 0 $control_outputs
 # Reset synchronizers
 # While scan_en is high every flip-flop captures SCD, so the reset ports'
 # paths to the D pins of the two synchronizers' first stages capture
-# nothing during shift and their hold is not checked. The ports' paths to
-# the flip-flops' resets through the scan bypass stay timed (recovery and
-# removal), and so does every scan path.
+# nothing during shift and their hold is not checked. Every flip-flop
+# resets synchronously, so through the scan bypass the ports reach only
+# D-side logic, which shift does not capture either. Scan capture is not
+# a constrained mode, so those paths are untimed there. Every scan path
+# stays timed.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}] \
   -to [get_pins {u_core_reset.stage\[0\]$_DFF_P_/D u_cfg_reset.stage\[0\]$_DFF_P_/D}]

@@ -41,11 +41,14 @@ signoff_verdict() {
   tail -n 1 "$out.txt" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# Patch the locked sources into release 1.4.1's copy
+step "release 1.4.1 sources" make --no-print-directory src
+
 # Run the function checks of the sign-off
 step "signoff lock, design, bench, coverage, mutants" signoff_verdict build/ci-function --only lock,design,bench,coverage,mutants
 
 # Check that no output is unknown after reset
-step "four-state reset" bash tests/reset_x/run.sh
+step "four-state reset" bash tests/reset_x/run.sh build/src/rtl
 
 # Check the ECO's choice of the best measured state
 step "ECO state choice" bash tests/eco_keep/run.sh
@@ -54,29 +57,10 @@ step "ECO state choice" bash tests/eco_keep/run.sh
 step "ECO limit report" bash tests/eco_limits/run.sh
 
 # Run the bench on the NUM_UNITS 4 and 6 builds
-step "NUM_UNITS 4 and 6" bash tests/num_units/run.sh
-
-# Run release 1.5's bench on its patched RTL beside the flow, which leaves
-# cores free
-group_bench() {
-  cores=4
-  make --no-print-directory eco-src > build/ci-group-src.txt 2>&1 || { cat build/ci-group-src.txt; return 1; }
-  signoff_verdict --config signoff/pmr_group.toml build/ci-group --only lock,design,bench
-}
-group_bench > build/ci-group-bench.log 2>&1 &
-group_pid=$!
+step "NUM_UNITS 4 and 6" bash tests/num_units/run.sh build/src/rtl
 
 # Run the flow through global placement with its own checks
 step "flow to global placement" make ci-flow NUM_CORES="$cores"
-
-# Collect the release 1.5 bench
-group_bench_result() {
-  wait "$group_pid"
-  local status=$?
-  cat build/ci-group-bench.log
-  return $status
-}
-step "release 1.5 lock, design, bench" group_bench_result
 
 # Check that the floorplan check fails without a spare cluster
 step "floorplan check without a spare cluster" bash tests/spares/run.sh "$(make -s placed-odb)"

@@ -1,6 +1,6 @@
 # Ruff-PMR sign-off configuration
 include = "signoff/pmr.limits.toml"
-design = "design.json"
+design = "eco/reset_design.json"
 patience = 4
 
 # The flow's work folder: signoff run ... -D work=FOLDER judges another build
@@ -31,12 +31,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Reset ports enter only the two-stage synchronizers
+# Reset ports enter only the synchronizers
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous reset ports, asserted and released through a two-stage synchronizer in each domain"
+reason = "asynchronous reset ports, asserted and released through a synchronizer in each domain (two stages on clk_cfg, four on clk_core)"
 
 [[crossing]]
 scheme = "other"

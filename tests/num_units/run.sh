@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # NUM_UNITS builds against the reference model
 #
-# Usage: tests/num_units/run.sh [RTL folder]   (default rtl)
+# Usage: tests/num_units/run.sh [RTL folder]   (default rtl; the bench comes from
+# the model and tb folders beside it)
 set -u
 
 cd "$(dirname "$0")/../.."
@@ -49,7 +50,7 @@ for units in 4 6; do
        --top-module pmr_tb --Mdir "$work/obj" -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
        build/num_units/sg13g2_slgcp_1.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
        "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-       $files model/pmr_model_pkg.sv tb/pmr_tb.sv > "$work/build.log" 2>&1; then
+       $files "$source_rtl/../model/pmr_model_pkg.sv" "$source_rtl/../tb/pmr_tb.sv" > "$work/build.log" 2>&1; then
     grep -m 3 '%Error' "$work/build.log"
     fail "NUM_UNITS $units: the bench does not build, see $work/build.log"
     continue
