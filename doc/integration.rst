@@ -179,6 +179,13 @@ up to 8 ps from those of the project's SDC. scripts/check_views.py rejects an
 SDC that reads another file or calls the helper, and reads each one in
 OpenSTA on pmr_logic.v and the kit's slow Liberty.
 
+The timing, the clock window and the views rest on the cell Liberty of the
+flow's IHP SG13G2 platform, revision 0.1.3, which the flow, sign-off and the
+hand-off scripts read. The kit installs revision 0.1.4. On run 51's block,
+the project's own measurement read the worst clk_cfg to clk_core hold
+0.030 ns thinner with 0.1.4 (runs/clock_report_01_liberty.rst), so allow for
+that margin if you time the block on 0.1.4.
+
 Each model is written in an OpenROAD session that loads only its own corner,
 because with several corners loaded the fast model gets the slow corner's
 clock-to-output and hides hold misses at the top. The session reads the
@@ -473,7 +480,9 @@ Resets
 ------
 
 Both resets are asynchronous, active low, and may be asserted and released at
-any time. Each passes through a two-stage synchronizer in its own domain.
+any time. rst_cfg_n passes through a two-stage synchronizer on clk_cfg and
+rst_core_n through a four-stage one on clk_core (two stages in releases 1.2
+to 1.4).
 Hold each low for at least 4 clk_cfg cycles (8 core cycles, 58.2 ns) with
 both clocks running. Neither reset clears the ground table or the
 accumulator banks.
@@ -487,12 +496,12 @@ accumulator banks.
      - Registers to their reset values (ENABLE clear), control port idle with
        any pending response lost, and the datapath reset as by rst_core_n
    * - rst_core_n alone
-     - Datapath, sequencer, status flags and DROP_COUNT reset. Registers,
-       ENABLE and the table are kept, and with ENABLE set the datapath
-       restarts once the reset ends.
+     - Datapath, sequencer, status flags, DROP_COUNT, SAT_COUNT and (in
+       release 1.5) GROUP_COUNT reset. Registers, ENABLE and the table are
+       kept. If ENABLE is set, the core restarts in SYNC when the reset ends.
 
-The control port's ready outputs are low while either synchronized reset is
-asserted, and input beats are ignored. Section "Resets" of
+The control port's ready outputs are low at every clk_cfg edge at which
+either domain's logic is in reset, and input beats are ignored. Section "Resets" of
 :doc:`interface` gives the behaviour cycle by cycle.
 
 Latency

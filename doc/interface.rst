@@ -8,15 +8,18 @@ and sends each averaged matrix as two 128-bit beats. This page states what you
 see at the ports and in the registers. It is the reference for the testbench
 and for the reference model in ``model/``.
 
-It describes release 1.5 (ID 0x504D5203), which adds the group counter
-GROUP_COUNT at 0x02C (see `Group counter`_) to the function of releases 1.3
-and 1.4 (ID 0x504D5202). In releases 1.2 to 1.4, 0x02C is unmapped (reads
-return zero with SLVERR, writes complete with SLVERR). Releases 1.3 to 1.5
+It describes release 1.4.1 (ID 0x504D5202). It has the function of
+releases 1.3 and 1.4, and its control port no longer accepts an access at an
+edge at which the core is in reset (see `Resets`_). Release 1.5 adds the
+group counter GROUP_COUNT at 0x02C (ID 0x504D5203, see `Group counter`_),
+which release 1.4.1 lacks. Up to release 1.4.1, 0x02C is unmapped (reads
+return zero with SLVERR, writes complete with SLVERR). Releases 1.3 and later
 report output saturation (STATUS.SAT and SAT_COUNT, see `Output
 saturation`_); release 1.2 (ID 0x504D5201) lacks both. There STATUS bit 4
 reads zero and ignores writes, and 0x028 is unmapped. The ports and every
-other register are the same in all four releases, and so are the output
-data, the latency and the rate. Only the scan chains differ (see `Scan`_).
+other register are the same in all releases, and so are the output data,
+the latency and the rate. Only the scan chains and the reset timing differ
+(see `Scan`_ and `Resets`_).
 
 In this page a *core cycle* is one period of clk_core and an *edge* is a rising
 edge of clk_core. The clk_cfg clock runs at half that rate and every clk_cfg
@@ -298,8 +301,10 @@ For every entry to fire, indices must increase strictly along the tile and the
 line must hold at least ``i + 2`` complete slant columns for the largest index
 ``i``. The result is exact for tables with at most one skipped entry between
 two entries that fire, at every input spacing that the rate guard allows.
-With longer runs of skipped entries, a later entry whose column ``b`` completes
-before the sequencer reaches it is skipped too.
+After an entry fires at edge ``e`` and the next ``m`` entries (``m`` of 2 or
+more) are skipped, the entry after them is skipped if its column ``b``
+completes before edge ``e + 2m + 1``, fires if it completes at ``e + 2m + 2``
+or later, and may do either at ``e + 2m + 1``.
 
 Resampler
 ~~~~~~~~~
@@ -366,6 +371,12 @@ block sends one *filler* matrix after the matrices that did fire: two beats of
 zero data with m_axis_tlast high on the second. So every group's output ends
 with exactly one beat with m_axis_tlast high.
 
+The fillers of two groups can be due one edge apart (``AZIMUTH_LOOKS`` 1, a
+short last line ended by an early TLAST beat one edge after another).
+Fillers that would overlap share beats: zero data from the first filler's
+beat 0 to the last filler's beat 1, with m_axis_tlast high on every beat but
+the first.
+
 Latency
 -------
 
@@ -407,7 +418,9 @@ Operating states
      - ignored, not checked by the rate guard
      - the pipeline is empty: go to IDLE
 
-A start (IDLE to SYNC) and a core reset return the sequencer to entry 0, clear
+A CTRL write that sets ENABLE in IDLE, with its handshake at edge ``w``,
+starts SYNC with the beat sampled at edge ``w + 1``. A start (IDLE to SYNC)
+and a core reset return the sequencer to entry 0, clear
 the accumulator words (see `Azimuth looks`_) and restart the line and group
 counts. STATUS.IDLE is high in IDLE only.
 
@@ -417,11 +430,14 @@ within four core cycles of a group boundary may take effect at that boundary
 or at the next one. ABORT takes effect within four core cycles of its write
 handshake: beats sampled in that window may or may not be processed, and
 later beats are ignored. Matrices whose completing beat was accepted before
-ABORT took effect are sent as usual. No filler follows an abort. Setting
-ENABLE while in DRAIN starts SYNC once IDLE is reached.
+ABORT took effect are sent as usual. A filler whose short last line ended
+before ABORT took effect is sent. The group that ABORT cuts gets none.
+Setting ENABLE while in DRAIN starts SYNC once IDLE is reached.
 
-STATUS.IDLE rises no later than ``L + 8`` core cycles after the group
-boundary or the abort.
+STATUS.IDLE rises no earlier than the edge that registers the last output
+beat of the group (a filler's included), one edge before that beat is on
+m_axis, and no later than ``L + 8`` core cycles after the group boundary or
+the abort.
 
 Control port
 ------------
@@ -431,7 +447,11 @@ and 32-bit data. It accepts a write when s_axil_awvalid and s_axil_wvalid are
 both high, with s_axil_awready and s_axil_wready high together for one cycle.
 It holds one transfer at a time: a new address is accepted only after the
 previous response has been taken. When a read and a write are both waiting,
-the write is accepted first, so a read that follows sees the write.
+the write is accepted first, so a read that follows sees the write. At each
+clk_cfg edge at which the port is free it picks a write if s_axil_awvalid and
+s_axil_wvalid are both high, or else a read if s_axil_arvalid is high and
+both write valids are low, and accepts it at the next clk_cfg edge. A write
+whose valids first rise at the edge that accepts a read follows that read.
 Responses are held until the master takes them.
 
 Every write whose s_axil_wstrb is not 4'b1111 completes with SLVERR and has
@@ -452,9 +472,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x504D5203
-     - Block identifier and version (release 1.5; 0x504D5202 in 1.3 and
-       1.4, 0x504D5201 in 1.2)
+     - 0x504D5202
+     - Block identifier and version (releases 1.3 to 1.4.1; 0x504D5203 in
+       1.5, 0x504D5201 in 1.2)
    * - 0x004
      - CTRL
      - RW
@@ -470,7 +490,8 @@ Register map
      - DROP_COUNT
      - RO, write clears
      - 0
-     - [15:0] early beats, saturating at 65535; any write clears it
+     - [15:0] early beats, saturating at 65535; any write with all byte
+       strobes set clears it
    * - 0x010
      - RANGE_LOOKS
      - RW
@@ -531,7 +552,7 @@ range for RANGE_LOOKS). Any other such write completes with SLVERR and changes
 nothing. The datapath therefore sees constant configuration and table
 contents while it runs. Table reads are answered only while ENABLE is clear
 and STATUS.IDLE is high; otherwise they return zero with SLVERR. Register
-reads are answered at any time.
+reads are answered whatever ENABLE and STATUS.IDLE hold.
 
 Table accesses pass through the core domain, so their response takes a few
 more cycles than a register access. Their order with other accesses is the
@@ -543,15 +564,25 @@ Status flags
 DROP, ORDER, SHORT, SAT, DROP_COUNT, SAT_COUNT and GROUP_COUNT live in the
 core domain. A STATUS write clears the flags whose bits it sets, a DROP_COUNT
 write clears DROP_COUNT, a SAT_COUNT write clears SAT_COUNT and a GROUP_COUNT
-write clears GROUP_COUNT. No write touches anything else. A write whose handshake is at edge ``w`` clears at edge ``w + 2``. An
-event at edge ``w + 2`` meets the clear, and the event wins: the flag stays
-set, and the count becomes 1. Events up to edge ``w + 1`` are cleared, and
-events from edge ``w + 3`` on count after the clear.
+write clears GROUP_COUNT. No write touches anything else. A write whose
+handshake is at edge ``w`` clears at edge ``w + 2``. An event at edge
+``w + 2`` meets the clear, and the event wins: the flag stays set, and the
+count becomes 1. Events up to edge ``w + 1`` are cleared, and events from
+edge ``w + 3`` on count after the clear.
+
+An early beat sampled at edge ``t`` sets DROP and counts in DROP_COUNT at
+edge ``t + 2``. A short line whose TLAST beat is sampled at edge ``n`` sets
+SHORT at ``n + 3``. When the entry after one that fires at edge ``e`` is
+skipped, ORDER is set at ``e + 3`` if the beat at ``e`` ends the line and at
+``e + 4`` otherwise. For the later entries of a run of skips the edge is
+free.
 
 A register read whose address handshake is at edge ``a`` returns the flags
-and counts, GROUP_COUNT included, as they stand after edge ``a - 1``. A read accepted in the clk_cfg
-cycle after the core's synchronized reset asserts (see `Resets`_) may return
-them from before the reset or zero.
+and counts, GROUP_COUNT included, as they stand after edge ``a - 1``. No
+read is accepted at an edge at which the core is in reset (see `Resets`_), so
+a read accepted before the core's reset acts returns the values from before
+it, and a read after the reset returns the reset values with any event
+since.
 
 Group counter
 ~~~~~~~~~~~~~
@@ -582,17 +613,19 @@ that group when ``a - 1 >= n + 2``. In detail:
 * Both resets clear it (rst_cfg_n resets the core as well). A count due at
   an edge at which the core's synchronized reset is asserted is lost. The
   first register read after either reset ends returns zero unless a group
-  has ended in RUN since; a read accepted in the clk_cfg cycle after the
-  core's synchronized reset asserts may return the count from before the
-  reset or zero, as for the other counts.
+  has ended in RUN since.
 
 Resets
 ------
 
-Each reset port is asserted and released asynchronously and passes, assertion
-and release alike, through a two-stage synchronizer in its clock domain, so
-every flip-flop is reset synchronously at an edge of its own clock. Neither
-reset clears the ground table or the accumulator banks.
+Each reset port is asserted and released asynchronously, and every
+flip-flop is reset synchronously at an edge of its own clock. rst_cfg_n
+passes through a two-stage synchronizer on clk_cfg. The core's reset, which
+is rst_core_n together with the clk_cfg synchronized reset, passes through a
+four-stage synchronizer on clk_core. Its second stage closes the control
+port and its fourth resets the core's logic, two core cycles later, because
+the port's readies are registered one clk_cfg cycle ahead of the handshake.
+Neither reset clears the ground table or the accumulator banks.
 
 .. list-table::
    :header-rows: 1
@@ -603,25 +636,30 @@ reset clears the ground table or the accumulator banks.
      - Registers to their reset values (ENABLE clear), control port idle with
        any pending response lost, and the core domain reset as by rst_core_n.
    * - rst_core_n alone
-     - Datapath, sequencer, status flags, DROP_COUNT, SAT_COUNT and GROUP_COUNT
-       reset. Registers,
-       ENABLE and the table are kept. If ENABLE is set, the core restarts in
-       SYNC when the reset ends.
+     - Datapath, sequencer, status flags, DROP_COUNT, SAT_COUNT and (in
+       release 1.5) GROUP_COUNT reset. Registers, ENABLE and the table are
+       kept. If ENABLE is set, the core restarts in SYNC when the reset ends.
 
 Each reset must be held low for at least 4 clk_cfg cycles (8 core cycles,
 58.2 ns) with both clocks running.
 
-s_axil_awready, s_axil_wready and s_axil_arready are low while the clk_cfg
-synchronized reset is asserted, and from the first clk_cfg edge that sees the
-core's synchronized reset asserted until that reset ends. A transfer accepted
-in the one clk_cfg cycle between the core's reset asserting and that edge
-completes normally if it is a register access and with SLVERR if it is a
-table access. Input beats are ignored while either synchronized reset is
-asserted. When rst_core_n is
-asserted alone while a table access is waiting for the core, that access
-completes with SLVERR. An interrupted table write may or may not have taken
-effect. Responses already waiting on the control port are kept. The first
-access after either reset ends is served normally.
+If edge ``k`` is the first edge that samples rst_core_n low and edge ``j``
+the first that samples it high again, the core's logic is reset at every
+edge from ``k + 4`` to ``j + 3``. s_axil_awready, s_axil_wready and
+s_axil_arready are low at every clk_cfg edge in that range, and while the
+clk_cfg synchronized reset is asserted, so no access is accepted at an edge
+at which either domain is in reset. An access offered during a reset waits,
+is accepted at edge ``j + 4`` or later, and is served normally. Input beats
+are ignored while either synchronized reset is asserted.
+
+An access accepted before the core's reset acts completes normally if it is
+a register access. A read returns the flags and counts from before the
+reset. When the core's synchronized reset asserts while a table access is
+waiting for the core, that access completes with SLVERR. A table write cut
+by either reset may or may not have taken effect. Responses already waiting
+on the control port are kept over a core reset. The first access after
+either reset ends is served normally, and a read of a flag or count then
+returns its reset value unless an event has set it since.
 
 Scan
 ----

@@ -49,7 +49,7 @@ Units
    * - pmr_status
      - Sticky flags and drop counter in the core domain
    * - pmr_reset_sync
-     - Two-stage reset synchronizer with scan bypass
+     - Reset synchronizer with scan bypass and an early output
    * - pmr_clock_gate
      - Clock gate on sg13g2_slgcp_1
    * - pmr_sram_256x64, pmr_sram_256x32
@@ -197,9 +197,14 @@ an edge detector in the core domain.
 Resets
 ------
 
-Each domain has one pmr_reset_sync: two flip-flops clocked by the domain's
-clock, without asynchronous reset, whose output is the domain's synchronous
-active-low reset. The core synchronizer's input is
+Each domain has one pmr_reset_sync: a chain of flip-flops clocked by the
+domain's clock, without asynchronous reset, whose last stage is the domain's
+synchronous active-low reset. The clk_cfg chain has two stages. The core
+chain has four (two in releases 1.2 to 1.4), and its second stage, the
+early reset, goes to the control port: pmr_regs registers each ready from
+it one clk_cfg cycle before the handshake, so a ready is low at exactly the
+clk_cfg edges at which the core's logic is reset and the port never accepts
+an access that the core cannot serve. The core synchronizer's input is
 ``rst_core_n AND`` the synchronized clk_cfg reset, so rst_cfg_n resets the
 datapath too. With scan_mode high the synchronizer's output is the reset port
 itself. Every other flip-flop that needs a reset takes it synchronously

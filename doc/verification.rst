@@ -53,6 +53,18 @@ Runs
        a table read, on both clk_cfg phases, so that the synchronized reset
        meets the handshake, the core's SRAM access, the pending cycle after
        it and the response (see `Resets across a table access`_).
+   * - ``+test=reset_port`` (release 1.4.1)
+     - A table write to 0x408, a table read of that entry, a STATUS read, a
+       SAT_COUNT read and a SAT_COUNT write, each raised at every edge from
+       ``k - 4`` to ``k + 3`` on both clk_cfg phases (80 trials), where
+       ``k`` is the first edge that samples rst_core_n low and the reset
+       lasts 8 core cycles. Before each reset a short group with an early
+       TLAST beat and saturated matrices leaves DROP, SAT and SAT_COUNT set,
+       with ENABLE clear and STATUS.IDLE high. The entry, STATUS and
+       SAT_COUNT are read back after each reset. design.json runs it after
+       ``reset_core`` in one entry, ``+test=reset_core,reset_port``, because
+       the sign-off command allows twelve runs (see `Group counter`_ for the
+       list form of ``+test=``).
    * - ``+test=reset_cfg``
      - rst_cfg_n alone in mid-line on both core phases, reset values, the
        first access after it.
@@ -291,22 +303,36 @@ write, and then a table read, and asserts rst_core_n at ten successive edges
 around the offer, on each clk_cfg phase. The access is then accepted from
 six edges before to three edges after the reset port falls, or once the
 reset has ended, and the run fails if any of these ten offsets is missing
-for either kind of access. With the port
-reset first sampled at edge R, the synchronized core reset is asserted from
-edge R + 2 to R + 9, and the bench requires the following of each access.
+for either kind of access.
+
+From release 1.4.1, with the port reset first sampled at edge R and first
+sampled high again at edge J, the core's logic is reset from edge R + 4 to
+J + 3 (R + 11 for the minimum reset). In every run the bench fails if a
+ready is high at a clk_cfg edge in that span, or if an access that was
+waiting at the last clk_cfg edge before J + 4 is not accepted at the first
+clk_cfg edge from J + 4 on. It requires the following of each access in
+this sweep and in ``+test=reset_port``.
 
 .. list-table::
    :header-rows: 1
 
    * - Access
      - Required response
-   * - Answered by edge R + 1, or accepted after edge R + 9
+   * - Any access accepted from edge R + 4 to J + 3
+     - None, the run fails
+   * - Table access answered by edge R + 3, or accepted after edge J + 3
      - OKAY, with its effect
-   * - Accepted from edge R + 2 to R + 9
-     - SLVERR
-   * - Accepted by edge R + 1 and answered after it
+   * - Table access accepted at edge R + 3
+     - SLVERR, because the core cannot serve it before its reset acts
+   * - Table access accepted by edge R + 2 and answered after R + 3
      - OKAY with its effect, or SLVERR; a write with SLVERR may or may not
        have taken effect, and a read with SLVERR returns zero
+   * - STATUS or SAT_COUNT read accepted by edge R + 3 (``reset_port``)
+     - OKAY with the value from before the reset
+   * - STATUS or SAT_COUNT read accepted after edge J + 3 (``reset_port``)
+     - OKAY with the reset value (0x00000001 and 0)
+   * - SAT_COUNT write (``reset_port``)
+     - OKAY
 
 After each reset the entry is read back as the first access, which must be
 served normally, and STATUS is read. A probe in a copy of the RTL outside
@@ -314,6 +340,20 @@ the repository showed that the sweep asserts the reset while the
 sequencer's pending control-port access (port_pending) is set in four
 trials, and while the core starts a table access during the reset in 30
 cycles. Before the sweep, no run reset the core with port_pending set.
+
+The readies of release 1.4 are the same as those of release 1.4.1. Only
+the core's reset moved, two edges later. Built outside the repository with
+release 1.4's RTL (rtl/) and the patched model and testbench,
+``+test=reset_port`` therefore fails only where a register read is accepted
+at R + 3, which happens when edge R falls between two clk_cfg edges. The
+test's messages name edge R as k. It fails with four errors, two STATUS
+reads and two SAT_COUNT reads that return the reset value, such as::
+
+   ERROR edge 9865: reset_port: STATUS read accepted at k + 3 returned its reset value 0x00000001 instead of 0x00000013, so the port took it while the core's reset acted
+
+A copy of the patched RTL whose readies follow the fourth stage fails
+``reset_port`` and ``reset_core`` on readies high and accesses accepted
+during the core's reset.
 
 Checks of the finished block
 ----------------------------
@@ -418,6 +458,36 @@ A_CLK inversions of bank 6 and the table). The handshake reset is not in
 this draw, but the bench still cannot see it, so it stays listed. Each is
 listed under `Known misses`_ with its reason.
 
+Release 1.4.1
+~~~~~~~~~~~~~
+
+The same command was run after ``make src``, so on the patched copy in
+build/src with eco/reset_model.patch and eco/reset_tb.patch applied, and
+with an output folder of its own. Lock, design, bench, coverage and mutants
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 runs pass, 8.1 s of simulation (``reset_core,reset_port``
+       0.3 s, 24,113 core cycles); latency 18 in every run,
+       cycles_per_pixel 2.0
+   * - coverage
+     - 99.6% of lines (496 of 498), 98.2% of branches (160 of 163). The
+       third branch missed is the scan bypass of the synchronizer's new
+       second-stage output, for the reason given under `Known misses`_.
+   * - mutants
+     - 26 of 30 caught over all modules (1 set aside), 20 of 20 in control
+       logic (3 more proved equivalent, 1 set aside), with the four
+       survivors of release 1.4 (numbers 0, 9, 15 and 18)
+
+Gatesim, the NUM_UNITS copies and ``tests/reset_x/run.sh`` were not run on
+release 1.4.1. The model and bench patches of release 1.5 (eco/model.patch
+and eco/tb.patch) still follow the timing of release 1.4.
+
 Known misses
 ------------
 
@@ -503,7 +573,9 @@ test reaches them.
      - The bench holds scan_mode low. The scan shift simulation
        (``tests/scan_shift/run.sh``) runs on the final netlist, which
        coverage does not count.
-   * - Two skipped table entries in a row
-     - The interface leaves the result open and the bench does not test it.
+   * - Two or more skipped table entries in a row
+     - The interface gives the edge by which the entry after the run must
+       complete. The bench does not test runs of two or more skips.
    * - A table write cut by rst_cfg_n
-     - Its effect is not specified and not tested.
+     - The interface allows the write to take effect or not. The bench does
+       not test a table write cut by rst_cfg_n.

@@ -64,7 +64,7 @@
       "+test=short",
       "+test=table",
       "+test=regs",
-      "+test=reset_core",
+      "+test=reset_core,reset_port",
       "+test=reset_cfg",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
