@@ -310,8 +310,10 @@ sampled high again at edge J, the core's logic is reset from edge R + 4 to
 J + 3 (R + 11 for the minimum reset). In every run the bench fails if a
 ready is high at a clk_cfg edge in that span, or if an access that was
 waiting at the last clk_cfg edge before J + 4 is not accepted at the first
-clk_cfg edge from J + 4 on. It requires the following of each access in
-this sweep and in ``+test=reset_port``.
+clk_cfg edge from J + 4 on. The response of a table access is judged at
+the clk_cfg edge that registers s_axil_bvalid or s_axil_rvalid, which is one
+clk_cfg cycle before the master first samples it high. The bench requires
+the following of each access in this sweep and in ``+test=reset_port``.
 
 .. list-table::
    :header-rows: 1
@@ -320,13 +322,14 @@ this sweep and in ``+test=reset_port``.
      - Required response
    * - Any access accepted from edge R + 4 to J + 3
      - None, the run fails
-   * - Table access answered by edge R + 3, or accepted after edge J + 3
+   * - Table access accepted by edge R + 3, response registered by R + 3
      - OKAY, with its effect
-   * - Table access accepted at edge R + 3
-     - SLVERR, because the core cannot serve it before its reset acts
-   * - Table access accepted by edge R + 2 and answered after R + 3
-     - OKAY with its effect, or SLVERR; a write with SLVERR may or may not
-       have taken effect, and a read with SLVERR returns zero
+   * - Table access accepted by edge R + 3, response registered at R + 4
+       or later
+     - SLVERR. The write may or may not have taken effect, and the read
+       returns zero.
+   * - Table access accepted after edge J + 3
+     - OKAY, with its effect
    * - STATUS or SAT_COUNT read accepted by edge R + 3 (``reset_port``)
      - OKAY with the value from before the reset
    * - STATUS or SAT_COUNT read accepted after edge J + 3 (``reset_port``)
@@ -335,7 +338,11 @@ this sweep and in ``+test=reset_port``.
      - OKAY
 
 After each reset the entry is read back as the first access, which must be
-served normally, and STATUS is read. A probe in a copy of the RTL outside
+served normally, and STATUS is read. The sweep also fails unless, for each
+kind of access, one response is registered at R + 2 or R + 3 and one at
+R + 4 or R + 5. On the patched RTL an access accepted by R - 1 is
+registered by R + 3 with OKAY, and one accepted from R to R + 3 is
+registered at R + 4 or R + 5 with SLVERR. A probe in a copy of the RTL outside
 the repository showed that the sweep asserts the reset while the
 sequencer's pending control-port access (port_pending) is set in four
 trials, and while the core starts a table access during the reset in 30
@@ -354,6 +361,19 @@ reads and two SAT_COUNT reads that return the reset value, such as::
 A copy of the patched RTL whose readies follow the fourth stage fails
 ``reset_port`` and ``reset_core`` on readies high and accesses accepted
 during the core's reset.
+
+A copy of the patched RTL in which table_granted ignores core_rst_n, so
+that the port answers OKAY while the core is in reset, fails
+``+test=reset_core,reset_port`` with 58 errors. Each of the 16 table
+accesses registered at R + 4 gets OKAY, in the sweep and in
+``reset_port``, with lines such as::
+
+   ERROR edge 2770: table write accepted at k + 2 and registered at k + 4 got OKAY, expected SLVERR
+   ERROR edge 11648: reset_port: table write accepted at k + 0 and registered at k + 4 got OKAY, expected SLVERR
+
+The other errors come from the data of those reads and from those writes,
+which the bench then takes as done, in the read-back, the output and the
+flags.
 
 Checks of the finished block
 ----------------------------
@@ -463,8 +483,9 @@ Release 1.4.1
 
 The same command was run after ``make src``, so on the patched copy in
 build/src with eco/reset_model.patch and eco/reset_tb.patch applied, and
-with an output folder of its own. Lock, design, bench, coverage and mutants
-pass.
+with an output folder of its own. The bench in that run holds the table
+responses to the rule of `Resets across a table access`_. Lock, design,
+bench, coverage and mutants pass.
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +493,8 @@ pass.
    * - Check
      - Result
    * - bench
-     - 12 runs pass, 8.1 s of simulation (``reset_core,reset_port``
-       0.3 s, 24,113 core cycles); latency 18 in every run,
+     - 12 runs pass, 7.0 s of simulation (``reset_core,reset_port``
+       0.2 s, 24,113 core cycles); latency 18 in every run,
        cycles_per_pixel 2.0
    * - coverage
      - 99.6% of lines (496 of 498), 98.2% of branches (160 of 163). The

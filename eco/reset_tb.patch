@@ -14,7 +14,13 @@
    // Clocks
  
    real    period_ns;
-@@ -166,6 +173,8 @@
+@@ -162,10 +169,14 @@
+   longint      write_delay [2];
+   longint      write_accept_edge;
+   longint      read_accept_edge;
++  longint      write_response_edge;
++  longint      read_response_edge;
+   int          cfg_reset_epoch;
    longint      cfg_release_edge;
    longint      ready_low_from;
    longint      ready_low_to;
@@ -23,16 +29,24 @@
    longint      axi_resume_edge;
    int          axi_outstanding;
    bit          b_waiting;
-@@ -178,6 +187,8 @@
+@@ -178,6 +189,10 @@
    int          port_timeouts;
    logic [15:0] table_reset_write;
    logic [15:0] table_reset_read;
++  bit          table_reset_okay_last [2];
++  bit          table_reset_error_first [2];
 +  bit          port_last_cycle [5];
 +  bit          port_reopened [5];
    bit          square_residue [256];
  
    // Drive every input from time zero, since a gate-level run starts from random values
-@@ -224,6 +235,8 @@
+@@ -220,10 +235,14 @@
+     write_delay[1] = 2;
+     write_accept_edge = -1;
+     read_accept_edge = -1;
++    write_response_edge = -1;
++    read_response_edge = -1;
+     cfg_reset_epoch = 0;
      cfg_release_edge = 0;
      ready_low_from = NEVER;
      ready_low_to = NEVER;
@@ -41,16 +55,18 @@
      axi_resume_edge = 14;
      axi_outstanding = 0;
      b_waiting = 1'b0;
-@@ -235,6 +248,8 @@
+@@ -235,6 +254,10 @@
      port_timeouts = 0;
      table_reset_write = '0;
      table_reset_read = '0;
++    table_reset_okay_last = '{default: 1'b0};
++    table_reset_error_first = '{default: 1'b0};
 +    port_last_cycle = '{default: 1'b0};
 +    port_reopened = '{default: 1'b0};
      square_residue = '{default: 1'b0};
      units = 5;
      period = 2;
-@@ -414,6 +429,13 @@
+@@ -414,6 +437,13 @@
        axi_outstanding = 0;
      write_taken = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
      read_taken = s_axil_arvalid && s_axil_arready;
@@ -64,7 +80,30 @@
      if (write_taken && read_taken)
        fail("a write and a read accepted in one cycle");
      if ((write_taken || read_taken) && axi_outstanding != 0)
-@@ -1047,7 +1069,7 @@
+@@ -492,10 +522,12 @@
+       drive.s_axil_awaddr = 12'($urandom);
+       drive.s_axil_wdata = $urandom;
+ 
+-      // wait for the response
++      // wait for the response, noting the clk_cfg edge that registered it
+       waited = 0;
+       forever begin
+         @(posedge sample_clk);
++        if (!clk_cfg && s_axil_bvalid && write_response_edge < accepted)
++          write_response_edge = edge_count - 1;
+         if (!clk_cfg && s_axil_bvalid && s_axil_bready)
+           break;
+         waited++;
+@@ -562,6 +594,8 @@
+       waited = 0;
+       forever begin
+         @(posedge sample_clk);
++        if (!clk_cfg && s_axil_rvalid && read_response_edge < accepted)
++          read_response_edge = edge_count - 1;
+         if (!clk_cfg && s_axil_rvalid && s_axil_rready)
+           break;
+         waited++;
+@@ -1047,7 +1081,7 @@
        drive.rst_core_n = 1'b1;
        model.cfg_reset(0);
        model.cfg_release(edge_count + 1);
@@ -73,7 +112,7 @@
        wait_until_edge(edge_count + 16);
      endtask
  
-@@ -1077,20 +1099,26 @@
+@@ -1077,20 +1111,26 @@
  
      // Resets
  
@@ -103,7 +142,7 @@
        case (first)
          FIRST_TABLE_WRITE: write_offer(address, data, 4'hF);
          FIRST_TABLE_READ, FIRST_REG_READ: read_offer(address);
-@@ -1109,6 +1137,7 @@
+@@ -1109,6 +1149,7 @@
        model.cfg_reset(assert_edge);
        ready_low_from = assert_edge + 6;
        ready_low_to = NEVER;
@@ -111,7 +150,7 @@
        axi_resume_edge = NEVER;
        repeat (cycles)
          @(negedge clk_core);
-@@ -1117,7 +1146,9 @@
+@@ -1117,7 +1158,9 @@
        release_edge = edge_count + 1;
        cfg_release_edge = release_edge;
        model.cfg_release(release_edge);
@@ -122,42 +161,102 @@
        axi_resume_edge = release_edge + 2;
        if (first == FIRST_REG_READ)
          read_offer(address);
-@@ -2243,9 +2274,10 @@
+@@ -2242,17 +2285,25 @@
+       clear_status();
      endtask
  
++    // Response due to a table access around a core reset first sampled at edge k (reset_edge). The edge that
++    // counts is the clk_cfg edge that registers bvalid or rvalid, one clk_cfg cycle before the master first
++    // samples it high. An access taken before k + 4 and registered from k + 4 on was ended by the core's reset.
++    static function automatic logic [1:0] table_response(longint reset_edge, longint accepted, longint responded);
++      return (accepted < reset_edge + 4 && responded >= reset_edge + 4) ? RESP_SLVERR : RESP_OKAY;
++    endfunction
++
      // A table access offered together with a rst_core_n pulse that starts lead edges later, so that the reset
 -    // meets the handshake, the core's SRAM access or the response. The synchronized reset is low after edge R + 1
 -    // for a port reset first sampled at edge R. An access accepted from R + 2 to R + 9 must end with SLVERR,
 -    // one answered by R + 1 or accepted from R + 10 on with OKAY, and one in between with either.
-+    // meets the handshake, the core's SRAM access or the response. For a port reset first sampled at edge R,
-+    // the core's logic is reset from edge R + 4 to R + 11, and no access may be accepted then. An access
-+    // answered by R + 3 or accepted from R + 12 on must end with OKAY, and one accepted at R + 3 with SLVERR,
-+    // since the core cannot serve it before its reset. One accepted by R + 2 and answered later may end with either.
++    // meets the handshake, the core's SRAM access or the response. For a port reset first sampled at edge k,
++    // the core's logic is reset from edge k + 4 to k + 11, and no access may be accepted then.
      static task automatic table_reset_trial(bit write_access, int entry, int lead);
        logic [11:0] address;
        logic [31:0] value;
-@@ -2286,12 +2318,15 @@
-       // response against the cycle at which the reset met the access
+       logic [31:0] data;
+       logic [1:0]  response;
++      logic [1:0]  expected;
+       longint      accepted;
+       longint      answered;
++      longint      responded;
+       longint      reset_edge;
+       bit          lost;
+       string       kind;
+@@ -2266,7 +2317,6 @@
+         begin
+           if (write_access) begin
+             axi_write(address, value, 4'hF, 0, 1'b0, response, accepted, lost);
+-            answered = edge_count;
+           end else begin
+             axi_read(address, 0, data, response, accepted, answered, lost);
+           end
+@@ -2283,17 +2333,22 @@
+       else if (offset >= -8 && offset < 8)
+         table_reset_read[offset + 8] = 1'b1;
+ 
+-      // response against the cycle at which the reset met the access
++      // response against the edge that registered it
++      responded = write_access ? write_response_edge : read_response_edge;
++      expected = table_response(reset_edge, accepted, responded);
++      if (!lost && accepted < reset_edge + 4 && responded >= reset_edge + 2 && responded <= reset_edge + 3)
++        table_reset_okay_last[write_access] = 1'b1;
++      if (!lost && accepted < reset_edge + 4 && responded >= reset_edge + 4 && responded <= reset_edge + 5)
++        table_reset_error_first[write_access] = 1'b1;
        if (lost) begin
          fail($sformatf("table %s of entry %0d was lost across rst_core_n", kind, entry));
 -      end else if (response == RESP_SLVERR && (answered <= reset_edge + 1 || accepted >= reset_edge + 10)) begin
-+      end else if (accepted >= reset_edge + 4 && accepted <= reset_edge + 11) begin
-+        fail($sformatf("table %s accepted at edge %0d, during the core reset from edge %0d", kind, accepted,
-+                       reset_edge + 4));
-+      end else if (response == RESP_SLVERR && (answered <= reset_edge + 3 || accepted >= reset_edge + 12)) begin
-         fail($sformatf("table %s accepted at edge %0d got SLVERR, but the core reset from edge %0d did not meet it",
+-        fail($sformatf("table %s accepted at edge %0d got SLVERR, but the core reset from edge %0d did not meet it",
 -                       kind, accepted, reset_edge));
 -      end else if (response == RESP_OKAY && accepted >= reset_edge + 2 && accepted <= reset_edge + 9) begin
 -        fail($sformatf("table %s accepted at edge %0d, during the core reset from edge %0d, got OKAY", kind, accepted,
 -                       reset_edge));
-+                       kind, accepted, reset_edge + 4));
-+      end else if (response == RESP_OKAY && accepted == reset_edge + 3) begin
-+        fail($sformatf("table %s accepted at edge %0d, just before the core reset from edge %0d, got OKAY", kind,
-+                       accepted, reset_edge + 4));
-       end else if (response != RESP_OKAY && response != RESP_SLVERR) begin
-         fail($sformatf("table %s got response %0d", kind, response));
+-      end else if (response != RESP_OKAY && response != RESP_SLVERR) begin
+-        fail($sformatf("table %s got response %0d", kind, response));
++      end else if (accepted >= reset_edge + 4 && accepted <= reset_edge + 11) begin
++        fail($sformatf("table %s accepted at %s, while the core's reset acts (k + 4 to k + 11)", kind,
++                       from_reset(accepted - reset_edge)));
++      end else if (response != expected) begin
++        fail($sformatf("table %s accepted at %s and registered at %s got %s, expected %s", kind,
++                       from_reset(accepted - reset_edge), from_reset(responded - reset_edge), response_name(response),
++                       response_name(expected)));
        end
-@@ -2530,6 +2565,181 @@
+ 
+       // effect of the access
+@@ -2311,8 +2366,8 @@
+       wait_until_edge(reset_edge + 24);
+       read_table(entry, 1);
+       check_reg(ADDR_STATUS);
+-      $display("reset_core: table %s accepted %0d edges after rst_core_n fell, answered %s", kind, offset,
+-               response_name(response));
++      $display("reset_core: table %s accepted at %s, registered at %s, answered %s", kind, from_reset(offset),
++               from_reset(responded - reset_edge), response_name(response));
+     endtask
+ 
+     // rst_core_n in each core cycle of a table write and of a table read, on both clk_cfg phases
+@@ -2331,6 +2386,14 @@
+         if (!table_reset_read[n + 8])
+           fail($sformatf("no table read was accepted %0d edges after rst_core_n fell", n));
+       end
++
++      // and register responses on both sides of k + 4
++      for (int write_access = 0; write_access < 2; write_access++) begin
++        if (!table_reset_okay_last[write_access])
++          fail($sformatf("no table %s response was registered at k + 2 or k + 3", write_access ? "write" : "read"));
++        if (!table_reset_error_first[write_access])
++          fail($sformatf("no table %s response was registered at k + 4 or k + 5", write_access ? "write" : "read"));
++      end
+     endtask
+ 
+     static task automatic test_reset_core();
+@@ -2530,6 +2593,195 @@
          fail("no matrix after the core reset");
      endtask
  
@@ -192,8 +291,7 @@
 +
 +    // One access raised at edge k + lead, where edge k is the first to sample rst_core_n low. The core's logic is
 +    // reset from k + 4 to k + 11, so the access must be taken by k + 3 or at the first clk_cfg edge after k + 11.
-+    // A register read taken by k + 3 returns the values from before the reset. A table access taken at k + 3 is
-+    // still waiting for the core when its reset acts, so it must end with SLVERR.
++    // A register read taken by k + 3 returns the values from before the reset.
 +    static task automatic port_reset_trial(int access, int phase, int lead, int full);
 +      logic [11:0] address;
 +      logic [31:0] value;
@@ -203,8 +301,10 @@
 +      logic [31:0] status_before;
 +      logic [31:0] count_before;
 +      logic [1:0]  response;
++      logic [1:0]  table_expected;
 +      longint      accepted;
 +      longint      answered;
++      longint      responded;
 +      longint      reset_edge;
 +      longint      reopen;
 +      bit          lost;
@@ -245,6 +345,8 @@
 +        end
 +      join
 +      early = accepted < reset_edge + 4;
++      responded = write_access ? write_response_edge : read_response_edge;
++      table_expected = table_response(reset_edge, accepted, responded);
 +
 +      // acceptance against the core's reset
 +      if (lost) begin
@@ -265,20 +367,26 @@
 +      // response and effect
 +      case (access)
 +        PORT_TABLE_WRITE: begin
-+          if (response == RESP_OKAY && accepted != reset_edge + 3)
++          if (response != table_expected)
++            fail($sformatf("reset_port: table write accepted at %s and registered at %s got %s, expected %s",
++                           from_reset(accepted - reset_edge), from_reset(responded - reset_edge), response_name(response),
++                           response_name(table_expected)));
++          else if (response == RESP_OKAY)
 +            model.apply_write(address, value, accepted);
-+          else if (early && response == RESP_SLVERR)
-+            model.table_write_uncertain(2, value);
 +          else
-+            fail($sformatf("reset_port: table write accepted at %s got %s", from_reset(accepted - reset_edge),
-+                           response_name(response)));
++            model.table_write_uncertain(2, value);
 +        end
 +        PORT_TABLE_READ: begin
-+          if (response == RESP_OKAY && accepted == reset_edge + 3)
-+            fail("reset_port: table read accepted at k + 3 got OKAY");
-+          else if (!(early && response == RESP_SLVERR && data == 0) && !(response == RESP_OKAY && model.table_matches(2, data)))
-+            fail($sformatf("reset_port: table read accepted at %s returned 0x%08h %s, expected 0x%08h with OKAY",
-+                           from_reset(accepted - reset_edge), data, response_name(response), model.table_word[2]));
++          if (response != table_expected)
++            fail($sformatf("reset_port: table read accepted at %s and registered at %s got %s, expected %s",
++                           from_reset(accepted - reset_edge), from_reset(responded - reset_edge), response_name(response),
++                           response_name(table_expected)));
++          else if (response == RESP_SLVERR && data != 0)
++            fail($sformatf("reset_port: table read accepted at %s returned 0x%08h with SLVERR",
++                           from_reset(accepted - reset_edge), data));
++          else if (response == RESP_OKAY && !model.table_matches(2, data))
++            fail($sformatf("reset_port: table read accepted at %s returned 0x%08h OKAY, expected 0x%08h",
++                           from_reset(accepted - reset_edge), data, model.table_word[2]));
 +        end
 +        PORT_STATUS_READ, PORT_COUNT_READ: begin
 +          reset_value = (access == PORT_STATUS_READ) ? 32'h1 : 32'd0;
@@ -301,8 +409,13 @@
 +                           response_name(response)));
 +        end
 +      endcase
-+      $display("reset_port: %s raised at %s, phase %0d, accepted at %s, answered %s", name, from_reset(lead), phase,
-+               from_reset(accepted - reset_edge), response_name(response));
++      if (access == PORT_TABLE_WRITE || access == PORT_TABLE_READ)
++        $display("reset_port: %s raised at %s, phase %0d, accepted at %s, registered at %s, answered %s", name,
++                 from_reset(lead), phase, from_reset(accepted - reset_edge), from_reset(responded - reset_edge),
++                 response_name(response));
++      else
++        $display("reset_port: %s raised at %s, phase %0d, accepted at %s, answered %s", name, from_reset(lead), phase,
++                 from_reset(accepted - reset_edge), response_name(response));
 +
 +      // the entry, STATUS and SAT_COUNT afterwards
 +      wait_until_edge(reset_edge + 24);
@@ -339,7 +452,7 @@
      static task automatic test_reset_cfg();
        logic [1:0] response;
        longint     accepted;
-@@ -3242,6 +3452,45 @@
+@@ -3242,6 +3494,45 @@
        run_case("saturation count after the clear", 2, 1, 4, 1, 0, PIXEL_FULL_RANDOM, SPACE_REGULAR, 1, 4);
      endtask
  
@@ -385,7 +498,7 @@
    endclass
  
    // Apply the planned inputs an eighth of a period after each negedge, and hold every beat for one edge only
-@@ -3269,6 +3518,7 @@
+@@ -3269,6 +3560,7 @@
    // Main sequence
  
    initial begin
@@ -393,7 +506,7 @@
      test_name = "workload";
      seed = 1;
      void'($value$plusargs("test=%s", test_name));
-@@ -3283,20 +3533,15 @@
+@@ -3283,20 +3575,15 @@
      pmr_bench::plan_table(256, 0, 1, FRACTION_RANDOM);
      pmr_bench::load_table(256);
  
