@@ -448,6 +448,30 @@ the kit's extra rules at this size)::
 Its record check found the committed runs/signoff.csv equal to the
 block's figures. Release 1.4 is signed off and is the current release.
 
+Clock-gate copies
+-----------------
+
+The stage before the clock trees copies each clock gate whose registers
+span too far (flow/clock_gates.tcl). runs/clock_gate_copies_86.tsv lists
+release 1.4's gates and copies with their clock pins and enable setup
+slack at the slow corner, before the copies (3_place.odb, ideal clocks,
+placement estimate) and in the final block (sign-off's parasitics). It
+was written by scripts/gate_copies.tcl, as in runs/cts_05_power_tree.rst,
+on run 86, a rebuild of e63d8e5 by ``make eco-limits NUM_CORES=6`` in a
+clean clone on another machine, because run 84's folder was no longer
+there. Run 86 measured the same slack as run 84 at every step (routed
+block -0.995 / -0.023 ns, ECO rounds -0.044 / +0.045 and +0.089 /
++0.051 ns, limits stage kept at +0.089 / +0.051 ns). Run 84's database
+hashes were not recorded, so the byte equality of the two blocks is not
+shown. Run 86's md5 are 7fa91de3 (3_place.odb), d8056da4 (4_cts.odb),
+94fea84a (5_route.odb), eb35e5a0 (6_final.odb), 14a1b76b (6_final.v) and
+774a2e2f (6_final.def).
+
+Of the 149 gates (11 of them spare gates), 66 were copied, with 156
+copies in all. Before the copies the worst enable slack was 2.908 ns; in
+the final block the worst is 0.581 ns, at a copy of bank 2's sum gate
+(u_back.u_azimuth.gen_bank[2].u_sum_gate.u_cell_clone_1).
+
 What failed or went unchecked
 -----------------------------
 
