@@ -83,8 +83,10 @@ finish: route
 # changed nets can miss a pin, which stopped run 39's second round
 # (RSZ-0074). The block is measured before each round and after the last,
 # and the best measured state is kept (scripts/eco_keep.py): in run 44 the
-# second round's reroute took setup from -0.987 to -3.070 ns.
-PMR_ECO_ROUNDS ?= 2
+# second round's reroute took setup from -0.987 to -3.070 ns. Release 1.4.1
+# runs a third round, because its second left one bank enable 59 ps short
+# (run 85).
+PMR_ECO_ROUNDS ?= 3
 eco: finish
 	rm -rf build/eco-states
 	for round in $$(seq 1 $$(($(PMR_ECO_ROUNDS) + 1))); do \
