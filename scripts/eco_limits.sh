@@ -56,8 +56,12 @@ if grep -Eq '^PASS +electrical' build/signoff-limits-1.txt && [ "$sram" -eq 0 ];
   rm -f build/eco-states/limits/6_1_fill.odb
   exit 0
 fi
+# Fix only pins within 5% of their limit, the SRAM pins' own bar. With the
+# flow's 10%, run 85's stage also resized drivers that met their limits, and
+# setup went from +0.017 to -0.167 ns, so the stage was thrown away.
 "${orfs[@]}" run RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco_limits \
-  PMR_ECO_SPEF="$PWD/build/signoff-limits-1/parasitics" PMR_ECO_LIMITS_ONLY=1 PMR_ECO_GUIDE_REPAIR=0 || exit 1
+  PMR_ECO_SPEF="$PWD/build/signoff-limits-1/parasitics" PMR_ECO_LIMITS_ONLY=1 PMR_ECO_GUIDE_REPAIR=0 \
+  PMR_ECO_LIMIT_MARGIN=0.05 || exit 1
 "${orfs[@]}" do-6_report do-gds || exit 1
 measure 2
 sram_pins 2
