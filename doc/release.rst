@@ -620,7 +620,9 @@ Rebuilding a release
 
 Each release is rebuilt by ``make signoff`` in a clean checkout of its
 commit, with the locked limits copied in (``rsync -rl --exclude pending``
-from the lock). Main builds release 1.4 alone. Release 1.3's ``make
+from the lock). Main builds release 1.4.1 alone, from the locked RTL with
+eco/reset_*.patch applied in build/src. Release 1.4 is rebuilt from
+e63d8e5; run 86 did so and measured run 84's slack at every step. Release 1.3's ``make
 signoff`` builds release 1.2 first, then its ECO (eco/ and
 signoff/pmr_sat.toml, which main no longer holds). The lock now holds
 release 1.4's RTL, model and bench, so in a checkout of 44f8fd2 or 082469b
@@ -636,6 +638,12 @@ release 1.2's files.
      - Commit to build
      - Runs
      - State
+   * - 1.4.1
+     - 8d05312 (release 1.4's locked sources, the reset mend's patches, three
+       ECO rounds and a limits stage at 5%)
+     - 85 (f3554fc, flow and trials), 89 (clean clone, whole run); 87 and 88
+       stopped (runs/signoff_09_release.rst)
+     - Built by main, not yet signed off
    * - 1.4
      - e63d8e5 (the later commits change documents and records only)
      - 84 (uninterrupted, the release run; ``--release`` on its block

@@ -84,3 +84,7 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 82,"whole run (make signoff) of 201270f, stopped",2092.32x1394.82,,,,,,,,signoff_08_release.rst,"clean clone, 8 threads, started 17:12; stopped in global placement at 17:14, since run 81's final block showed bank 5 A_ADDR[6] at 95.3% of its slew limit, which this run would repeat"
 83,"whole run (make signoff) of e63d8e5",2092.32x1394.82,0.089,0,0.051,0,0,1077625,61.0,signoff_08_release.rst,"clean clone, 8 threads, 3 h 4 min without a stop; every stage to the ECO rounds equal to run 81; limits stage: 3 buffers at SRAM address pins, worst SRAM slew 83.4%, load 45.3%; SIGNOFF PASS pmr: 29 passed, all 9 steps of signoff.sh pass; 52.74 mW, clock networks 14.27 mW, skew 0.770 ns; its folder was written during its sign-off by a second make (same content), so run 84 is the release run"
 84,"whole run (make signoff) of e63d8e5",2092.32x1394.82,0.089,0,0.051,0,0,1077625,61.0,signoff_08_release.rst,"the release run: clean clone, 14 threads, 2 h 12 min without a stop, nothing else run in its folder; databases equal to run 83's; limits stage kept (3 buffers, worst SRAM slew 95.3% to 83.4%); SIGNOFF PASS pmr: 29 passed, all 9 steps of signoff.sh pass; signoff run --release on its block (clean clone of 7ddb5bf, pending empty): SIGNOFF PASS pmr: 30 passed"
+85,"flow (make eco-limits) of f3554fc, release 1.4.1, then ECO trials",2092.32x1394.82,0.018,0,0.051,0,,,,signoff_09_release.rst,"clean clone, 8 threads; routed -0.841/-0.064; ECO rounds -0.428/+0.035 and -0.059/+0.050 (bank 5 A_MEN); limits stage at 10% -0.111, thrown away; third round +0.017/+0.051; limits at 10% -0.167, thrown away; limits at 5% kept +0.018/+0.051, no electrical miss, no SRAM pin over 95%"
+86,"flow (make eco-limits) of e63d8e5, release 1.4 rebuilt",2092.32x1394.82,0.089,0,0.051,0,,,,signoff_08_release.rst,"clean clone, 6 threads; routed -0.995/-0.023, rounds -0.044/+0.045 and +0.089/+0.051, limits stage kept at +0.089/+0.051 as in run 84; runs/clock_gate_copies_86.tsv from its final block"
+87,"whole run (make signoff) of 952dd30, stopped",2092.32x1394.82,,,,,,,,signoff_09_release.rst,"clean clone, 7 threads; stopped in detailed routing when run 85's second round ended at -0.059 ns, which this run would repeat"
+88,"whole run (make signoff) of 1818597, stopped",2092.32x1394.82,,,,,,,,signoff_09_release.rst,"clean clone, 10 threads, three ECO rounds; stopped in detailed routing when run 85's limits stage at 10% after the third round was thrown away with bank 1 A_ADDR[3] over its slew limit, which this run would repeat"

@@ -1,0 +1,91 @@
+Release 1.4.1 runs (runs 85 to 89)
+==================================
+
+Release 1.4.1 is release 1.4's locked RTL with the control port's reset
+mend (eco/reset_rtl.patch, runs/reset_01_port.rst), laid out afresh by
+the locked flow from the patched copy in build/src. The mend adds two
+flip-flops to the core's reset synchronizer and moves the root of the
+core's reset tree to the fourth stage; synthesis and placement start
+from a netlist that differs from release 1.4's in those cells, so the
+placement is new.
+
+Run 85
+------
+
+Run 85 is ``make eco-limits NUM_CORES=8`` in a clean clone of f3554fc,
+whose flow inputs equal those of the later commits up to 952dd30. It
+routed clean. Sign-off's slack on each measured state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Endpoints missing setup
+   * - Routed block
+     - -0.841
+     - -0.064
+     - 23
+   * - After ECO round 1
+     - -0.428
+     - +0.035
+     - 3
+   * - After ECO round 2
+     - -0.059
+     - +0.050
+     - 1
+   * - Round 2, then the limits stage (10%)
+     - -0.111
+     - +0.050
+     - 1; the stage was thrown away
+   * - Round 3 on round 2's block
+     - +0.017
+     - +0.051
+     - 0
+   * - Round 3, then the limits stage (10%)
+     - -0.167
+     - +0.050
+     - the stage was thrown away
+
+The miss after round 2 is one path, from the sequencer's column strobe
+to bank 5's memory enable::
+
+   u_front.u_sequencer.fire_column[1]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   3.139
+   place18974/X (sg13g2_buf_8, 342 fF)                               3.371
+   ...
+   _192613_/Y (sg13g2_nand2_1)                                       6.598
+   place18292/X (sg13g2_buf_16, 335 fF)                              6.940
+   fanout24756/X (sg13g2_buf_16, 617 fF, 8 loads)                    7.340
+   _192658_/Y (sg13g2_nand2_2)                                       8.023
+   u_back.u_azimuth.gen_bank[5].u_bank.u_macro/A_MEN                 -0.059 slack
+
+The bank enables leave one broadcast net (fanout24756) that crosses the
+bank column, and the wire to bank 5's gate takes most of the last
+0.68 ns. A third round on sign-off's parasitics of round 2's block
+resized and moved three cells and routed six nets: its estimate read
++0.304 ns and the routed block +0.017 ns. The Makefile now runs three
+rounds (PMR_ECO_ROUNDS); a round leaves a block that passes unchanged.
+
+Round 2's and round 3's blocks both held one SRAM pin over its slew
+limit, bank 1's A_ADDR[3] at 0.607 ns against 0.595 ns, and bank 5's
+A_ADDR[7] at 95.3%. The limits stage, with the flow's margin of 10%,
+buffered six SRAM address pins and resized three drivers that met their
+limits (among them _148127_, an sg13g2_inv_2 on the column strobe's net,
+to sg13g2_inv_8), and the routed block lost 0.18 ns of setup on the
+same bank enable path, so scripts/eco_keep.py restored the block before
+it. scripts/eco_limits.sh now passes a margin of 5%, the SRAM pins' bar,
+so that only the pins over or within 5% of a limit are touched.
+
+On round 3's block, the limits stage with the 5% margin buffered bank 1's
+A_ADDR[3] and bank 5's A_ADDR[7] and resized one buffer (place18789,
+sg13g2_buf_1 to sg13g2_buf_4); it was kept at +0.018 ns setup and
++0.051 ns hold, with no electrical miss and no SRAM pin over 95%::
+
+   eco_keep: before the limits stage: setup 0.017 ns, hold 0.051 ns, 2 electrical misses, 2 SRAM pins over 95%
+   eco_keep: after it: setup 0.018 ns, hold 0.051 ns, 0 electrical misses, 0 SRAM pins over 95%
+   kept the limits stage
+
+These trials ran in run 85's folder in the order above, each from the
+block that the one before it kept or restored, so the block that the
+5% stage started from is the one that three rounds give in one make.

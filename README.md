@@ -99,6 +99,37 @@ three corners. runs/signoff.csv holds run 83's records. Releases 1.0 and
 The SRAM figures of power rest on the kit's Liberty views, and the power
 figure is an estimate on the workload's activity at the typical corner.
 
+## Release 1.4.1
+
+Release 1.4.1 is release 1.4's function with the control port's reset
+mend: the core's reset synchronizer has four stages, and the port's
+readies close from its second, so no access is accepted at an edge at
+which the core is in reset (doc/interface.rst, Resets;
+runs/reset_01_port.rst). The locked RTL, model and bench stay as they
+are; `make src` copies them to build/src and applies eco/reset_rtl.patch,
+eco/reset_model.patch and eco/reset_tb.patch, and the flow, the bench and
+signoff/pmr.toml (design eco/reset_design.json) take that copy. The
+bench's `+test=reset_port` fails on release 1.4's RTL and passes on the
+patched RTL, and bench, coverage (99.6% of lines, 98.2% of branches) and
+mutants (26 of 30, 20 of 20) pass on the patched copy.
+
+The block is laid out afresh by the locked flow. Its second ECO round left
+one bank enable 59 ps short and bank 1's A_ADDR[3] over its slew limit,
+so the Makefile runs three ECO rounds and the limits stage fixes only the
+pins within 5% of their limit (runs/signoff_09_release.rst, run 85).
+
+## Release 1.5 (group counter)
+
+The group counter (GROUP_COUNT at 0x02C, ID 0x504D5203, doc/interface.rst
+and doc/plan.rst) was made as a metal-only change of release 1.4's block
+from its spare cells. Its patches and scripts (eco/rtl.patch,
+eco/model.patch, eco/tb.patch, eco/design.json, eco/synth.mk, eco/group_*,
+signoff/pmr_group.toml) run at commit 92e0cab, where `make group-change`
+wired it on release 1.4's block with no antenna violation and no cell
+changed. It was not signed off. Release 1.4.1 has a new placement, so
+those scripts no longer apply; they stay in the tree outside the build and
+CI, and the change has to be made again on release 1.4.1's block.
+
 ## Release 1.4
 
 - Function: rtl/, model/pmr_model_pkg.sv and tb/pmr_tb.sv hold release
@@ -186,7 +217,8 @@ whose run has ended.
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage, the fitted layer RC, the hand-off view scripts |
 | scripts/ | Floorplan and spare-cell check, SRAM pin check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
-| signoff/ | Sign-off configurations (pmr for the block, pmr_metal for the metal-only trial), locked limits, open items |
+| eco/ | Release 1.4.1's patches of the locked RTL, model and bench (reset_*) and its design file; release 1.5's group counter patches and scripts (run at 92e0cab, outside the build) |
+| signoff/ | Sign-off configurations (pmr for the block, pmr_metal for the metal-only trial, pmr_group for release 1.5 at 92e0cab), locked limits, open items |
 | doc/ | Interface, plan, design review, verification, integration notes, release |
 | runs/ | Table of runs, WNS by stage, and a record of each run that decided something |
 
@@ -199,10 +231,11 @@ in $PDK_ROOT.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off function checks with
-coverage and mutants (`signoff run signoff/pmr.toml --only
+The test command is `make ci`. It writes release 1.4.1's sources
+(`make src`), runs the sign-off function checks with coverage and mutants
+on them (`signoff run signoff/pmr.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset check
-(tests/reset_x/run.sh), the ECO's state choice and limit-report parser on
+(tests/reset_x/run.sh on build/src/rtl), the ECO's state choice and limit-report parser on
 written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
 and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching, spare cells and its constraint and floorplan checks
@@ -220,6 +253,7 @@ at a share of 5% and without its inputs, as they must.
 
 | Command | Result |
 |---|---|
+| `make src` | Release 1.4.1's sources: the locked RTL, model and bench with eco/reset_*.patch in build/src |
 | `make synth` | Synthesis, cell count and the core that the netlist needs |
 | `make place` | Floorplan, scan flip-flops, macros, pins, power grid, global placement |
 | `make place-report` | Timing, region areas, supplies, global-route overflow, picture |
@@ -228,7 +262,7 @@ at a share of 5% and without its inputs, as they must.
 | `make cts` | Clock-gate copies, clock trees, far-sink split, branch alignment, repair at both corners |
 | `make route` | Global route with repair, antenna repair, detailed route, fill |
 | `make finish` | Final report, netlist and GDS |
-| `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS, in two rounds, best state kept |
+| `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS, in three rounds, best state kept |
 | `make eco-limits` | Limits stage: drivers of pins at or near their slew and capacitance limits sized up or buffered, kept where it removes misses |
 | `make handoff` | Hand-off views from the finished block and signoff's parasitics, and their check |
 | `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh |
