@@ -17,6 +17,10 @@ them. Run 84, the untouched release run of the same commit, built the same
 block and passed in the same way, and ``signoff run --release`` passed on
 it: release 1.4 is the current release (:doc:`release`).
 
+Release 1.4.1, which main now builds, changes the reset timing of the
+control port (see Resets) and is placed afresh; it is not signed off yet,
+and these notes keep release 1.4's figures until it is.
+
 The outline, the supply straps and the pins' edges and layers are those
 of releases 1.2 and 1.3, so most of these notes hold for all three; the
 pins' positions along their edges are new (see Outline and pins). The

@@ -676,4 +676,6 @@ database of run 71. Release 1.4 adds 97 spare flip-flops, each in the chain
 of its nearest register of the same clock: chains 0 to 7 hold 855, 866,
 851, 850, 850, 859, 849 and 865 flip-flops (6,845 in all), as traced on
 run 84's database. Release 1.5 uses 19 of those spares in place and keeps
-the same chains.
+the same chains. Release 1.4.1 is placed afresh with two more synchronizer
+flip-flops: chains 0 to 7 hold 850, 851, 865, 857, 854, 854, 853 and 863
+flip-flops (6,847 in all), as traced on run 85's database.

@@ -505,8 +505,10 @@ bench, coverage and mutants pass.
        logic (3 more proved equivalent, 1 set aside), with the four
        survivors of release 1.4 (numbers 0, 9, 15 and 18)
 
-Gatesim, the NUM_UNITS copies and ``tests/reset_x/run.sh`` were not run on
-release 1.4.1. The model and bench patches of release 1.5 (eco/model.patch
+``tests/num_units/run.sh build/src/rtl`` and ``tests/reset_x/run.sh
+build/src/rtl`` pass on the patched copy, and sign-off's gatesim passed on
+run 85's final netlist (runs/signoff_09_release.rst). No whole run of
+release 1.4.1 has ended. The model and bench patches of release 1.5 (eco/model.patch
 and eco/tb.patch) still follow the timing of release 1.4.
 
 Known misses

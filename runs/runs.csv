@@ -88,3 +88,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 86,"flow (make eco-limits) of e63d8e5, release 1.4 rebuilt",2092.32x1394.82,0.089,0,0.051,0,,,,signoff_08_release.rst,"clean clone, 6 threads; routed -0.995/-0.023, rounds -0.044/+0.045 and +0.089/+0.051, limits stage kept at +0.089/+0.051 as in run 84; runs/clock_gate_copies_86.tsv from its final block"
 87,"whole run (make signoff) of 952dd30, stopped",2092.32x1394.82,,,,,,,,signoff_09_release.rst,"clean clone, 7 threads; stopped in detailed routing when run 85's second round ended at -0.059 ns, which this run would repeat"
 88,"whole run (make signoff) of 1818597, stopped",2092.32x1394.82,,,,,,,,signoff_09_release.rst,"clean clone, 10 threads, three ECO rounds; stopped in detailed routing when run 85's limits stage at 10% after the third round was thrown away with bank 1 A_ADDR[3] over its slew limit, which this run would repeat"
+89,"whole run (make signoff) of 8d05312, stopped",2092.32x1394.82,,,,,,,,signoff_09_release.rst,"clean clone, 10 threads, three ECO rounds and the limits stage at 5%; routed clean at -0.841/-0.064 as run 85; stopped at 22:05 in its first ECO round so that CI could run before landing"

@@ -89,3 +89,91 @@ sg13g2_buf_1 to sg13g2_buf_4); it was kept at +0.018 ns setup and
 These trials ran in run 85's folder in the order above, each from the
 block that the one before it kept or restored, so the block that the
 5% stage started from is the one that three rounds give in one make.
+
+Runs 86 to 89
+-------------
+
+Run 86 rebuilt release 1.4 from e63d8e5 beside run 85, for the table of
+its clock-gate copies (runs/signoff_08_release.rst, Clock-gate copies).
+Runs 87 (952dd30), 88 (1818597) and 89 (8d05312) were whole runs of
+release 1.4.1 in clean clones. Runs 87 and 88 were stopped in detailed
+routing once run 85's trials showed that their ECO recipe would end with
+the misses above. Run 89, with three rounds and the 5% limits stage,
+routed clean and measured the routed block at -0.841 / -0.064 ns, as run
+85 did, and was stopped at 22:05 in its first ECO round so that CI could
+run before the work landed; no whole run of 8d05312 has ended.
+
+Sign-off of run 85's block
+--------------------------
+
+scripts/signoff.sh ran on run 85's folder after the 5% limits stage, with
+the folder's checkout moved to 8d05312 (its flow inputs are unchanged
+since f3554fc) and ``make src`` run again for the bench patches::
+
+   SIGNOFF FAIL pmr (not signed off): 27 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The other eight steps of scripts/signoff.sh passed: the chains traced in
+the final database, the shift through every chain of the final netlist,
+the four-state reset of the final netlist, the clock report, clock
+network power, the TopMetal2 check, and the hand-off views with their
+check. The folder had no ../shared/lock, so lock was not compared there
+(CI compares it). Every other check passed, among them slack, electrical,
+clocks, routing, antenna, drc (all 862 rules), lvs, ir, gatesim, bench,
+coverage and mutants. The parasitics check failed at all three corners
+on one net::
+
+   fail slow_1p08V_125C: 1 of 75143 loaded nets have no or partial parasitics (unrouted or open?): spare_35_tielo_2_net
+
+In the slow SPEF the net's resistor network joins the tie cell's L_LO to
+seven of its eight spare loads, while spare_35_dlygate4sd3_1_0/A hangs on
+a node with coupling capacitance only. The net is routed in the DEF, and
+the routing and LVS checks pass, so the router's wire and the extraction
+disagree at that pin. The same check on run 85's 5_route.odb, before any
+ECO round (``signoff run signoff/pmr.toml -D work=... --only
+parasitics``, with the routed database in place of 6_final.odb), fails
+on the same net, so the fault comes from the flow's detailed routing of
+the new placement and not from the ECO stages. The DEF puts a Via1 at
+(754.56, 670.74) um inside the cell's A pin, at the end of a Metal2 run
+that joins the rest of the net, so the cause is not found. It stays open
+in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 85's block (release 1.4.1)
+     - Release 1.4 (run 84)
+   * - Setup, slow / typical / fast
+     - +0.018 / +1.326 / +1.695 ns
+     - +0.089 / +1.312 / +1.670 ns
+   * - Hold, fast corner
+     - +0.051 ns
+     - +0.051 ns
+   * - Power on the workload, clock networks (typical, estimate)
+     - 52.72 mW, 14.10 mW (sign-off's figure)
+     - 52.74 mW, 14.27 mW
+   * - Static IR drop, VDD / VSS
+     - 0.115% / 0.095%
+     - 0.100% / 0.076%
+   * - Placed cells, cell area, utilization
+     - 75,611, 1,081,941 um2, 61.1%
+     - 75,436, 1,077,625 um2, 61.0%
+   * - Wire, vias
+     - 3.208 m, 448,251
+     - 3.233 m, 448,819
+   * - Scan chains
+     - 850, 851, 865, 857, 854, 854, 853 and 863 (6,847)
+     - 855, 866, 851, 850, 850, 859, 849 and 865 (6,845)
+
+Setup ends 0.071 ns thinner than release 1.4's, on the bank enable path
+above.
+
+What failed or went unchecked
+-----------------------------
+
+- No whole run of release 1.4.1's commit has ended, so it is not signed
+  off, and ``signoff run --release`` was not run.
+- The parasitics check fails on spare_35_tielo_2_net from the flow's
+  detailed routing on, cause not found.
+- The sign-off of run 85's block ran in a folder whose ECO stages were
+  run one by one, in the order above, not by one make.

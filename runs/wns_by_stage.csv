@@ -85,3 +85,9 @@ run,stage,source,corner,wns_ns,tns_ns,note
 84,ECO round 2,sign-off (signoff run --only slack),slow,0.089,0,"signoff-eco-3; hold +0.051; kept"
 84,limits stage,sign-off (signoff run --only slack),slow,0.089,0,"signoff-limits-2; hold +0.051; 3 buffers at SRAM address pins, worst SRAM slew 95.3% to 83.4%; kept"
 84,final,sign-off (scripts/signoff.sh),slow,0.089,0,"SIGNOFF PASS pmr: 29 passed, all 9 steps; typical +1.312, fast +1.670; hold +0.051; the release run"
+85,routed,sign-off (signoff run --only slack),slow,-0.841,,"signoff-eco-1; hold -0.064; 23 endpoints"
+85,ECO round 1,sign-off (signoff run --only slack),slow,-0.428,,"signoff-eco-2; hold +0.035; 3 endpoints, bank enables"
+85,ECO round 2,sign-off (signoff run --only slack),slow,-0.059,-0.059,"signoff-eco-3; hold +0.050; fire_column[1] to bank 5 A_MEN"
+85,ECO round 3,sign-off (signoff run --only slack),slow,0.017,0,"signoff-eco-4; hold +0.051; from round 2's block"
+85,limits stage (5%),sign-off (signoff run --only slack),slow,0.018,0,"signoff-limits-2; hold +0.051; 2 SRAM address buffers, 1 resize; kept"
+85,final,sign-off (scripts/signoff.sh),slow,0.018,0,"SIGNOFF FAIL pmr: 27 passed; failed: parasitics; typical +1.326, fast +1.695; hold +0.051"

@@ -19,7 +19,11 @@ the west, the column of seven accumulator banks with their Metal5 buses
 in the channels, the ground table at the north edge, output scaling east
 of the column, and the scan, reset and clock pins on the south edge.
 
-**Status: release 1.4 is signed off and is the current release.** Release 1.4 is release 1.3's function (output
+**Status: release 1.4 is signed off and is the current release.** Main
+now builds release 1.4.1, release 1.4 with the control port's reset mend,
+which is not signed off yet: on run 85's block sign-off passes every check
+but one net's extraction (parasitics), and no whole run of its commit has
+ended (see Release 1.4.1 below and signoff/pending). Release 1.4 is release 1.3's function (output
 saturation: STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202;
 doc/interface.rst) built from the RTL, with 1,011 spare cells in 52
 clusters for metal-only changes, buffers beside the SRAM data pins whose
@@ -117,6 +121,18 @@ The block is laid out afresh by the locked flow. Its second ECO round left
 one bank enable 59 ps short and bank 1's A_ADDR[3] over its slew limit,
 so the Makefile runs three ECO rounds and the limits stage fixes only the
 pins within 5% of their limit (runs/signoff_09_release.rst, run 85).
+
+On run 85's block (flow of f3554fc, its ECO stages run one by one, then
+scripts/signoff.sh at 8d05312) sign-off gave `SIGNOFF FAIL pmr: 27
+passed; failed: parasitics`: slack, electrical, clocks, routing, DRC with
+862 rules, LVS, IR, gatesim, bench, coverage and mutants passed, and the
+extraction left one pin of a spare tie net (spare_35_tielo_2_net) on an
+unjoined node, cause not found. Setup there is +0.018 ns at the slow
+corner (+1.326 typical, +1.695 fast), hold +0.051 ns, 52.72 mW on the
+workload (estimate), 8 chains of 850 to 865 flip-flops (6,847). Runs 87
+to 89, whole runs of its commits, were stopped (runs/signoff_09_release.rst);
+its release run, `make signoff` in a clean clone of 8d05312 or later, is
+still to be made. These figures come from run 85, not from a release run.
 
 ## Release 1.5 (group counter)
 
@@ -245,9 +261,8 @@ which must both fail (tests/spares/run.sh), the SRAM pin check on the
 placed database, which must fail at a share of 5% and without its inputs
 (tests/sram_pins/run.sh), and `signoff run --early` on the placed
 database. `.ci/run` with an empty
-HOME took 19 minutes with CI_CORES=8 (its default) on a clean clone of
-commit 14b6d1e, alone on the machine (9 passed, 0 failed; the flow to
-global placement took 13 of them); both spare cases
+HOME took 12.5 minutes with CI_CORES=8 (its default) on a clean clone of
+commit 19a14d3, beside run 85's sign-off (10 passed, 0 failed); both spare cases
 of tests/spares failed the floorplan check and the SRAM pin check failed
 at a share of 5% and without its inputs, as they must.
 
