@@ -15,7 +15,7 @@ SRC_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(SRC_FILES)"
 
-.PHONY: src metal-trial spare-picture spare-table ci synth floorplan place cts route finish eco eco-limits route-picture place-report check-constraints check-floorplan \
+.PHONY: src metal-trial spare-picture spare-table ci synth floorplan place cts route finish eco eco-limits eco-wires route-picture place-report check-constraints check-floorplan \
   early placed-odb ci-flow scan-shift clock-report topmetal2 handoff handoff-views signoff clean
 
 # Release 1.4.1 sources: the locked RTL, model and testbench copied to
@@ -111,6 +111,11 @@ eco: finish
 eco-limits: eco
 	NUM_CORES=$(NUM_CORES) bash scripts/eco_limits.sh
 
+# Wire stage: nets that sign-off's extraction leaves open on the finished
+# block are routed again, with no cell changed (scripts/eco_wires.sh)
+eco-wires: eco-limits
+	NUM_CORES=$(NUM_CORES) bash scripts/eco_wires.sh
+
 # Timing, regions, supplies, congestion and a picture of the placed block
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report
@@ -142,20 +147,20 @@ ci:
 ci-flow: place-report check-constraints check-floorplan
 
 # Picture of the routed block
-route-picture: eco-limits
+route-picture: eco-wires
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_route_picture
 
 # The project's own checks on the finished block
-scan-shift: eco-limits
+scan-shift: eco-wires
 	PMR_DB=$(FLOW_RESULTS)/6_final.odb PMR_OUT=build/scan_chains.txt PMR_CHAINS=8 \
 	  PMR_SYNC_FIRST_STAGES='u_cfg_reset.stage??0??* u_core_reset.stage??0??*' \
 	  openroad -no_init -no_splash -exit scripts/scan_chains.tcl
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v build/scan_chains.txt
 
-clock-report: eco-limits
+clock-report: eco-wires
 	bash scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb build/clock_report $(CLOCK_SPEF)
 
-topmetal2: eco-limits
+topmetal2: eco-wires
 	$(PYTHON_EXE) scripts/check_topmetal2.py --self-test $(FLOW_RESULTS)/6_final.gds
 
 # Hand-off views of the finished block, from the flow's results and
@@ -189,7 +194,7 @@ handoff: handoff-views
 # (scripts/signoff.sh). Each step runs even if one before it failed, and the
 # target fails if any did.
 signoff:
-	$(MAKE) --no-print-directory eco-limits
+	$(MAKE) --no-print-directory eco-wires
 	bash scripts/signoff.sh
 
 # Picture of the finished block with the spare cells marked
@@ -209,7 +214,7 @@ METAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pmr/metal
 PMR_METAL_CHANGE ?= $(CURDIR)/tests/cases/metal_trial.tcl
 
 metal-trial:
-	[ -f $(FLOW_RESULTS)/6_final.odb ] || { echo "metal-trial: the finished block is missing: make eco-limits first"; exit 1; }
+	[ -f $(FLOW_RESULTS)/6_final.odb ] || { echo "metal-trial: the finished block is missing: make eco-wires first"; exit 1; }
 	rm -rf $(METAL_RESULTS) && mkdir -p $(METAL_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(METAL_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_start.sdc

@@ -56,6 +56,9 @@ step "ECO state choice" bash tests/eco_keep/run.sh
 # Check the ECO's reading of the timer's limit report
 step "ECO limit report" bash tests/eco_limits/run.sh
 
+# Check the wire stage's reading of signoff's parasitics report
+step "wire stage report" bash tests/eco_wires/run.sh
+
 # Run the bench on the NUM_UNITS 4 and 6 builds
 step "NUM_UNITS 4 and 6" bash tests/num_units/run.sh build/src/rtl
 
