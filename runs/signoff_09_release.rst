@@ -134,8 +134,44 @@ parasitics``, with the routed database in place of 6_final.odb), fails
 on the same net, so the fault comes from the flow's detailed routing of
 the new placement and not from the ECO stages. The DEF puts a Via1 at
 (754.56, 670.74) um inside the cell's A pin, at the end of a Metal2 run
-that joins the rest of the net, so the cause is not found. It stays open
-in signoff/pending.
+that joins the rest of the net.
+
+The open net and the wire stage
+-------------------------------
+
+The routed wire of spare_35_tielo_2_net is stored as 31 separate paths
+(segments, vias and patches), and the extraction joins them by where they
+meet. The path to the delay cell's A pin is a Metal2 run from (754.56,
+667.38) to (754.56, 670.74) um with a Via1 at its north end, inside the
+pin. Its south end lies on a point where five other shapes of the net
+meet: the end of a Metal2 run from the south, the start of a Metal2 run
+to the east, a Via2 from the Metal3 run from the west, a Via1 down to the
+xor cell's A pin and a Metal2 patch. OpenROAD's extraction of run 85's
+final database, with sign-off's rules and via resistances (20 s), wrote
+the same SPEF for the net as sign-off: the A pin joined only to the Metal2
+run (node 77, 21.6 ohm) and that run joined to nothing at its south end.
+Which rule of the extraction's joining drops that end was not traced.
+
+Routed again around the finished block (flow/metal_eco.tcl with a change
+that only names the net, 13 minutes on 4 threads, no DRC violation), the
+net took another path: the delay cell's pin is reached from the east over
+(755.04, 667.38) to (755.04, 670.74) um, and the same extraction joins all
+nine pins in one network. The wire stage (make eco-wires, after the limits
+stage; scripts/eco_wires.sh and flow/wire_repair.tcl) does this by rule:
+it runs signoff's parasitics check, routes the nets that it names again
+with no cell changed, writes the final report and GDS again and runs the
+check again, twice at most. scripts/eco_wires.py reads the check's items
+from report.json and stops the stage on a report that it cannot read or
+whose count does not match the names (tests/eco_wires, in CI).
+
+On run 85's final block (the 5% limits stage's), ``NUM_CORES=4 bash
+scripts/eco_wires.sh`` took 22 minutes: the check named
+spare_35_tielo_2_net, flow/wire_repair.tcl routed it again with no DRC
+violation and no antenna, and the second check passed at all three
+corners. ``signoff run signoff/pmr.toml --only
+routing,antenna,lvs,slack,electrical`` on that block then passed all five
+checks, with setup +0.017 ns and hold +0.051 ns (from +0.018 and +0.051
+before the stage: the net's new wire couples to other nets).
 
 .. list-table::
    :header-rows: 1

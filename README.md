@@ -193,9 +193,9 @@ CI, and the change has to be made again on release 1.4.1's block.
 floorplan with scan flip-flops and power grid, placement with anchors and
 scan stitching, spare cells, SRAM pin buffers, clock-gate copies, clock
 trees with the far-sink split, branch alignment and repair at both
-corners, global route with repair, detailed route, fill, two ECO rounds on
-signoff's own extraction with the best state kept, the limits stage, final
-report and GDS), then runs scripts/signoff.sh:
+corners, global route with repair, detailed route, fill, three ECO rounds
+on signoff's own extraction with the best state kept, the limits stage, the
+wire stage, final report and GDS), then runs scripts/signoff.sh:
 
 - `signoff run signoff/pmr.toml --record` (every check; only SIGNOFF PASS
   is signed off; the figures go to runs/signoff.csv);
@@ -229,7 +229,7 @@ whose run has ended.
 | rtl/ | SystemVerilog, one module per file, top `pmr` |
 | model/ | Reference model of the specification, used by the bench |
 | tb/ | Self-checking testbench `pmr_tb` |
-| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), floorplan check without a spare cluster or with a spare cell not fixed (spares), SRAM pin check on a bad input (sram_pins), ECO parsers (eco_keep, eco_limits), test inputs (cases, fixtures) |
+| tests/ | NUM_UNITS 4 and 6 script (num_units), four-state reset check (reset_x), scan shift of the final netlist (scan_shift), floorplan check without a spare cluster or with a spare cell not fixed (spares), SRAM pin check on a bad input (sram_pins), ECO parsers (eco_keep, eco_limits, eco_wires), test inputs (cases, fixtures) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | OpenROAD-flow-scripts settings and the Tcl of each stage, the fitted layer RC, the hand-off view scripts |
 | scripts/ | Floorplan and spare-cell check, SRAM pin check, CI sequence, whole sign-off sequence, scan-chain trace, clock report, clock power, TopMetal2 check, view check, layer RC fit, hold-buffer and clock-gate tables |
@@ -251,8 +251,10 @@ The test command is `make ci`. It writes release 1.4.1's sources
 (`make src`), runs the sign-off function checks with coverage and mutants
 on them (`signoff run signoff/pmr.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset check
-(tests/reset_x/run.sh on build/src/rtl), the ECO's state choice and limit-report parser on
-written inputs (tests/eco_keep, tests/eco_limits), the bench on NUM_UNITS 4
+(tests/reset_x/run.sh on build/src/rtl), the ECO's state choice, its
+limit-report parser and the wire stage's reader of signoff's parasitics
+report on written inputs (tests/eco_keep, tests/eco_limits,
+tests/eco_wires), the bench on NUM_UNITS 4
 and 6 builds (tests/num_units/run.sh), the flow through global placement
 with scan stitching, spare cells and its constraint and floorplan checks
 (`make ci-flow`), the floorplan check on a copy of the placed database
@@ -279,6 +281,7 @@ at a share of 5% and without its inputs, as they must.
 | `make finish` | Final report, netlist and GDS |
 | `make eco` | Sign-off timing run, ECO on its parasitics, final report and GDS, in three rounds, best state kept |
 | `make eco-limits` | Limits stage: drivers of pins at or near their slew and capacitance limits sized up or buffered, kept where it removes misses |
+| `make eco-wires` | Wire stage: nets that signoff's parasitics check reads as open routed again with no cell changed, the check run again, two repairs at most |
 | `make handoff` | Hand-off views from the finished block and signoff's parasitics, and their check |
 | `make signoff` | All of the above from a clean checkout, then scripts/signoff.sh |
 | `make route-picture` | Picture of the routed block |
