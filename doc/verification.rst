@@ -380,7 +380,9 @@ Checks of the finished block
 
 ``make signoff`` runs these after signoff's own run (scripts/signoff.sh),
 except the SRAM pin check, which the limits stage (scripts/eco_limits.sh)
-runs on each of its sign-off measurements of the finished block:
+runs on each of its sign-off measurements of the finished block, and the
+wire stage's reader, which the wire stage (scripts/eco_wires.sh) runs on
+each of its parasitics checks:
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +400,17 @@ runs on each of its sign-off measurements of the finished block:
      - run 81's finished block (bank 5 A_ADDR[6] at 95.3%); in CI
        (tests/sram_pins/run.sh) a share of 5% on the placed database, a
        missing database and a Liberty list without the SRAMs
+   * - ``scripts/eco_wires.py``
+     - Reads signoff's parasitics check from its report.json and lists
+       the nets that its items name as having no or partial parasitics;
+       the wire stage routes those again. Stops the stage on a missing
+       report or check, a status other than pass or fail, an item text
+       that it cannot read, a count that does not match the names, or a
+       failed check without names. It judges nothing itself: the check is
+       signoff's.
+     - run 85's finished block (spare_35_tielo_2_net); in CI
+       (tests/eco_wires/run.sh) written reports with a miscount, an
+       unread item, no parasitics check, an unrun check and no file
    * - ``scripts/scan_chains.tcl``
      - Traces each chain in the final database from scan_in[k] to
        scan_out[k] through buffers, flip-flops and lockup latches; fails on
