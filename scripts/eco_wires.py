@@ -8,6 +8,8 @@ state of its parasitics check:
 
 Exit 0: the check passed, NETS_FILE is written empty.
 Exit 1: the check failed on named nets, written one a line to NETS_FILE.
+        A check that fails on a row of signoff/pending has the status
+        "open", with the same failing items, and counts as failed here.
 Exit 2: anything else: no report, no parasitics check, a status other
         than pass or fail, an item that it cannot read, or a count that
         does not match the names given. Nothing is repaired then.
@@ -36,7 +38,7 @@ def nets_of(report):
     check = checks["parasitics"]
     status = check.get("status")
     items = check.get("items")
-    if status not in ("pass", "fail") or not isinstance(items, list) or not items:
+    if status not in ("pass", "fail", "open") or not isinstance(items, list) or not items:
         fail(f"the parasitics check has status {status!r} and items {items!r}")
     nets = []
     for item in items:
@@ -56,7 +58,7 @@ def nets_of(report):
         for net in names:
             if net not in nets:
                 nets.append(net)
-    if status == "fail" and not nets:
+    if status in ("fail", "open") and not nets:
         fail("the parasitics check failed but no item names a net")
     if status == "pass" and nets:
         fail("the parasitics check passed but an item names nets")

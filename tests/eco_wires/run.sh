@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The wire stage's reader of signoff's parasitics report
 # (scripts/eco_wires.py) on written reports (tests/cases/eco_wires): a
-# failing check gives its open nets, a passing one none, and a report it
+# failing check gives its open nets, also where signoff/pending lists it
+# (status "open"), a passing one none, and a report it
 # cannot read, a count that does not match the names, or a missing or
 # unrun check stops the stage.
 set -u
@@ -26,6 +27,8 @@ expect() {
 }
 expect open.json 1 "spare_35_tielo_2_net"
 expect two.json 1 "net_a net_b"
+expect open_pending.json 1 "spare_35_tielo_2_net"
+expect open_no_names.json 2 ""
 expect pass.json 0 ""
 expect miscount.json 2 ""
 expect unread.json 2 ""
