@@ -6,89 +6,110 @@ processor's top level. It sits between the azimuth focuser (west) and the
 downlink formatter (east), with its control port towards the north. This page
 gives what you need to place, power, clock and time it at the top.
 
-These notes describe release 1.4. It has release 1.3's function
-(STATUS.SAT and SAT_COUNT, :doc:`interface`) built from the RTL, with
-spare cells for metal-only changes and buffers at the far SRAM pins. Run
-83, a whole ``make signoff`` in a clean clone of the release commit
-(e63d8e5), built it and reported ``SIGNOFF PASS pmr: 29 passed``, and
-every other step of ``make signoff`` passed; its views (build/handoff)
-were built from its routed database, and scripts/check_views.py passed on
-them. Run 84, the untouched release run of the same commit, built the same
-block and passed in the same way, and ``signoff run --release`` passed on
-it: release 1.4 is the current release (:doc:`release`).
-
-Release 1.4.1, which main now builds, changes the reset timing of the
-control port (see Resets) and is placed afresh; it is not signed off yet,
-and these notes keep release 1.4's figures until it is.
+These notes describe release 1.4.1, the current release
+(:doc:`release`). It is release 1.4's function (STATUS.SAT and
+SAT_COUNT, :doc:`interface`) with the control port's reset mend (see
+Resets), laid out afresh with release 1.4's spare cells and buffers at
+the far SRAM pins. Run 90 built it and reported ``SIGNOFF PASS pmr: 28
+passed`` with every other step of ``make signoff``; its views
+(build/handoff) were built from its routed database, and
+scripts/check_views.py passed on them.
 
 The outline, the supply straps and the pins' edges and layers are those
-of releases 1.2 and 1.3, so most of these notes hold for all three; the
-pins' positions along their edges are new (see Outline and pins). The
-figures below are release 1.2's, from run 67, unless they name a later
-run; the section "Release 1.4" lists the figures of run 83 that replace
-them.
+of releases 1.2 to 1.4, so most of these notes hold for all of them; the
+pins' positions along their edges are new in each of releases 1.4 and
+1.4.1 (see Outline and pins). The figures below are release 1.2's, from
+run 67, unless they name a later run; the section "Releases 1.4.1 and
+1.4" lists the figures of runs 90 and 83 that replace them.
 
-Release 1.4
------------
+Releases 1.4.1 and 1.4
+----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Release 1.4.1 (run 90)
      - Release 1.4 (run 83)
      - Release 1.3 (run 72)
    * - Function
+     - as release 1.4, with the control port closed during the core's reset
+       (see Resets)
      - as release 1.3
      - STATUS.SAT, SAT_COUNT at 0x028, ID 0x504D5202 (:doc:`interface`,
        Output saturation)
    * - Outline, pins, abstract
+     - outline, pin edges and layers as release 1.4; 326 of 342 pins at new
+       positions along their edges, up to 433 um from release 1.4's (take
+       them from run 90's pmr.lef)
      - outline, pin edges and layers as releases 1.2 and 1.3; 326 of 342
        pins at new positions along their edges, up to 658 um away (take
        them from run 83's pmr.lef)
      - release 1.2's pmr.lef byte for byte
    * - Timing models, clock tree path (min to max, ns)
+     - clk_core 1.39 to 2.95 (slow), 0.62 to 1.34 (fast); clk_cfg 1.09 to
+       1.38 (slow), 0.48 to 0.61 (fast)
      - clk_core 1.55 to 2.64 (slow), 0.67 to 1.22 (fast); clk_cfg 1.15 to
        1.39 (slow), 0.51 to 0.61 (fast)
      - clk_core 1.53 to 3.12, 0.69 to 1.32; clk_cfg 1.09 to 1.41, 0.48 to
        0.62
    * - clk_core insertion at registers and latches, min / mean / max (ns,
        clock report)
+     - 2.396 to 3.138 at 6,717 register and latch clock pins (slow); the
+       clock report's sink line, SRAMs included: 1.583 / 2.773 / 3.138
+       (slow), 0.679 / 1.184 / 1.405 (fast), over 6,725; SRAM clock pins
+       1.583 to 2.598 (slow), 0.679 to 1.108 (fast)
      - 2.089 / 2.571 / 2.898 (slow), 0.921 / 1.104 / 1.319 (fast), over
        6,715; SRAM clock pins 1.747 to 2.201 (slow), 0.734 to 1.045 (fast)
      - 2.185 / 2.573 / 3.399, 0.941 / 1.104 / 1.420, over 6,626
    * - clk_cfg insertion, min / mean / max (ns)
+     - 1.255 / 1.398 / 1.517 (slow), 0.539 / 0.599 / 0.651 (fast), 134 sinks
      - 1.333 / 1.480 / 1.533 (slow), 0.576 / 0.631 / 0.655 (fast), 135
        sinks
      - 1.311 / 1.428 / 1.553, 0.555 / 0.606 / 0.660, 126 sinks
    * - Skew allowed between the clock pins (clk_cfg after clk_core)
+     - at most 0.716 ns after and 0.051 ns before
      - at most 0.494 ns after and 0.070 ns before
      - at most 0.623 ns after and 0.058 ns before
    * - Port skew, functional mode, slow corner (clk_core, clk_cfg)
+     - 0.320 ns, 0.135 ns
      - 0.406 ns, 0.139 ns
      - 0.787 ns (clk_core)
    * - Power on the workload (typical, estimate)
+     - 52.72 mW; clock networks 14.10 mW, SRAMs 5.69 mW
      - 52.74 mW; clock networks 14.27 mW, SRAMs 5.69 mW
      - 51.80 mW; 13.87 mW, 5.70 mW
    * - Block's own static drop, VDD and VSS
+     - 0.115% (1.37 mV) and 0.095% (1.14 mV)
      - 0.100% (1.20 mV) and 0.076% (0.91 mV)
      - 0.118% (1.41 mV) and 0.081% (0.98 mV)
    * - Worst SRAM input slew and output load (slow)
+     - 0.562 ns of 0.595 (94.5%); 19.0 fF of 64 (29.7%)
      - 0.496 ns of 0.595 (83.4%); 29.0 fF of 64 (45.3%)
      - 0.584 ns (98%); 63.6 fF (99%)
    * - Scan chains
+     - 850, 851, 865, 857, 854, 854, 853 and 863 flip-flops (6,847, with
+       97 spares); lockup latches in chains 1 to 4
      - 855, 866, 851, 850, 850, 859, 849 and 865 flip-flops (6,845, with
        97 spares); 866 shift cycles fill every chain; lockup latches in
        chains 0 to 4
      - 838 to 865 (6,748); lockup latches in chains 1 to 4
    * - scan_in arcs in the models
+     - scan_in[1] to [4] to clk_cfg, the others to clk_core
      - scan_in[0] to [4] to clk_cfg, the others to clk_core
      - scan_in[1] to [4] to clk_cfg, the others to clk_core
 
 Where the rest of these notes give a figure of run 67 that the table above
 changes (the power, clock, scan and pin figures), take the table's.
 Balance the top's registers on the block's ports against the models of
-the release that you integrate. The skew window between the two clock
-pins comes from the clock report's worst hold slacks between the clocks
+the release that you integrate. In release 1.4.1 (run 90's clock report)
+the window comes from the worst hold slacks between the clocks at the
+fast corner, the same in both modes: 0.051 ns from clk_cfg to clk_core
+(u_regs.cfg_gain[7] into lane 1's gain register) and 0.716 ns from
+clk_core to clk_cfg (the sequencer's table_done into table_release); at
+the slow corner the worst setup slack from clk_core to clk_cfg is 0.727
+ns (u_core_reset.stage[3] into s_axil_rdata[21]). In release 1.4 the
+skew window between the two clock pins came from the clock report's worst hold slacks between the clocks
 at the fast corner (0.070 ns from clk_cfg to clk_core, into a scan input
 behind chain 2's lockup latch, and 0.494 ns from clk_core to clk_cfg); at
 the slow corner the worst setup slack from clk_core to clk_cfg is 1.365
@@ -222,7 +243,9 @@ corner. The pins are 0.20 x 0.72 um and lie on the die edge. Positions are
 pin centres from pmr.lef of run 83 (release 1.4). The pin placer runs after
 global placement, so positions along each edge move from run to run while
 edges and layers stay: against release 1.2's pmr.lef (run 67), 326 of the
-342 pins of release 1.4 lie elsewhere on their edge, up to 658 um away.
+342 pins of release 1.4 lie elsewhere on their edge, up to 658 um away,
+and against release 1.4's final DEF, 326 of the 342 pins of release 1.4.1
+(run 90) lie elsewhere, up to 433 um away.
 Take the exact positions from the pmr.lef that comes with the views.
 
 .. list-table::
@@ -529,11 +552,12 @@ The chains are stitched by placement (flow/scan_stitch.tcl): the
 flip-flops are split into eight columns of equal count, and the spare
 flip-flops are spliced in after the nearest register of their own clock
 (flow/spares.tcl), so in release 1.4 the chains hold 849 to 866 flip-flops
-(run 83). In each column the clk_cfg flip-flops come first
+(run 83) and in release 1.4.1 850 to 865 (run 90). In each column the clk_cfg flip-flops come first
 and the clk_core ones after them. Where a chain passes from clk_cfg to
 clk_core a lockup latch (sg13g2_dllrq_1, open while clk_cfg is low) keeps
-half a cycle of hold and adds no shift cycle. Chains 0 to 4 have one in
-release 1.4 (run 83; chains 1 to 4 in release 1.2, run 67). Both clocks must be driven from the same tester edge during
+half a cycle of hold and adds no shift cycle. Chains 1 to 4 have one in
+release 1.4.1 (run 90), as in release 1.2 (run 67); chains 0 to 4 in
+release 1.4 (run 83). Both clocks must be driven from the same tester edge during
 shift. No chain ends on a reset synchronizer's first stage. The list of
 chains, cell by cell, is written with the layout (scan_chains.txt) and
 traced again in the final database by scripts/scan_chains.tcl.

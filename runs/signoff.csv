@@ -2,20 +2,20 @@ name,figure,value
 pmr,bench_cycles_per_pixel,2
 pmr,bench_latency_max_cycles,18
 pmr,bench_latency_min_cycles,18
-pmr,cell_area_um2,1.07762e+06
+pmr,cell_area_um2,1.08194e+06
 pmr,core_area_um2,2.91841e+06
 pmr,die_area_um2,2.99308e+06
 pmr,excepted_endpoints,14
 pmr,exceptions,7
-pmr,hold_slack_ns,0.051145
+pmr,hold_slack_ns,0.050514
 pmr,latency_spread_cycles,0
 pmr,max_delays_ns,7.2727
 pmr,period_ns,7.2727
-pmr,power_mw,52.7352
-pmr,setup_slack_ns,0.088653
-pmr,synth_cells,109873
-pmr,timed_endpoints,29278
-pmr,wire_length_um,3.2333e+06
+pmr,power_mw,52.7171
+pmr,setup_slack_ns,0.016803
+pmr,synth_cells,109865
+pmr,timed_endpoints,29296
+pmr,wire_length_um,3.20784e+06
 pmr-sat,bench_cycles_per_pixel,2
 pmr-sat,bench_latency_max_cycles,18
 pmr-sat,bench_latency_min_cycles,18

@@ -1,4 +1,4 @@
-Release 1.4.1 runs (runs 85 to 89)
+Release 1.4.1 runs (runs 85 to 91)
 ==================================
 
 Release 1.4.1 is release 1.4's locked RTL with the control port's reset
@@ -204,12 +204,134 @@ before the stage: the net's new wire couples to other nets).
 Setup ends 0.071 ns thinner than release 1.4's, on the bank enable path
 above.
 
+Run 90, the release run
+-----------------------
+
+Run 90 is ``make signoff NUM_CORES=10`` in a clean clone of 289c8fa, the
+commit that added the wire stage, from 23:31. Every stage through the
+limits stage gave what run 85 gave: 3_place.odb and 5_route.odb have the
+same md5 as run 85's (fa9e7a2e and 9f9ff663), the measured states were
+-0.841 / -0.064, -0.428 / +0.035, -0.059 / +0.050 and +0.017 / +0.051 ns,
+state 4 (the third round's) was kept, and the limits stage was kept at
++0.018 / +0.051 ns with no electrical miss and no SRAM pin over 95%.
+
+At 01:33 the make stopped in the wire stage. signoff/pending still held
+the row of the open tie net, so signoff gave its parasitics check the
+status "open" (a failure that a pending row lists) with the same failing
+items, and scripts/eco_wires.py, which knew only "pass" and "fail",
+stopped the stage as it must on a status that it cannot read. 8b30a88
+reads "open" as a failure with named nets (tests/eco_wires:
+open_pending.json, and open_no_names.json, which must stop) and takes the
+row out of signoff/pending; its design, constraints, flow and sign-off
+configuration equal 289c8fa's (``git diff 289c8fa 8b30a88`` touches none
+of flow/, rtl/, eco/, constraints/, design.json, signoff/pmr.toml, the
+Makefile or scripts/eco_limits.sh).
+
+In run 90's folder, moved to 8b30a88, the two steps that ``make signoff``
+has left after the limits stage then ran from 01:46 to 02:43 on 7
+threads: ``bash scripts/eco_wires.sh``, then ``bash scripts/signoff.sh``.
+The wire stage named spare_35_tielo_2_net, routed it again and passed its
+second check. scripts/signoff.sh gave::
+
+   SIGNOFF PASS pmr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   PASS  signoff run (both modes, every corner) (1823 s)
+   PASS  scan chain structure of the final database (7 s)
+   PASS  scan shift of the final netlist (346 s)
+   PASS  four-state reset of the final netlist (9 s)
+   PASS  clock insertion, skew, slew and utilization (179 s)
+   PASS  clock network power (27 s)
+   PASS  no TopMetal2 in the GDS (2 s)
+   PASS  hand-off views (87 s)
+   PASS  hand-off views against one another (145 s)
+   signoff.sh: 9 passed, 0 failed
+
+The clone has no ../shared/lock, so lock was not compared there (CI and
+the ``--release`` run below compare it). DRC ran all 862 rules (1,815 s).
+Run 90's figures (sign-off's report.json, runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 90 (release 1.4.1)
+     - Release 1.4 (run 84)
+   * - Setup, slow / typical / fast
+     - +0.017 / +1.326 / +1.695 ns, no endpoint misses
+     - +0.089 / +1.312 / +1.670 ns
+   * - Hold, fast corner, both modes
+     - +0.051 ns
+     - +0.051 ns
+   * - Worst SRAM input slew, output load (slow)
+     - 0.562 ns of 0.595 (94.5%, bank 3 A_ADDR[5]); 19.0 fF of 64
+       (29.7%)
+     - 0.496 ns (83.4%); 29.0 fF (45.3%)
+   * - Clock-pin slew (typical), clock skew, port skew (slow, func)
+     - 103.1 ps, 0.706 ns, 0.320 ns (clk_core) and 0.135 ns (clk_cfg)
+     - 112.8 ps, 0.770 ns, 0.406 ns and 0.139 ns
+   * - Power on the workload, clock networks (typical, estimate)
+     - 52.72 mW (SRAMs 5.69, leakage 0.015), 14.10 mW
+     - 52.74 mW, 14.27 mW
+   * - Static IR drop, VDD / VSS
+     - 0.115% (1.37 mV) / 0.095% (1.14 mV)
+     - 0.100% / 0.076%
+   * - DRC, LVS, routing, antennas
+     - 862 rules clean; pass; no open, short or rule violation; clean
+     - the same
+   * - Logic cells, flip-flops, placed cells, cell area, utilization
+     - 56,551, 6,750, 75,611, 1,081,941 um2, 61.1%
+     - 56,555, 6,748, 75,436, 1,077,625 um2, 61.0%
+   * - Wire, vias
+     - 3.208 m, 448,235
+     - 3.233 m, 448,819
+   * - Scan chains
+     - 850, 851, 865, 857, 854, 854, 853 and 863 flip-flops (6,847),
+       lockup latches in chains 1 to 4; shift passes
+     - 855, 866, 851, 850, 850, 859, 849 and 865 (6,845)
+   * - Coverage, mutants, latency
+     - 99.6% lines, 98.2% branches; 26 of 30, 20 of 20; 18 cycles,
+       spread 0
+     - 99.6%, 98.8%; 26 of 30, 20 of 20; 18
+
+The wire stage moved setup from +0.018 to +0.017 ns (the tie net's new
+wire couples to other nets); the worst path is still the sequencer's
+column strobe to bank 5's memory enable over the bank enable broadcast.
+The two flip-flops more than release 1.4 are the core's reset
+synchronizer's third and fourth stages. The worst SRAM pin is at 94.5% of
+its slew limit, within the 95% bar.
+
+Clock-gate copies
+-----------------
+
+runs/clock_gate_copies_90.tsv was written by scripts/gate_copies.tcl, as
+for release 1.4 (runs/signoff_08_release.rst): before the copies on run
+90's 3_place.odb (ideal clocks, placement estimate), after them on its
+6_final.odb with the parasitics of scripts/signoff.sh's run. Of the 149
+gates (11 of them spare gates), 61 were copied, with 162 copies in all.
+Before the copies the worst enable slack was 3.095 ns (lane 2's multiply
+gate); in the final block the worst is 0.580 ns, at a copy of the output
+data gate (u_back.u_output.u_data_gate.u_cell_clone_3).
+
+The signed-off block
+--------------------
+
+Release 1.4.1 is run 90's block. With signoff/pending empty, ``signoff
+run signoff/pmr.toml --release -D work=/var/cache/pmr-r90/build/flow``
+ran on it in a clean clone of the commit that records it; its verdict is
+in doc/release.rst.
+
 What failed or went unchecked
 -----------------------------
 
-- No whole run of release 1.4.1's commit has ended, so it is not signed
-  off, and ``signoff run --release`` was not run.
-- The parasitics check fails on spare_35_tielo_2_net from the flow's
-  detailed routing on, cause not found.
+- Run 90's make stopped at the wire stage, as above; the wire stage and
+  scripts/signoff.sh ran by hand in its folder at 8b30a88, which builds
+  the same block. Run 91, ``make signoff NUM_CORES=8`` in a clean clone
+  of 8b30a88 from 01:47, is the uninterrupted whole run of that commit;
+  it had not ended when this record was written.
+- Which rule of the extraction's joining drops the Metal2 run's end was
+  not traced; the wire stage routes such a net again and the parasitics
+  check judges the result.
 - The sign-off of run 85's block ran in a folder whose ECO stages were
   run one by one, in the order above, not by one make.
+- The power figures are estimates at the typical corner on the bench's
+  workload, and their SRAM part rests on the kit's Liberty views.

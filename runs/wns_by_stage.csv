@@ -91,3 +91,6 @@ run,stage,source,corner,wns_ns,tns_ns,note
 85,ECO round 3,sign-off (signoff run --only slack),slow,0.017,0,"signoff-eco-4; hold +0.051; from round 2's block"
 85,limits stage (5%),sign-off (signoff run --only slack),slow,0.018,0,"signoff-limits-2; hold +0.051; 2 SRAM address buffers, 1 resize; kept"
 85,final,sign-off (scripts/signoff.sh),slow,0.018,0,"SIGNOFF FAIL pmr: 27 passed; failed: parasitics; typical +1.326, fast +1.695; hold +0.051"
+90,routed block,sign-off (signoff run --only slack),slow,-0.841,-4.006,"signoff-eco-1; hold -0.064; as run 85"
+90,limits stage (5%),sign-off (signoff run --only slack),slow,0.018,0,"signoff-limits-2; hold +0.051; kept, as run 85"
+90,final,sign-off (scripts/signoff.sh),slow,0.017,0,"after the wire stage (spare_35_tielo_2_net routed again); SIGNOFF PASS pmr: 28 passed; typical +1.326, fast +1.695; hold +0.051"
