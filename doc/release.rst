@@ -27,10 +27,16 @@ scripts/signoff.sh then ran in run 90's folder at 8b30a88::
 
 and the other 8 steps of scripts/signoff.sh passed
 (runs/signoff_09_release.rst). ``signoff run signoff/pmr.toml --release
--D work=/var/cache/pmr-r90/build/flow``, in a clean clone of the commit
-that records run 90 with signoff/pending empty, gave::
+-D work=/var/cache/pmr-r90/build/flow -j 7``, in a clean clone of 8a0f59e
+(the commit that records run 90, signoff/pending empty) after ``make
+src``, from 02:59 to 03:11, with 590 DRC rules (it leaves out the kit's
+extra rules at this size; the whole run's sign-off ran all 862), gave::
 
-   (run after this record was committed; see runs/signoff_09_release.rst)
+   SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its lock and record checks passed: the lock's files equal the project's
+copies, and runs/signoff.csv equals the block's figures. The block is
+signed off and is the current release.
 
 Figures
 -------

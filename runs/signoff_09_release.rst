@@ -315,10 +315,20 @@ data gate (u_back.u_output.u_data_gate.u_cell_clone_3).
 The signed-off block
 --------------------
 
-Release 1.4.1 is run 90's block. With signoff/pending empty, ``signoff
-run signoff/pmr.toml --release -D work=/var/cache/pmr-r90/build/flow``
-ran on it in a clean clone of the commit that records it; its verdict is
-in doc/release.rst.
+Release 1.4.1 is run 90's block. With signoff/pending empty (8a0f59e,
+whose design, constraints, flow and sign-off configuration equal
+8b30a88's), ``signoff run signoff/pmr.toml --release -D
+work=/var/cache/pmr-r90/build/flow -j 7`` ran in a clean clone of 8a0f59e
+on run 90's block after run 90 had ended (02:59 to 03:11, with 590 DRC
+rules)::
+
+   SIGNOFF PASS pmr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A first try in the same clone failed its design check because
+``make src`` had not written build/src there (22 named files missing);
+after ``make src`` it passed as above. Its lock check compared the
+lock's files and its record check found runs/signoff.csv equal to the
+block's figures. Release 1.4.1 is signed off and is the current release.
 
 What failed or went unchecked
 -----------------------------
@@ -333,5 +343,7 @@ What failed or went unchecked
   check judges the result.
 - The sign-off of run 85's block ran in a folder whose ECO stages were
   run one by one, in the order above, not by one make.
+- ``signoff run --release`` ran 590 of the 862 DRC rules; scripts/signoff.sh's
+  run on the same block ran all 862.
 - The power figures are estimates at the typical corner on the bench's
   workload, and their SRAM part rests on the kit's Liberty views.

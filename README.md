@@ -33,8 +33,9 @@ not know, and after the reader was mended (8b30a88, same design and flow)
 the wire stage and scripts/signoff.sh ran in its folder: `SIGNOFF PASS
 pmr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults,
 record`, and the other 8 steps passed. `signoff run signoff/pmr.toml
---release` on run 90's block, in a clean clone of the commit that records
-it with signoff/pending empty, gave the verdict in doc/release.rst. The
+--release` on run 90's block, in a clean clone of 8a0f59e with
+signoff/pending empty, gave `SIGNOFF PASS pmr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults` (doc/release.rst). The
 1.4.1 figures below come from run 90 (runs/signoff_09_release.rst); later
 commits change documents and records only.
 
@@ -280,10 +281,11 @@ which must both fail (tests/spares/run.sh), the SRAM pin check on the
 placed database, which must fail at a share of 5% and without its inputs
 (tests/sram_pins/run.sh), and `signoff run --early` on the placed
 database. `.ci/run` with an empty
-HOME took 12.5 minutes with CI_CORES=8 (its default) on a clean clone of
-commit 19a14d3, beside run 85's sign-off (10 passed, 0 failed); both spare cases
-of tests/spares failed the floorplan check and the SRAM pin check failed
-at a share of 5% and without its inputs, as they must.
+HOME took 14.0 minutes with CI_CORES=4 on a clean clone of commit
+8a0f59e, beside two flow runs (11 passed, 0 failed); both spare cases of
+tests/spares failed the floorplan check, the SRAM pin check failed at a
+share of 5% and without its inputs, and the wire stage's reader stopped
+on each of its bad reports, as they must.
 
 | Command | Result |
 |---|---|
