@@ -766,7 +766,9 @@ release 1.2's files.
        later commits change documents and records only)
      - 90 (clean clone of 289c8fa, same design and flow; its wire stage
        and scripts/signoff.sh at 8b30a88, the release run); 91 (clean
-       clone of 8b30a88, uninterrupted); 85 (f3554fc, flow and trials);
+       clone of 8b30a88, uninterrupted, the same final database, DEF and
+       netlist by md5; its sign-off did not end); 85 (f3554fc, flow and
+       trials);
        87 to 89 stopped (runs/signoff_09_release.rst)
      - Current release, signed off (run 90 and ``--release``)
    * - 1.4

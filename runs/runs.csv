@@ -90,3 +90,4 @@ run,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizatio
 88,"whole run (make signoff) of 1818597, stopped",2092.32x1394.82,,,,,,,,signoff_09_release.rst,"clean clone, 10 threads, three ECO rounds; stopped in detailed routing when run 85's limits stage at 10% after the third round was thrown away with bank 1 A_ADDR[3] over its slew limit, which this run would repeat"
 89,"whole run (make signoff) of 8d05312, stopped",2092.32x1394.82,,,,,,,,signoff_09_release.rst,"clean clone, 10 threads, three ECO rounds and the limits stage at 5%; routed clean at -0.841/-0.064 as run 85; stopped at 22:05 in its first ECO round so that CI could run before landing"
 90,"whole run (make signoff) of 289c8fa, continued at 8b30a88",2092.32x1394.82,0.017,0,0.051,0,0,1081941,61.1,signoff_09_release.rst,"clean clone, 10 threads; every stage through the limits stage equal to run 85 (5_route.odb md5 9f9ff663); make stopped at the wire stage, whose reader refused the parasitics check's status open; the wire stage and scripts/signoff.sh then ran in its folder at 8b30a88 (same flow inputs, 7 threads): SIGNOFF PASS pmr: 28 passed, 9 of 9 steps; release 1.4.1's block"
+91,"whole run (make signoff) of 8b30a88",2092.32x1394.82,0.017,0,0.051,0,,1081941,61.1,signoff_09_release.rst,"clean clone, 8 threads, beside run 90's sign-off; uninterrupted through the wire stage; 3_place, 4_cts, 5_route, 6_final.odb, .def and .v equal run 90's by md5; its scripts/signoff.sh had not ended at landing (no verdict)"

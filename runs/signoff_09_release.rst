@@ -334,10 +334,15 @@ What failed or went unchecked
 -----------------------------
 
 - Run 90's make stopped at the wire stage, as above; the wire stage and
-  scripts/signoff.sh ran by hand in its folder at 8b30a88, which builds
-  the same block. Run 91, ``make signoff NUM_CORES=8`` in a clean clone
-  of 8b30a88 from 01:47, is the uninterrupted whole run of that commit;
-  it had not ended when this record was written.
+  scripts/signoff.sh ran by hand in its folder at 8b30a88. Run 91,
+  ``make signoff NUM_CORES=8`` in a clean clone of 8b30a88 from 01:47,
+  ran without a stop through the wire stage (04:14), which again routed
+  spare_35_tielo_2_net and passed its second check: its 3_place.odb,
+  4_cts.odb, 5_route.odb, 6_final.odb, 6_final.def and 6_final.v have
+  the same md5 as run 90's (fa9e7a2e, 4eedd499, 9f9ff663, 6417109b,
+  217d0e20, e71caf9b), so 8b30a88 rebuilds release 1.4.1's block byte
+  for byte in one make. Its scripts/signoff.sh had not ended when the
+  work landed, and it gave no verdict.
 - Which rule of the extraction's joining drops the Metal2 run's end was
   not traced; the wire stage routes such a net again and the parasitics
   check judges the result.

@@ -144,8 +144,10 @@ through the limits stage equal to run 85's, +0.018 / +0.051 ns after the
 limits stage and +0.017 / +0.051 ns after the wire stage, `SIGNOFF PASS
 pmr: 28 passed` and all 9 steps of scripts/signoff.sh. Its make stopped
 at the wire stage, as described above, and the stage and scripts/signoff.sh
-ran by hand in its folder at 8b30a88. Run 91 is an uninterrupted `make
-signoff` of 8b30a88; the record says whether it ended. The clock-gate
+ran by hand in its folder at 8b30a88. Run 91, an uninterrupted `make
+signoff` of 8b30a88, built the same final database, DEF and netlist byte
+for byte through the wire stage; its scripts/signoff.sh had not ended
+when this landed. The clock-gate
 copies of release 1.4.1 are in runs/clock_gate_copies_90.tsv (149 gates,
 61 copied into 162 copies, worst enable slack 0.580 ns in the final
 block).
